@@ -1,0 +1,68 @@
+# Bontebok-CBF build: one target a stage, each redone when the content of its inputs changes
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+LANES ?= 2
+THREADS := 8
+export TMPDIR := /tmp
+
+ifeq ($(LANES),2)
+BUILD := build/cbf
+else
+BUILD := build/cbf_lanes$(LANES)
+endif
+
+# RTL as design.json lists it; macro and cell models are never synthesised.
+RTL := $(filter-out tb/%,$(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))" 2>/dev/null || ls rtl/*.sv))
+SDC := constraints/cbf.sdc
+FLOW_COMMON := flow/settings.tcl flow/common.tcl flow/stamp.sh
+OPENROAD := openroad -exit -no_init -threads $(THREADS)
+
+.PHONY: synth floorplan place ci check clean FORCE
+
+synth: $(BUILD)/synth.v
+floorplan: $(BUILD)/floorplan.odb
+place: $(BUILD)/placed.odb
+
+# Synthesis
+$(BUILD)/synth.stamp: FORCE
+	@STAMP_SETTINGS="LANES=$(LANES)" flow/stamp.sh $@ $(RTL) flow/synth.tcl flow/cell_count.py $(FLOW_COMMON)
+
+$(BUILD)/synth.v: $(BUILD)/synth.stamp
+	CBF_LANES=$(LANES) CBF_NETLIST=$@ CBF_FILES="$(RTL)" yosys -c flow/synth.tcl > $(BUILD)/synth.log 2>&1 \
+	  || { tail -20 $(BUILD)/synth.log; exit 1; }
+	flow/cell_count.py $(BUILD)/synth_stat.json | tee $(BUILD)/synth_cells.txt
+
+# Floorplan, scan flops and power grid
+$(BUILD)/floorplan.stamp: $(BUILD)/synth.v FORCE
+	@flow/stamp.sh $@ $(BUILD)/synth.v flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl $(FLOW_COMMON)
+
+$(BUILD)/floorplan.odb: $(BUILD)/floorplan.stamp
+	CBF_BUILD=$(BUILD) $(OPENROAD) -log $(BUILD)/floorplan.log flow/floorplan.tcl > /dev/null \
+	  || { tail -20 $(BUILD)/floorplan.log; exit 1; }
+	grep '^floorplan:\|^pdn:\|^scan_swap:' $(BUILD)/floorplan.log
+
+# Placement, scan chains and placed timing
+$(BUILD)/place.stamp: $(BUILD)/floorplan.odb FORCE
+	@flow/stamp.sh $@ $(BUILD)/floorplan.odb $(SDC) flow/place.tcl flow/scan.tcl $(FLOW_COMMON)
+
+$(BUILD)/placed.odb: $(BUILD)/place.stamp
+	CBF_BUILD=$(BUILD) CBF_SDC=$(SDC) $(OPENROAD) -log $(BUILD)/place.log flow/place.tcl > /dev/null \
+	  || { tail -20 $(BUILD)/place.log; exit 1; }
+	grep '^place:\|^scan_stitch:' $(BUILD)/place.log
+
+# Own floorplan and scan checks
+check: $(BUILD)/placed.odb
+	scripts/check_floorplan $(BUILD)/placed.odb
+
+# Continuous integration
+ci:
+	signoff run signoff/cbf.toml --only lock,design,bench --out build/signoff/cbf.function
+	$(MAKE) place
+	signoff run signoff/cbf.toml --early $(BUILD)/placed.odb
+	scripts/check_floorplan $(BUILD)/placed.odb
+	scripts/check_floorplan --selftest $(BUILD)/placed.odb
+
+clean:
+	rm -rf $(BUILD)

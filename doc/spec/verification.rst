@@ -1,0 +1,186 @@
+Verification
+------------
+
+The top-level testbench ``cbf_tb`` instantiates the macro once, as ``dut`` with its default
+parameters (LANES = 2), and checks it at the ports alone against the bit-exact model. It never
+looks inside the design. Each run reads one case from ``tests/cases``, which
+``model/gen_cases.py`` writes by sending the same V stream through ``cbf_model.top.CbfModel``.
+The bench drives that stream, plays the instance to the north with its own through traffic,
+plays the instance to the south with its own backpressure, and compares every beat that leaves
+rpt_s. Its last line is BENCH PASS only when every check of the run held, and BENCH FAIL
+otherwise.
+
+The bench is built with Verilator together with the RTL, the SRAM models of ``tb/models`` and
+the kit's standard-cell model for the clock gate cell:
+
+.. code-block:: sh
+
+   verilator --binary --timing -j 4 --top-module cbf_tb -Mdir build/tb/obj -o vtb \
+     tb/cbf_tb.sv rtl/*.sv tb/models/*.sv \
+     $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+   build/tb/obj/vtb +test=workload +period_ns=1.0416
+
+A run is selected by ``+test=NAME``. ``+seed=N`` changes the random stalls, ``+period_ns`` the
+clock period, and ``+trace`` prints every beat taken from the V stream. The cases are written
+again with ``python3 model/gen_cases.py`` (or ``model/gen_cases.py NAME`` for one run).
+
+Runs
+~~~~
+
+======================== ====================================================================== ================
+Run                      What it covers                                                         Guards
+======================== ====================================================================== ================
+test=workload            one full sounding (C = 4, N = 256) at full rate with no stall, the     R1, issue case 4
+                         throughput figure and the power activity; at most 4.0 cycles a tone
+test=stalls              two soundings under random gaps in v_valid, in rpt_n_valid and in      R1
+                         rpt_s_ready, and gaps of 1 to 9 cycles inside tone packets
+test=stalls,seed=2       the same case with another stall pattern
+test=chains              C = 1 and C = 2 at 16 and 8 cycles a tone, and soundings at C = 1, 2   issue case 2
+                         and 4 with v_valid gaps of 2 to 15 cycles between the beats of a tone
+test=hold                held tones at HOLD_LIMIT 7 and 3 (a run of held tones longer than the  R6, R7
+                         limit), swapped columns with zero correlation at HOLD_LIMIT 0 and 7,
+                         and a threshold of 0
+test=config              register writes between the tones of a sounding and during its         config rule
+                         readout, which take effect at the next header
+test=malformed           each malformed input of the V stream section, each followed by a       malformed table
+                         sounding whose status bits report it
+test=short               a sounding closed after 1,000 of 1,024 tones, one closed after 3       R2
+                         tones (no complete row), one closed before any tone, then a full one
+test=back_to_back        two full soundings back to back under a busy through stream, the gap   R9
+                         between them and the restart of the stream after the readout
+test=merge               through traffic alone (the latency figure), then local packets of 1 to R3
+                         65 beats among through packets, with and without backpressure
+test=reset               rst_n alone inside a tone packet and during a readout, under through   R3, R8, issue
+                         traffic, with the registers back at their reset values afterwards      case 3
+test=bus_reset           bus_rst_n alone after 500 beats of a 1,025-beat local packet, and      R3, R8, issue
+                         again under through traffic alone                                      case 1
+======================== ====================================================================== ================
+
+Every run also checks the reset rules at power-up and the rpt_s protocol, so R8 and the port
+rules are covered by all of them. The physical findings (R4, R5, R10, R11) are outside the
+testbench.
+
+Cases
+~~~~~
+
+A case is two text files in the format of ``$readmemh``. ``NAME.vin`` holds the V stream, one
+64-bit word a line, and ``NAME.rpt`` the expected local report, one 104-bit entry a line. The
+first line of both is a comment that names the generator.
+
+===== =========================================================================
+Bits  Stream word with bit 63 clear: one V beat
+===== =========================================================================
+47:0  v_data
+48    v_last
+50:49 v_type
+58:51 cycles with v_valid low before the beat is offered
+===== =========================================================================
+
+A word with bit 63 set is a command to the bench, with its code in bits 62:56 and its argument in
+bits 55:0. The commands let a case place resets, traffic and measurements in the stream.
+
+=========== ==============================================================================
+Command     Meaning
+=========== ==============================================================================
+WAIT_LOCAL  hold the stream until the given number of report entries has been checked
+WAIT        hold the stream for the given number of cycles
+RESET       assert rst_n for the given number of cycles while the next beat is being taken;
+            that beat is lost with the rest of the link state
+BUS_RESET   assert bus_rst_n for the given number of cycles, either while both report ports
+            transfer, or while rpt_s transfers a beat inside a local packet
+V_STALL     percentage of cycles in which a new V beat is held back
+S_STALL     percentage of cycles with rpt_s_ready low
+N_STALL     percentage of cycles in which a new through beat is held back
+THROUGH     send the given number of through packets, each of 1 to the given length of beats
+WAIT_THROUGH hold the stream until every through packet has been sent and seen
+LATENCY     open or close the window in which the report bus latency is measured
+RATE        at the end, check the cycles a tone of a sounding against a bound
+FIGURE_RATE the same, and print the throughput figure
+GAP         at the end, check the gap after a sounding against bounds
+RESUME      at the end, check when the stream resumed after a local packet
+=========== ==============================================================================
+
+An expected entry holds the 96-bit beat in bits 95:0. Bit 96 marks the packets that a link reset
+may cut, bit 97 the abort beat that closes such a packet (never expected otherwise), and bit 103
+the end of the list.
+
+Stimulus
+~~~~~~~~
+
+The steering matrices are those of a slowly turning channel. For each chain the generator draws
+two random complex 4x2 matrices, mixes them with an angle that grows by 0.15 rad a tone (0.05 in
+the hold run), makes the columns orthonormal and gives each column a random phase on every tone,
+as an SVD engine leaves it, before rounding to 12 bits with 2047 as full scale. Held tones come
+from swapped columns, which are orthogonal to the reference, and the zero-correlation case uses
+the unit columns e1 e2 and e2 e1 on alternate tones.
+
+All bench inputs change at the falling edge of clk, so nothing races the rising edge or a gated
+clock. A source keeps valid and its data until the beat is taken. Random stalls come from a
+xorshift generator seeded by ``+seed``.
+
+Checks
+~~~~~~
+
+* Every local report beat equals the model's, all 96 bits, in order.
+* Through packets carry their number and beat index. Every through beat at rpt_s must be the
+  oldest one outstanding, so a lost, repeated, changed or reordered beat fails.
+* A packet is never split: once rpt_s starts a packet from one source, every beat up to its last
+  mark comes from that source.
+* After a local packet, a through packet whose first beat has waited at least three cycles goes
+  next, so the merge alternates when both sources wait.
+* Once rpt_s_valid is high it stays high with the same data until the beat is taken.
+* While the registered rst_n is low (the pin as sampled at the previous rising edge) v_ready is
+  low, and while the registered bus_rst_n is low rpt_n_ready and rpt_s_valid are low. This holds
+  from the second cycle of the power-up reset on, in every run.
+* Each reset in a run is asserted in a cycle in which its ports transfer. In the first cycle
+  after the registered reset returns high, v_ready (after rst_n) or rpt_n_ready (after
+  bus_rst_n) must be high while the bench offers a beat, and that beat's outcome is checked in
+  the report that follows.
+* A local packet in readout when rst_n comes may be complete, may be a prefix of the model's
+  packet closed by the abort beat (the header with bits 95, 94 and 36 set), or may be missing
+  when its header had not reached rpt_s. The next packet must then follow the model.
+* After bus_rst_n, whatever was inside the slices is lost: through packets taken before the reset
+  are dropped from the expectation and the north source starts a new packet. A local packet cut
+  at rpt_s by the reset must come again whole.
+* At the end of a run every expected local entry and every through beat must have been seen, and
+  200 further cycles must pass without an unexpected beat.
+* A watchdog ends the run with BENCH FAIL after 20,000 cycles without any transfer, or after
+  400,000 cycles in all.
+
+Figures and timing checks
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The workload run prints ``FIGURE cycles_per_tone``: the cycles from the rising edge that takes
+the first beat of the sounding's first tone to the edge that takes the last beat of its last
+tone, both counted, divided by the number of tones. At four beats a tone with no stall this is
+4.000, and the run fails above 4.0 (8.0 would mean LANES = 1).
+
+The merge run prints ``FIGURE rpt_latency``: for each through beat sent while no local packet
+is pending and rpt_s_ready is held high, the cycles from the edge at which rpt_n takes it to the
+edge at which rpt_s hands it on. The figure is the largest of them. Three register slices give
+3, and the limit is 4.
+
+The back-to-back run measures the gap after the first sounding as the cycles from its last tone
+to the second sounding's last tone, less the 4,096 cycles of the second sounding's own tones.
+Tones wait at the input while the second header is held, so the cycles from one sounding's last
+tone to the next one's first tone say nothing at the port. The bound is 1,050 to 1,266 cycles: at
+least the close (19 cycles), the readout of 1,025 beats through three slices and the restart (7
+cycles), less the 4 cycles by which the port measure falls short of the slot stream, and at most
+200 cycles more for the pipeline and 16 for a through packet ahead of the local one. The run also
+checks that the beat after the second header and the beat behind it is taken 1 to 3 cycles after
+the last beat of the first local packet leaves rpt_s.
+
+Limits of the bench
+~~~~~~~~~~~~~~~~~~~
+
+* The bench sees the ports only. Whether the alignment loop keeps its 16-cycle budget is checked
+  by the aligner's own assertion and, indirectly, by bit-exact reports at full rate.
+* The expected report comes from the model, so a fault shared by the model and the RTL passes.
+* A link reset is placed at a beat of the stream, not at an exact cycle of the readout, so the
+  abort beat is checked at whatever cut point the design gives, not at a chosen one.
+* The merge rule is checked in one direction only: that a waiting through packet follows a local
+  one. The bench cannot see when a local packet starts to wait, so it does not check the turn
+  after a through packet.
+* The gap bound leaves 200 cycles for a pipeline latency that the specification does not fix.
+* scan_en is held low and scan_in at 0 throughout, so the test enables of the clock gates are not
+  exercised.

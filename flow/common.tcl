@@ -1,0 +1,84 @@
+# Shared steps of the OpenROAD stages
+source [file dirname [info script]]/settings.tcl
+
+proc read_kit {{corners {SS}}} {
+  global tech_lef platform_dir
+  read_lef $tech_lef
+  foreach lef [cell_lefs] {
+    read_lef $lef
+  }
+  foreach corner $corners {
+    foreach lib [corner_libs $corner] {
+      read_liberty $lib
+    }
+  }
+}
+
+# The platform gives M8 and M9 no resistance, which stops the drop analysis (PSM-0021), so they
+# take the extraction rules' values here.
+proc set_parasitics {} {
+  global platform_dir
+  source $platform_dir/setRC.tcl
+  set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.4e-1
+  set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.4e-1
+}
+
+# Reads the SDC of one mode and fails on any object that matches nothing.
+proc read_constraints {sdc mode log} {
+  set ::env(SIGNOFF_MODE) $mode
+  tee -file $log -quiet {read_sdc $sdc}
+  set file [open $log r]
+  set text [read $file]
+  close $file
+  foreach line [split $text "\n"] {
+    if {[regexp {(Warning|Error|WARNING|ERROR)} $line]} {
+      puts $line
+      error "read_constraints: $sdc ($mode) does not read clean, see $log"
+    }
+  }
+}
+
+proc find_macro {master path} {
+  set pattern "^[string map {/ {[./]}} $path]\$"
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master && [regexp $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "find_macro: $path ($master) matches [llength $found] instances"
+  }
+  return [lindex $found 0]
+}
+
+proc microns {dbu} {
+  return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {microns} {
+  return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# Every supply pin of every instance is on a supply net.
+proc check_supplies {} {
+  set open 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        if {$open < 10} {
+          puts "check_supplies: [$inst getName]/[[$iterm getMTerm] getName] is not connected"
+        }
+        incr open
+      }
+    }
+  }
+  if {$open} {
+    error "check_supplies: $open supply pins are not connected"
+  }
+}
+
+proc boxes_overlap {a b} {
+  return [expr {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] \
+    && [$b yMin] < [$a yMax]}]
+}

@@ -1,0 +1,57 @@
+# Placement of cbf: timing-driven global placement, scan stitching, legalisation, placed timing
+source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/scan.tcl
+
+set build_dir $::env(CBF_BUILD)
+set sdc $::env(CBF_SDC)
+set_thread_count $threads
+read_db $build_dir/floorplan.odb
+foreach lib [corner_libs SS] {
+  read_liberty $lib
+}
+source $platform_dir/liberty_suppressions.tcl
+read_constraints $sdc func $build_dir/place_sdc.log
+set_parasitics
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+
+# Global placement
+global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+
+# Scan chains by location
+scan_stitch
+
+# Electrical repair and legalisation
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+check_supplies
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+# Placed timing at SS
+estimate_parasitics -placement
+set report $build_dir/place_timing.rpt
+tee -file $report -quiet {
+  report_worst_slack -max -digits 1
+  report_tns -digits 1
+  report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
+    -fields {slew cap fanout} -digits 1
+}
+tee -file $build_dir/place_check.rpt -quiet {check_setup -verbose}
+set file [open $build_dir/place_check.rpt r]
+set check [read $file]
+close $file
+if {[regexp -nocase {unconstrained|no clock|not found} $check]} {
+  puts $check
+  error "place: check_setup finds unconstrained or unclocked logic"
+}
+puts [format "place: worst slack %.1f ps, total negative slack %.1f ps" \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+
+write_db $build_dir/placed.odb
+write_verilog $build_dir/placed.v
+save_image -width 480 $build_dir/placed.png

@@ -1,0 +1,16 @@
+#!/usr/bin/env bash
+# Rewrites a stage's stamp only when the content of its inputs changes, so that make follows
+# content rather than file dates (a fresh checkout gives every source a new date).
+set -euo pipefail
+stamp=$1
+shift
+digest=$(
+  printf '%s\n' "${STAMP_SETTINGS:-}"
+  for file in "$@"; do
+    printf '%s %s\n' "$file" "$(sha256sum < "$file" | cut -d' ' -f1)"
+  done | sha256sum | cut -d' ' -f1
+)
+if [[ ! -f $stamp || $(< "$stamp") != "$digest" ]]; then
+  mkdir -p "$(dirname "$stamp")"
+  echo "$digest" > "$stamp"
+fi

@@ -1,0 +1,1 @@
+"""Bit-exact Python model of the cbf macro."""

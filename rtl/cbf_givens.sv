@@ -1,0 +1,771 @@
+// Givens compressor: one smoothed 4x2 tone in, the 80-bit 802.11 angle word out.
+// Each tone is started on a free-running four-cycle grid (up to three cycles of input delay), so that
+// every shared unit can pick its operation from the grid phase alone and tones at any spacing of four
+// cycles or more never meet on a unit. Column 1 gives its phases, energies and reciprocal roots, the
+// rotation coefficients follow, two rotation engines apply the complex Givens steps to column 2, and
+// the column 2 energies and phases give the last four angles. Cycle numbers in the comments count
+// from the cycle in which element 0 of column 1 is in `element` (grid phase 0).
+module cbf_givens #(
+  parameter int LANES = 2
+) (
+  input  logic        clk,
+  input  logic        rst_q_n,
+  input  logic        scan_en,
+  input  logic        sm_valid,
+  input  logic [1:0]  sm_chain,
+  input  logic [7:0]  sm_tone,
+  input  logic [1:0]  sm_beat,
+  input  logic [63:0] sm_data,
+  input  logic        sm_held,
+  input  logic        sm_sat,
+  input  logic        sm_end,
+  output logic        ang_valid,
+  output logic [1:0]  ang_chain,
+  output logic [7:0]  ang_tone,
+  output logic [79:0] ang_word,
+  output logic        ang_held,
+  output logic        ang_sat,
+  output logic        ang_end
+);
+
+  localparam int LAST = 28;
+  localparam logic signed [16:0] UNIT_ONE = 17'sd32768;
+
+  typedef struct packed {
+    logic        valid;
+    logic [1:0]  beat;
+    logic [63:0] data;
+    logic [1:0]  chain;
+    logic [7:0]  tone;
+    logic        held;
+    logic        sat;
+    logic        last;
+  } beat_t;
+
+  typedef struct packed {
+    logic [1:0] chain;
+    logic [7:0] tone;
+    logic       held;
+    logic       last;
+  } tone_t;
+
+  // Grid phase
+  logic [1:0] phase;
+
+  always_ff @(posedge clk) begin
+    if (!rst_q_n) begin
+      phase <= 2'd0;
+    end else begin
+      phase <= phase + 2'd1;
+    end
+  end
+
+  // Input alignment to the grid
+  beat_t tap [4];
+  logic [1:0] select_q;
+  logic [1:0] found;
+  logic [1:0] select;
+  logic       start;
+  beat_t      beat_in;
+
+  assign tap[0] = '{sm_valid, sm_beat, sm_data, sm_chain, sm_tone, sm_held, sm_sat, sm_end};
+
+  always_ff @(posedge clk) begin
+    tap[1] <= tap[0];
+    tap[2] <= tap[1];
+    tap[3] <= tap[2];
+    if (!rst_q_n) begin
+      tap[1].valid <= 1'b0;
+      tap[2].valid <= 1'b0;
+      tap[3].valid <= 1'b0;
+    end
+  end
+
+  always_comb begin
+    found = 2'd0;
+    for (int k = 0; k < 4; k++) begin
+      if (tap[k].valid && tap[k].beat == 2'd0) begin
+        found = 2'(k);
+      end
+    end
+  end
+
+  assign select = (phase == 2'd3) ? found : select_q;
+  assign beat_in = tap[select];
+  assign start = phase == 2'd3 && beat_in.valid && beat_in.beat == 2'd0;
+
+  always_ff @(posedge clk) begin
+    select_q <= select;
+  end
+
+  // Tone timeline: valid and saturation flags by cycle
+  logic [LAST:0] tick;
+  logic [LAST:0] saturation;
+  logic [LAST:0] event_at;
+
+  always_ff @(posedge clk) begin
+    if (!rst_q_n) begin
+      tick <= '0;
+    end else begin
+      tick <= {tick[LAST-1:0], start};
+    end
+    saturation <= {saturation[LAST-1:0] | event_at[LAST-1:0], beat_in.sat};
+  end
+
+  // Column 1 elements, one a cycle (cycles 0 to 3)
+  logic signed [15:0] element_i;
+  logic signed [15:0] element_q;
+  logic [31:0] hold_1;
+  logic [31:0] hold_2;
+  logic [31:0] hold_3;
+  logic        element_zero;
+
+  always_ff @(posedge clk) begin
+    case (phase)
+      2'd3: begin
+        {element_q, element_i} <= beat_in.data[31:0];
+        hold_1 <= beat_in.data[63:32];
+      end
+      2'd0: begin
+        {element_q, element_i} <= hold_1;
+        hold_2 <= beat_in.data[31:0];
+        hold_3 <= beat_in.data[63:32];
+      end
+      2'd1: begin
+        {element_q, element_i} <= hold_2;
+      end
+      default: begin
+        {element_q, element_i} <= hold_3;
+      end
+    endcase
+  end
+
+  assign element_zero = element_i == 16'sd0 && element_q == 16'sd0;
+
+  // Column 2 elements, 2 b in units of 2^-15, and the tone's own fields
+  logic [63:0] pair01_1;
+  logic [63:0] pair23_1;
+  logic [63:0] pair01_2;
+  logic [63:0] pair23_2;
+  logic [31:0] b1_3;
+  logic [63:0] pair23_3;
+  tone_t       tone_stage [7];
+
+  always_ff @(posedge clk) begin
+    if (phase == 2'd1) begin
+      pair01_1 <= beat_in.data;
+      pair01_2 <= pair01_1;
+      b1_3 <= pair01_2[63:32];
+    end
+    if (phase == 2'd2) begin
+      pair23_1 <= beat_in.data;
+      pair23_2 <= pair23_1;
+      pair23_3 <= pair23_2;
+      tone_stage[0] <= '{beat_in.chain, beat_in.tone, beat_in.held, beat_in.last};
+      for (int s = 1; s < 7; s++) begin
+        tone_stage[s] <= tone_stage[s-1];
+      end
+    end
+  end
+
+  function automatic logic signed [16:0] double(input logic [15:0] value);
+    return {value, 1'b0};
+  endfunction
+
+  // Energies n and running sums N (n in cycles 1 to 4, N in cycles 2 to 5)
+  logic [31:0] energy;
+  logic [31:0] total;
+  logic [32:0] total_sum;
+  logic        total_over;
+
+  always_ff @(posedge clk) begin
+    energy <= 32'(element_i * element_i) + 32'(element_q * element_q);
+  end
+
+  assign total_sum = {1'b0, total} + {1'b0, energy};
+  assign total_over = total_sum[32];
+
+  always_ff @(posedge clk) begin
+    if (phase == 2'd1) begin
+      total <= energy;
+    end else begin
+      total <= total_over ? 32'hFFFF_FFFF : total_sum[31:0];
+    end
+  end
+
+  // Flag and operand delay lines
+  logic [8:1]  element_zero_d;
+  logic [7:1]  total_zero_d;
+  logic [31:0] element_d [1:5];
+  logic [31:0] total_d [1:3];
+
+  always_ff @(posedge clk) begin
+    element_zero_d <= {element_zero_d[7:1], element_zero};
+    total_zero_d <= {total_zero_d[6:1], total == 32'd0};
+    element_d[1] <= {element_q, element_i};
+    total_d[1] <= total;
+    for (int k = 2; k <= 5; k++) begin
+      element_d[k] <= element_d[k-1];
+    end
+    for (int k = 2; k <= 3; k++) begin
+      total_d[k] <= total_d[k-1];
+    end
+  end
+
+  // Reciprocal roots: N_k in cycles 5 to 8, n_k in cycles 4 to 7
+  logic [16:0] total_y;
+  logic [3:0]  total_e;
+  logic [16:0] energy_y;
+  logic [3:0]  energy_e;
+
+  cbf_rsqrt u_rsqrt_total (
+    .clk (clk),
+    .x   (total),
+    .y   (total_y),
+    .e   (total_e)
+  );
+
+  cbf_rsqrt u_rsqrt_energy (
+    .clk (clk),
+    .x   (energy),
+    .y   (energy_y),
+    .e   (energy_e)
+  );
+
+  function automatic logic [15:0] half(input logic [16:0] y);
+    return 16'((y + 17'd1) >> 1);
+  endfunction
+
+  // Column 1 phases, cycles 4 to 7
+  logic [12:0] theta;
+
+  cbf_atan u_atan_theta (
+    .clk   (clk),
+    .x     (18'(element_i)),
+    .y     (18'(element_q)),
+    .angle (theta)
+  );
+
+  // Column 1 tilts: operands in cycles 6 to 8, beta of b3 in cycle 5
+  logic signed [17:0] tilt_x;
+  logic signed [17:0] tilt_y;
+  logic signed [17:0] middle_x;
+  logic signed [17:0] middle_y;
+  logic [12:0]        middle_angle;
+
+  cbf_givens_ratio u_ratio_tilt (
+    .clk        (clk),
+    .over_y     (total_y),
+    .over_e     (total_e),
+    .over_zero  (total_zero_d[3]),
+    .under_y    (energy_y),
+    .under_e    (energy_e),
+    .under_zero (element_zero_d[4]),
+    .x          (tilt_x),
+    .y          (tilt_y)
+  );
+
+  assign middle_x = (phase == 2'd1) ? 18'($signed(pair23_1[47:32])) : tilt_x;
+  assign middle_y = (phase == 2'd1) ? 18'($signed(pair23_1[63:48])) : tilt_y;
+
+  cbf_atan u_atan_middle (
+    .clk   (clk),
+    .x     (middle_x),
+    .y     (middle_y),
+    .angle (middle_angle)
+  );
+
+  // alpha_k = a_k / r_k: products in cycles 5 to 8, result in cycles 7 to 10
+  logic signed [31:0] alpha_product_re;
+  logic signed [31:0] alpha_product_im;
+  logic [3:0]         alpha_e;
+  logic               alpha_zero;
+  logic signed [16:0] alpha_re;
+  logic signed [16:0] alpha_im;
+
+  always_ff @(posedge clk) begin
+    alpha_product_re <= $signed(element_d[5][15:0]) * $signed({1'b0, half(total_y)});
+    alpha_product_im <= $signed(element_d[5][31:16]) * $signed({1'b0, half(total_y)});
+    alpha_e <= total_e;
+    alpha_zero <= element_zero_d[5];
+  end
+
+  function automatic logic signed [16:0] clamp_unit(input logic signed [32:0] value, output logic over);
+    over = value > 33'sd65535 || value < -33'sd65536;
+    if (value > 33'sd65535) begin
+      return 17'sd65535;
+    end
+    if (value < -33'sd65536) begin
+      return -17'sd65536;
+    end
+    return value[16:0];
+  endfunction
+
+  function automatic logic signed [32:0] round_right(input logic signed [32:0] value, input logic [4:0] shift);
+    if (shift == 5'd0) begin
+      return value;
+    end
+    return (value + (33'sd1 <<< (shift - 5'd1))) >>> shift;
+  endfunction
+
+  logic alpha_over_re;
+  logic alpha_over_im;
+  logic signed [16:0] alpha_clamp_re;
+  logic signed [16:0] alpha_clamp_im;
+
+  always_comb begin
+    alpha_clamp_re = clamp_unit(round_right(33'(alpha_product_re), 5'(4'd15 - alpha_e)), alpha_over_re);
+    alpha_clamp_im = clamp_unit(round_right(33'(alpha_product_im), 5'(4'd15 - alpha_e)), alpha_over_im);
+  end
+
+  // alpha_0 is one when element 0 is zero (cycle 6)
+  always_ff @(posedge clk) begin
+    if (phase == 2'd2 && alpha_zero) begin
+      alpha_re <= UNIT_ONE;
+      alpha_im <= 17'sd0;
+    end else begin
+      alpha_re <= alpha_clamp_re;
+      alpha_im <= alpha_clamp_im;
+    end
+  end
+
+  // r_j = sqrt(N_j): mantissa in cycles 5 to 7, product 6 to 8, result 8 to 10
+  logic [15:0] root_top;
+  logic [15:0] root_half;
+  logic [3:0]  root_e;
+  logic [30:0] root_product;
+  logic [3:0]  root_e_2;
+  logic signed [16:0] root;
+  logic [63:0] root_shifted;
+
+  assign root_shifted = {32'd0, total_d[3]} << {total_e, 1'b0};
+
+  always_ff @(posedge clk) begin
+    root_top <= root_shifted[31:16];
+    root_half <= half(total_y);
+    root_e <= total_e;
+    root_product <= 31'(root_top * root_half);
+    root_e_2 <= root_e;
+  end
+
+  logic signed [16:0] root_clamp;
+  logic               root_clamp_over;
+
+  always_comb begin
+    root_clamp = clamp_unit(round_right({2'b00, root_product}, 5'(5'd13 + 5'(root_e_2))), root_clamp_over);
+  end
+
+  always_ff @(posedge clk) begin
+    root <= root_clamp;
+  end
+
+  // c_k = r_(k-1) / r_k: product in cycles 8 to 10, result in cycles 10 to 12
+  logic [16:0] total_y_d [1:2];
+  logic [3:0]  total_e_d [1:2];
+  logic [30:0] cos_product;
+  logic [3:0]  cos_e;
+  logic        cos_zero;
+  logic signed [16:0] cos_value;
+
+  always_ff @(posedge clk) begin
+    total_y_d[1] <= total_y;
+    total_y_d[2] <= total_y_d[1];
+    total_e_d[1] <= total_e;
+    total_e_d[2] <= total_e_d[1];
+    cos_product <= 31'($unsigned(root[15:0]) * half(total_y_d[2]));
+    cos_e <= total_e_d[2];
+    cos_zero <= total_zero_d[5];
+  end
+
+  logic signed [16:0] cos_clamp;
+  logic               cos_clamp_over;
+
+  always_comb begin
+    cos_clamp = clamp_unit(round_right({2'b00, cos_product}, 5'(5'd16 - 5'(cos_e))), cos_clamp_over);
+  end
+
+  always_ff @(posedge clk) begin
+    if (cos_zero) begin
+      cos_value <= UNIT_ONE;
+    end else begin
+      cos_value <= cos_clamp;
+    end
+  end
+
+  // Coefficients held for the rotation engines
+  logic signed [16:0] alpha_1_re;
+  logic signed [16:0] alpha_1_im;
+  logic signed [16:0] alpha_2_re;
+  logic signed [16:0] alpha_2_im;
+  logic signed [16:0] alpha_3_re;
+  logic signed [16:0] alpha_3_im;
+  logic signed [16:0] cos_1;
+  logic signed [16:0] cos_2;
+  logic signed [16:0] cos_3;
+
+  always_ff @(posedge clk) begin
+    case (phase)
+      2'd0: begin
+        {alpha_1_re, alpha_1_im} <= {alpha_re, alpha_im};
+        cos_3 <= cos_value;
+      end
+      2'd1: begin
+        {alpha_2_re, alpha_2_im} <= {alpha_re, alpha_im};
+      end
+      2'd2: begin
+        {alpha_3_re, alpha_3_im} <= {alpha_re, alpha_im};
+        cos_1 <= cos_value;
+      end
+      default: begin
+        cos_2 <= cos_value;
+      end
+    endcase
+  end
+
+  // Row along column 1: R_0 issued in cycle 7, R_1 in 10, R_2 in 12
+  logic signed [16:0] row_c;
+  logic signed [16:0] row_alpha_re;
+  logic signed [16:0] row_alpha_im;
+  logic signed [16:0] row_u_re;
+  logic signed [16:0] row_u_im;
+  logic signed [16:0] row_v_re;
+  logic signed [16:0] row_v_im;
+  logic signed [16:0] row_re;
+  logic signed [16:0] row_im;
+  logic               row_over;
+  logic signed [16:0] row_0_re;
+  logic signed [16:0] row_0_im;
+
+  always_comb begin
+    case (phase)
+      2'd3: begin
+        row_c = 17'sd0;
+        row_alpha_re = alpha_re;
+        row_alpha_im = alpha_im;
+        row_u_re = 17'sd0;
+        row_u_im = 17'sd0;
+        row_v_re = double(pair01_2[15:0]);
+        row_v_im = double(pair01_2[31:16]);
+      end
+      2'd2: begin
+        row_c = cos_value;
+        row_alpha_re = alpha_1_re;
+        row_alpha_im = alpha_1_im;
+        row_u_re = row_0_re;
+        row_u_im = row_0_im;
+        row_v_re = double(b1_3[15:0]);
+        row_v_im = double(b1_3[31:16]);
+      end
+      default: begin
+        row_c = cos_2;
+        row_alpha_re = alpha_2_re;
+        row_alpha_im = alpha_2_im;
+        row_u_re = row_re;
+        row_u_im = row_im;
+        row_v_re = double(pair23_3[15:0]);
+        row_v_im = double(pair23_3[31:16]);
+      end
+    endcase
+  end
+
+  cbf_givens_rotation #(
+    .ACCUMULATE (1'b1)
+  ) u_rotation_row (
+    .clk       (clk),
+    .c         (row_c),
+    .alpha_re  (row_alpha_re),
+    .alpha_im  (row_alpha_im),
+    .u_re      (row_u_re),
+    .u_im      (row_u_im),
+    .v_re      (row_v_re),
+    .v_im      (row_v_im),
+    .out_re    (row_re),
+    .out_im    (row_im),
+    .saturated (row_over)
+  );
+
+  always_ff @(posedge clk) begin
+    if (phase == 2'd1) begin
+      {row_0_re, row_0_im} <= {row_re, row_im};
+    end
+  end
+
+  // Rotated column 2: w_1 issued in cycle 11, w_2 in 12, w_3 in 14
+  logic signed [16:0] column_c;
+  logic signed [16:0] column_alpha_re;
+  logic signed [16:0] column_alpha_im;
+  logic signed [16:0] column_u_re;
+  logic signed [16:0] column_u_im;
+  logic signed [16:0] column_v_re;
+  logic signed [16:0] column_v_im;
+  logic signed [16:0] column_re;
+  logic signed [16:0] column_im;
+  logic               column_over;
+
+  always_comb begin
+    case (phase)
+      2'd3: begin
+        column_c = cos_1;
+        column_alpha_re = alpha_1_re;
+        column_alpha_im = alpha_1_im;
+        column_u_re = double(b1_3[15:0]);
+        column_u_im = double(b1_3[31:16]);
+        column_v_re = row_0_re;
+        column_v_im = row_0_im;
+      end
+      2'd0: begin
+        column_c = cos_2;
+        column_alpha_re = alpha_2_re;
+        column_alpha_im = alpha_2_im;
+        column_u_re = double(pair23_3[15:0]);
+        column_u_im = double(pair23_3[31:16]);
+        column_v_re = row_re;
+        column_v_im = row_im;
+      end
+      default: begin
+        column_c = cos_3;
+        column_alpha_re = alpha_3_re;
+        column_alpha_im = alpha_3_im;
+        column_u_re = double(pair23_3[47:32]);
+        column_u_im = double(pair23_3[63:48]);
+        column_v_re = row_re;
+        column_v_im = row_im;
+      end
+    endcase
+  end
+
+  cbf_givens_rotation #(
+    .ACCUMULATE (1'b0)
+  ) u_rotation_column (
+    .clk       (clk),
+    .c         (column_c),
+    .alpha_re  (column_alpha_re),
+    .alpha_im  (column_alpha_im),
+    .u_re      (column_u_re),
+    .u_im      (column_u_im),
+    .v_re      (column_v_re),
+    .v_im      (column_v_im),
+    .out_re    (column_re),
+    .out_im    (column_im),
+    .saturated (column_over)
+  );
+
+  // Column 2 energies: m_1, m_2, m_3 in cycles 14, 15, 17, and M = m_1 + m_2 in cycle 16
+  logic [31:0] row_energy;
+  logic [31:0] row_energy_1;
+  logic [31:0] both;
+  logic [33:0] row_energy_sum;
+  logic [32:0] both_sum;
+  logic [7:1]  row_energy_zero_d;
+  logic [7:1]  both_zero_d;
+
+  assign row_energy_sum = 34'(column_re * column_re) + 34'(column_im * column_im);
+  assign both_sum = {1'b0, row_energy_1} + {1'b0, row_energy};
+
+  always_ff @(posedge clk) begin
+    row_energy <= (row_energy_sum > 34'hFFFF_FFFF) ? 32'hFFFF_FFFF : row_energy_sum[31:0];
+    both <= both_sum[32] ? 32'hFFFF_FFFF : both_sum[31:0];
+    if (phase == 2'd2) begin
+      row_energy_1 <= row_energy;
+    end
+    row_energy_zero_d <= {row_energy_zero_d[6:1], row_energy == 32'd0};
+    both_zero_d <= {both_zero_d[6:1], both == 32'd0};
+  end
+
+  // Column 2 reciprocal roots in cycles 17 to 20
+  logic [31:0] column_x;
+  logic [16:0] column_y;
+  logic [3:0]  column_e;
+  logic [16:0] rs_1_y;
+  logic [3:0]  rs_1_e;
+  logic [16:0] rs_both_y;
+  logic [3:0]  rs_both_e;
+  logic [16:0] rs_3_y;
+  logic [3:0]  rs_3_e;
+
+  assign column_x = (phase == 2'd0) ? both : row_energy;
+
+  cbf_rsqrt u_rsqrt_column (
+    .clk (clk),
+    .x   (column_x),
+    .y   (column_y),
+    .e   (column_e)
+  );
+
+  always_ff @(posedge clk) begin
+    case (phase)
+      2'd1: {rs_1_y, rs_1_e} <= {column_y, column_e};
+      2'd3: {rs_both_y, rs_both_e} <= {column_y, column_e};
+      2'd0: {rs_3_y, rs_3_e} <= {column_y, column_e};
+      default: ;
+    endcase
+  end
+
+  // Column 2 tilts: psi32 operands in cycle 18, psi42 in cycle 23
+  logic [16:0] last_over_y;
+  logic [3:0]  last_over_e;
+  logic        last_over_zero;
+  logic [16:0] last_under_y;
+  logic [3:0]  last_under_e;
+  logic        last_under_zero;
+  logic signed [17:0] last_x;
+  logic signed [17:0] last_y;
+
+  always_comb begin
+    if (phase == 2'd2) begin
+      last_over_y = rs_1_y;
+      last_over_e = rs_1_e;
+      last_over_zero = row_energy_zero_d[4];
+      last_under_y = column_y;
+      last_under_e = column_e;
+      last_under_zero = row_energy_zero_d[3];
+    end else begin
+      last_over_y = rs_both_y;
+      last_over_e = rs_both_e;
+      last_over_zero = both_zero_d[7];
+      last_under_y = rs_3_y;
+      last_under_e = rs_3_e;
+      last_under_zero = row_energy_zero_d[6];
+    end
+  end
+
+  cbf_givens_ratio u_ratio_last (
+    .clk        (clk),
+    .over_y     (last_over_y),
+    .over_e     (last_over_e),
+    .over_zero  (last_over_zero),
+    .under_y    (last_under_y),
+    .under_e    (last_under_e),
+    .under_zero (last_under_zero),
+    .x          (last_x),
+    .y          (last_y)
+  );
+
+  // omega_1 in cycle 13, omega_2 in 14, psi32 in 19, psi42 in 24
+  logic signed [17:0] late_x;
+  logic signed [17:0] late_y;
+  logic [12:0]        late_angle;
+
+  assign late_x = (phase == 2'd1 || phase == 2'd2) ? 18'(column_re) : last_x;
+  assign late_y = (phase == 2'd1 || phase == 2'd2) ? 18'(column_im) : last_y;
+
+  cbf_atan u_atan_late (
+    .clk   (clk),
+    .x     (late_x),
+    .y     (late_y),
+    .angle (late_angle)
+  );
+
+  // Angle assembly
+  function automatic logic [6:0] psi_code(input logic [12:0] angle);
+    return (angle[12:4] > 9'd127) ? 7'd127 : angle[10:4];
+  endfunction
+
+  logic [12:0] theta_0;
+  logic [12:0] theta_1;
+  logic [12:0] theta_2;
+  logic [12:0] delta_0;
+  logic [12:0] delta_1;
+  logic [12:0] delta_2;
+  logic [26:0] phi_column_1;
+  logic [12:0] delta_1_q;
+  logic [12:0] delta_2_q;
+  logic [12:0] theta_3_q;
+  logic        carried_1;
+  logic        carried_2;
+  logic [12:0] offset_1 [3];
+  logic [12:0] offset_2 [3];
+  logic [6:0]  psi21;
+  logic [6:0]  psi41;
+  logic [8:0]  phi22;
+  logic [8:0]  phi32;
+  logic [40:0] word_1;
+  logic [47:0] word_2;
+  logic [65:0] word_3;
+  logic [72:0] word_4;
+  logic [72:0] word_5;
+
+  assign delta_0 = element_zero_d[7] ? 13'd0 : 13'(theta_0 - theta);
+  assign delta_1 = element_zero_d[6] ? 13'd0 : 13'(theta_1 - theta);
+  assign delta_2 = element_zero_d[5] ? 13'd0 : 13'(theta_2 - theta);
+
+  // The row carried into rotation k is b0 itself while N_(k-1) = 0 (cycle 9)
+  assign carried_1 = total_zero_d[7] && !element_zero_d[8];
+  assign carried_2 = total_zero_d[6] && !element_zero_d[7];
+
+  always_ff @(posedge clk) begin
+    case (phase)
+      2'd0: begin
+        theta_0 <= theta;
+        psi41 <= psi_code(middle_angle);
+      end
+      2'd1: begin
+        theta_1 <= theta;
+        offset_1[0] <= 13'(delta_1_q + middle_angle + (carried_1 ? theta_3_q : 13'd0));
+        offset_2[0] <= 13'(delta_2_q + middle_angle + (carried_2 ? theta_3_q : 13'd0));
+        offset_1[1] <= offset_1[0];
+        offset_2[1] <= offset_2[0];
+        offset_1[2] <= offset_1[1];
+        offset_2[2] <= offset_2[1];
+        phi22 <= row_energy_zero_d[3] ? 9'd0 : 9'((late_angle - offset_1[1]) >> 4);
+      end
+      2'd2: begin
+        theta_2 <= theta;
+        psi21 <= psi_code(middle_angle);
+        phi32 <= row_energy_zero_d[3] ? 9'd0 : 9'((late_angle - offset_2[2]) >> 4);
+      end
+      default: begin
+        phi_column_1 <= {delta_2[12:4], delta_1[12:4], delta_0[12:4]};
+        delta_1_q <= delta_1;
+        delta_2_q <= delta_2;
+        theta_3_q <= theta;
+        word_1 <= {psi_code(middle_angle), psi21, phi_column_1[26:0]};
+        word_2 <= {psi41, word_1};
+        word_3 <= {phi32, phi22, word_2};
+        word_4 <= {psi_code(late_angle), word_3};
+        word_5 <= word_4;
+      end
+    endcase
+  end
+
+  // Saturation events, each in the cycle of its tone
+  always_comb begin
+    event_at = '0;
+    event_at[0] = beat_in.sat;
+    event_at[1] = beat_in.sat;
+    event_at[2] = beat_in.sat | total_over;
+    event_at[3] = total_over;
+    event_at[4] = total_over;
+    event_at[6] = alpha_over_re | alpha_over_im;
+    event_at[7] = alpha_over_re | alpha_over_im | root_clamp_over;
+    event_at[8] = alpha_over_re | alpha_over_im | root_clamp_over;
+    event_at[9] = alpha_over_re | alpha_over_im | root_clamp_over | cos_clamp_over | row_over;
+    event_at[10] = cos_clamp_over;
+    event_at[11] = cos_clamp_over;
+    event_at[12] = row_over;
+    event_at[13] = column_over | row_energy_sum > 34'hFFFF_FFFF;
+    event_at[14] = row_over | column_over | row_energy_sum > 34'hFFFF_FFFF;
+    event_at[15] = both_sum[32];
+    event_at[16] = column_over | row_energy_sum > 34'hFFFF_FFFF;
+    for (int t = 0; t <= LAST; t++) begin
+      if (2'(t) != phase) begin
+        event_at[t] = 1'b0;
+      end
+    end
+  end
+
+  // Outputs in cycle 29
+  always_ff @(posedge clk) begin
+    if (!rst_q_n) begin
+      ang_valid <= 1'b0;
+    end else begin
+      ang_valid <= tick[LAST];
+    end
+    if (phase == 2'd0) begin
+      ang_word <= {psi_code(late_angle), word_5};
+      ang_sat <= saturation[LAST];
+      {ang_chain, ang_tone, ang_held, ang_end} <= tone_stage[6];
+    end
+  end
+
+endmodule
