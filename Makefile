@@ -51,6 +51,7 @@ $(BUILD)/placed.odb: $(BUILD)/place.stamp
 	CBF_BUILD=$(BUILD) CBF_SDC=$(SDC) $(OPENROAD) -log $(BUILD)/place.log flow/place.tcl > /dev/null \
 	  || { tail -20 $(BUILD)/place.log; exit 1; }
 	grep '^place:\|^scan_stitch:' $(BUILD)/place.log
+	klayout -zz -r flow/picture.py -rd def_file=$(BUILD)/placed.def -rd out=$(BUILD)/placed.png -rd width=160
 
 # Own floorplan and scan checks
 check: $(BUILD)/placed.odb

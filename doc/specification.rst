@@ -35,9 +35,9 @@ Levels and parameters
 The parameter ``LANES`` is the number of matrix elements the smoother and the Givens stage
 handle per cycle. LANES = 2 gives one tone every four cycles and is the value we build and
 verify. LANES = 1 gives one tone every eight cycles. The aligner is two elements wide at both
-values because its loop cannot close at one element a cycle (see :ref:`align-loop`).
-The choice of LANES from the cell counts of the first synthesis is recorded in
-:ref:`sizes-and-margins`.
+values because its loop cannot close at one element a cycle (see the aligner section).
+The choice of LANES from the cell counts of the first synthesis is recorded under sizes and
+margins.
 
 Ports
 -----
@@ -205,8 +205,6 @@ current sounding, so random power-up contents never reach an output.
 Full scan uses eight chains of equal length, stitched by location after placement. The SRAMs
 are outside the chains. The RTL has the scan ports with scan_out tied low, and the flow swaps
 every flop for its scan twin before placement.
-
-.. _sizes-and-margins:
 
 Sizes and margins
 -----------------

@@ -26,7 +26,7 @@ proc set_parasitics {} {
 # Reads the SDC of one mode and fails on any object that matches nothing.
 proc read_constraints {sdc mode log} {
   set ::env(SIGNOFF_MODE) $mode
-  tee -file $log -quiet {read_sdc $sdc}
+  tee -file $log -quiet [list read_sdc $sdc]
   set file [open $log r]
   set text [read $file]
   close $file

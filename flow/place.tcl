@@ -15,9 +15,18 @@ set_parasitics
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
+set start [clock seconds]
+proc elapsed {step} {
+  global start
+  puts "place: $step done after [expr {[clock seconds] - $start}] s"
+}
 
 # Global placement
-global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+# The placer's own repair is kept virtual, so that the cell area, and with it the utilisation,
+# changes only in the explicit repair below.
+global_placement -timing_driven -keep_resize_below_overflow 0 -density $place_density \
+  -pad_left 1 -pad_right 1
+elapsed "global placement"
 
 # Scan chains by location
 scan_stitch
@@ -25,8 +34,11 @@ scan_stitch
 # Electrical repair and legalisation
 estimate_parasitics -placement
 repair_design
+elapsed "electrical repair"
 detailed_placement
 check_placement -verbose
+elapsed "legalisation"
+global_connect
 check_supplies
 foreach net {VDD VSS} {
   check_power_grid -net $net
@@ -54,4 +66,4 @@ puts [format "place: worst slack %.1f ps, total negative slack %.1f ps" \
 
 write_db $build_dir/placed.odb
 write_verilog $build_dir/placed.v
-save_image -width 480 $build_dir/placed.png
+write_def $build_dir/placed.def

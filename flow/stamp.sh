@@ -4,6 +4,9 @@
 set -euo pipefail
 stamp=$1
 shift
+for file in "$@"; do
+  [[ -f $file ]] || { echo "stamp.sh: $file is missing" >&2; exit 1; }
+done
 digest=$(
   printf '%s\n' "${STAMP_SETTINGS:-}"
   for file in "$@"; do

@@ -227,14 +227,21 @@ class Run:
         self.case.write(folder)
 
 
-# Threshold settings (ALIGN_THRESHOLD against |c|^2, see the aligner section)
+# ALIGN_THRESHOLD is compared with |c|^2 at 2^-16, so 0x0100 holds a column below |c| = 1/16
+# of full correlation and 0x4000 below |c| = 1/2
 THRESHOLD_LOW = 0x0100
 THRESHOLD_HOLD = 0x4000
 
+# Cycles a tone within a sounding, in thousandths: the specification's rates at LANES = 1, which
+# LANES = 2 meets with room (4 cycles at C = 4)
+RATE_FOUR_CHAINS = 8000
+RATE_TWO_CHAINS = 8000
+RATE_ONE_CHAIN = 16000
+
 # Gap between back-to-back soundings of C x N = 1,024 tones: at least the close (19 cycles), the
-# readout (1,025 beats and three slices) and the restart (7), less the 4 cycles by which the
-# bench's port measure falls short of the slot stream; the upper bound allows 200 cycles of
-# pipeline and a through packet of 16 beats ahead of the local one
+# readout (1,025 beats and three slices) and the restart (7), less one tone slot (4 cycles) by
+# which the bench's port measure falls short of the slot stream; the upper bound allows 200
+# cycles of pipeline and a through packet of 16 beats ahead of the local one
 GAP_LOW = 19 + 1025 + 3 + 7 - 4
 GAP_HIGH = GAP_LOW + 200 + 16
 
@@ -251,7 +258,7 @@ def run_workload() -> Run:
     run = Run("workload", "C = 4, N = 256, no stalls", 1)
     run.config(LINK_ID=1, ALIGN_THRESHOLD=THRESHOLD_LOW, HOLD_LIMIT=3, SMOOTH_WEIGHT=2)
     number = run.sounding(4, 256)
-    run.case.check(FIGURE_RATE, number, 0, 4000)
+    run.case.check(FIGURE_RATE, number, 0, RATE_FOUR_CHAINS)
     return run
 
 
@@ -273,6 +280,30 @@ def range_tones(rng: random.Random, chains: int, tones: int) -> list:
     return result
 
 
+def sparse_tones(rng: random.Random, chains: int, tones: int) -> list:
+    """Columns close to unit vectors, the other elements 2^-2 to 2^-10 of full scale.
+
+    Their ratios span many octaves, which reaches the exponent paths of the arctangent."""
+    result = []
+    for _ in range(chains * tones):
+        first, second = rng.sample(range(4), 2)
+        columns = []
+        for index in (first, second):
+            column = []
+            for element in range(4):
+                size = 2.0 ** -rng.randint(2, 10)
+                value = cmath.exp(1j * rng.uniform(-math.pi, math.pi)) * size
+                column.append(1.0 + value if element == index else value)
+            columns.append(column)
+        columns = orthonormal(columns)
+        phased = []
+        for column in columns:
+            phase = cmath.exp(1j * rng.uniform(-math.pi, math.pi))
+            phased.append([quantize(element * phase) for element in column])
+        result.append(phased)
+    return result
+
+
 def run_stalls() -> Run:
     run = Run("stalls", "random stalls on the V stream and both report ports", 2)
     run.command(THROUGH, through(400, 12))
@@ -290,6 +321,9 @@ def run_stalls() -> Run:
     run.config(SMOOTH_WEIGHT=4, HOLD_LIMIT=2)
     run.header(2, 36)
     run.tones(range_tones(run.rng, 2, 36))
+    run.config(ALIGN_THRESHOLD=0)
+    run.header(4, 40)
+    run.tones(sparse_tones(run.rng, 4, 40))
     run.command(WAIT_THROUGH)
     return run
 
@@ -298,10 +332,10 @@ def run_chains() -> Run:
     run = Run("chains", "C = 1 and C = 2, with gaps inside tone packets", 3)
     run.config(LINK_ID=3, ALIGN_THRESHOLD=THRESHOLD_LOW, HOLD_LIMIT=2, SMOOTH_WEIGHT=2)
     number = run.sounding(1, 64)
-    run.case.check(RATE, number, 0, 16000)
+    run.case.check(RATE, number, 0, RATE_ONE_CHAIN)
     run.wait_local(run.case.position)
     number = run.sounding(2, 64)
-    run.case.check(RATE, number, 0, 8000)
+    run.case.check(RATE, number, 0, RATE_TWO_CHAINS)
     run.wait_local(run.case.position)
     run.sounding(1, 32, gaps={tone: 8 for tone in range(0, 32, 3)})
     run.sounding(2, 24, gaps={tone: 5 + tone % 11 for tone in range(0, 48, 2)})
@@ -451,7 +485,7 @@ def run_back_to_back() -> Run:
     run.config(LINK_ID=2, ALIGN_THRESHOLD=THRESHOLD_LOW, HOLD_LIMIT=3, SMOOTH_WEIGHT=2)
     first = run.sounding(4, 256)
     run.sounding(4, 256)
-    run.case.check(RATE, first, 0, 4000)
+    run.case.check(RATE, first, 0, RATE_FOUR_CHAINS)
     run.case.check(GAP, first, GAP_LOW, GAP_HIGH)
     run.case.check(RESUME, first + 1, 0, 0)
     return run
@@ -492,7 +526,7 @@ def run_reset() -> Run:
     # Registers back at their reset values
     run.sounding(4, 32)
 
-    # During readout
+    # During readout, once with rpt_s free and once under backpressure
     run.config(LINK_ID=1, SMOOTH_WEIGHT=1)
     run.sounding(4, 64)
     start = run.case.open_packet()
@@ -500,6 +534,13 @@ def run_reset() -> Run:
     run.link_reset(4, decoder.config_packet([(decoder.ADDRESS["LINK_ID"], 3)])[0], readout=True)
     run.config(LINK_ID=3)
     run.sounding(2, 8)
+    run.sounding(4, 16)
+    start = run.case.open_packet()
+    run.wait_local(start + 20)
+    run.command(S_STALL, 60)
+    run.link_reset(2, decoder.config_packet([(decoder.ADDRESS["SMOOTH_WEIGHT"], 6)])[0], readout=True)
+    run.sounding(2, 8)
+    run.command(S_STALL, 0)
 
     # Right after the last tone, while the sounding closes and before its readout
     run.wait_local(run.case.position)

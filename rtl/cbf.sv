@@ -1,6 +1,6 @@
 // Compressed-beamforming smoother macro, one link of the report column
 module cbf #(
-  parameter int LANES = 2
+  parameter int LANES = 1
 ) (
   input  logic        clk,
   input  logic        rst_n,

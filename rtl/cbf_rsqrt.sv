@@ -31,13 +31,14 @@ module cbf_rsqrt (
     e_1_q <= pairs;
   end
 
-  // Segment coefficients and inner product
+  // Segment coefficients and inner sum
+  // t1 = b1 - floor(d * a2 / 2^10) is formed as floor((b1 * 2^10 + 1023 - d * a2) / 2^10), so the
+  // product and the subtraction share one carry-propagate adder.
   logic [19:0] a0;
   logic [14:0] b1;
   logic [10:0] a2;
   logic [9:0]  offset;
-  logic [20:0] inner_product;
-  logic [14:0] inner_sum;
+  logic [24:0] inner_total;
 
   cbf_rsqrt_table u_table (
     .segment (mantissa_q[15:10]),
@@ -47,8 +48,7 @@ module cbf_rsqrt (
   );
 
   assign offset = mantissa_q[9:0];
-  assign inner_product = offset * a2;
-  assign inner_sum = b1 - {4'd0, inner_product[20:10]};
+  assign inner_total = {b1, 10'd1023} - offset * a2;
 
   logic [19:0] a0_q;
   logic [14:0] inner_sum_q;
@@ -57,22 +57,21 @@ module cbf_rsqrt (
 
   always_ff @(posedge clk) begin
     a0_q <= a0;
-    inner_sum_q <= inner_sum;
+    inner_sum_q <= inner_total[24:10];
     offset_q <= offset;
     e_2_q <= e_1_q;
   end
 
   // Outer product and rounding
-  // The constant 7 is the half LSB (8) plus the compensation constant (-1). The generator
-  // proves that the sum stays in [2^19, 2^20 + 7] for every mantissa, so y needs no clamp.
-  logic [24:0] outer_product;
-  logic [20:0] total;
+  // y = floor((a0 - floor(d * t1 / 2^10) + 7) / 2^4) in one adder, where 7 is the half LSB (8)
+  // plus the compensation constant (-1). The generator proves that y stays in [2^15, 2^16] for
+  // every mantissa, so it needs no clamp.
+  logic [30:0] total;
 
-  assign outer_product = offset_q * inner_sum_q;
-  assign total = {1'b0, a0_q} - {6'd0, outer_product[24:10]} + 21'd7;
+  assign total = {1'b0, a0_q, 10'd0} + 31'd8191 - offset_q * inner_sum_q;
 
   always_ff @(posedge clk) begin
-    y <= total[20:4];
+    y <= total[30:14];
     e <= e_2_q;
   end
 

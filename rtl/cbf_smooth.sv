@@ -1,6 +1,6 @@
 // Three-tap smoother with column renormalization.
 // Every aligner beat gives s = side + a * r(t) for two elements, rounded to 2^-14 and clamped.
-// The energy of each column goes to the shared reciprocal square root while the scaled values
+// The energy of each column goes to the reciprocal square root while the scaled values
 // wait in a delay line, and each value is then multiplied by its column's reciprocal, so the
 // smoothed tone leaves as four beats in consecutive cycles. At LANES = 1 a slot is buffered and
 // the energy and the products work on one element a cycle.
@@ -70,6 +70,30 @@ module cbf_smooth #(
     end
   end
 
+  // Slot timing that the pipeline relies on: four beats in consecutive cycles, and at
+  // LANES = 1 at least 8 cycles from one slot to the next
+  logic       previous_valid_q;
+  logic [1:0] previous_beat_q;
+  logic [3:0] slot_age_q;
+
+  always_ff @(posedge clk) begin
+    previous_valid_q <= al_valid & rst_q_n;
+    previous_beat_q <= al_beat;
+    if (!rst_q_n) begin
+      slot_age_q <= 4'd15;
+    end else if (al_valid && al_beat == 2'd0) begin
+      slot_age_q <= 4'd1;
+    end else if (slot_age_q != 4'd15) begin
+      slot_age_q <= slot_age_q + 4'd1;
+    end
+    if (rst_q_n && previous_valid_q && previous_beat_q != 2'd3) begin
+      assert (al_valid && al_beat == previous_beat_q + 2'd1);
+    end
+    if (rst_q_n && al_valid && al_beat == 2'd0) begin
+      assert (slot_age_q >= 4'(4 * (3 - LANES)));
+    end
+  end
+
   // Smoothed sum, rounding and clamp
   logic signed [16:0] scaled [4];
   logic [3:0]         clamped;
@@ -127,7 +151,7 @@ module cbf_smooth #(
     front_clamped_q <= |clamped;
   end
 
-  // Lane stream: PARTS components a cycle, position = index of its first element
+  // Lane stream of PARTS components a cycle, tagged with the index of its first element
   logic                         lane_valid_q;
   tone_info_t                   lane_info_q;
   logic [2:0]                   lane_position_q;
@@ -223,22 +247,22 @@ module cbf_smooth #(
     assign lane_clamped_q = element_clamped_q;
   end
 
-  // Energy of each element in the lane step
+  // Squares of the lane step
   logic                         energy_valid_q;
   logic [2:0]                   energy_position_q;
-  logic [LANES-1:0][32:0]       energy_q;
+  logic [PARTS-1:0][31:0]       square_q;
   logic                         energy_clamped_q;
 
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_energy
-    logic [32:0] energy;
+  for (genvar part = 0; part < PARTS; part++) begin : g_square
+    logic [31:0] square;
 
-    cbf_smooth_energy u_energy (
-      .value  (lane_scaled_q[2 * lane +: 2]),
-      .energy (energy)
+    cbf_smooth_square u_square (
+      .value  (lane_scaled_q[part]),
+      .square (square)
     );
 
     always_ff @(posedge clk) begin
-      energy_q[lane] <= energy;
+      square_q[part] <= square;
     end
   end
 
@@ -268,8 +292,8 @@ module cbf_smooth #(
 
   always_comb begin
     column_energy = energy_first ? 35'd8 : column_partial_q;
-    for (int lane = 0; lane < LANES; lane++) begin
-      column_energy = column_energy + 35'(energy_q[lane]);
+    for (int part = 0; part < PARTS; part++) begin
+      column_energy = column_energy + 35'(square_q[part]);
     end
   end
 
@@ -296,33 +320,66 @@ module cbf_smooth #(
     argument_saturated_q <= column_clamped;
   end
 
+  // The exponent is also found from x here, so that the shift by e - 2 can happen a cycle
+  // before the reciprocal appears. It follows the definition of the reciprocal's e exactly
+  // (leading zero bit pairs, 15 for x < 4).
+  logic [3:0]      leading_pairs;
+  logic [1:0][3:0] exponent_q;
+
+  always_comb begin
+    leading_pairs = 4'd15;
+    for (int pair = 0; pair < 16; pair++) begin
+      if (argument_q[2 * pair +: 2] != 2'd0) begin
+        leading_pairs = 4'(15 - pair);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    exponent_q <= {exponent_q[0], leading_pairs};
+  end
+
   // Reciprocal square root, with the column flag kept beside it
   logic [16:0] root_y;
-  logic [3:0]  root_e;
   logic [2:0]  root_saturated_q;
 
   cbf_rsqrt u_rsqrt (
     .clk (clk),
     .x   (argument_q),
     .y   (root_y),
-    .e   (root_e)
+    .e   ()
   );
 
   always_ff @(posedge clk) begin
     root_saturated_q <= {root_saturated_q[1:0], argument_saturated_q};
   end
 
-  // Delay line of the scaled values
+  // Delay line of the scaled values, shifted by e - 2 on entry to its last stage
   logic [DELAY-1:0]            delay_valid_q;
   tone_info_t                  delay_info_q [DELAY];
   logic [2:0]                  delay_position_q [DELAY];
   logic [PARTS-1:0][16:0]      delay_scaled_q [DELAY];
+  logic [PARTS-1:0][16:0]      shifted;
 
   always_ff @(posedge clk) begin
     if (!rst_q_n) begin
       delay_valid_q <= '0;
     end else begin
       delay_valid_q <= {delay_valid_q[DELAY-2:0], lane_valid_q};
+    end
+  end
+
+  // The shift cannot overflow 19 bits because v^2 < 16 * (x + 1) and (x + 1) * 4^e <= 2^32
+  for (genvar part = 0; part < PARTS; part++) begin : g_shift
+    logic [18:0] widened;
+
+    assign widened = 19'($signed(delay_scaled_q[DELAY-2][part])) << exponent_q[1];
+    assign shifted[part] = widened[18:2];
+
+    always_ff @(posedge clk) begin
+      if (rst_q_n && delay_valid_q[DELAY-2]) begin
+        assert ($signed(widened) >>> exponent_q[1] == 19'($signed(delay_scaled_q[DELAY-2][part])));
+      end
     end
   end
 
@@ -333,11 +390,14 @@ module cbf_smooth #(
     for (int stage = 1; stage < DELAY; stage++) begin
       delay_info_q[stage] <= delay_info_q[stage - 1];
       delay_position_q[stage] <= delay_position_q[stage - 1];
+    end
+    for (int stage = 1; stage < DELAY - 1; stage++) begin
       delay_scaled_q[stage] <= delay_scaled_q[stage - 1];
     end
+    delay_scaled_q[DELAY-1] <= shifted;
   end
 
-  // Shift by e - 2, clamp the mantissa and sum the partial products in two halves
+  // Clamp the mantissa and reduce the partial products to carry-save form
   logic                   scale_valid;
   tone_info_t             scale_info;
   logic [2:0]             scale_position;
@@ -346,8 +406,8 @@ module cbf_smooth #(
   logic                   scale_valid_q;
   tone_info_t             scale_info_q;
   logic [2:0]             scale_position_q;
-  logic [PARTS-1:0][18:0] scale_lower_q;
-  logic [PARTS-1:0][18:0] scale_upper_q;
+  logic [PARTS-1:0][18:0] scale_sum_q;
+  logic [PARTS-1:0][18:0] scale_carry_q;
   logic                   scale_saturated_q;
 
   assign scale_valid = delay_valid_q[DELAY-1];
@@ -356,30 +416,20 @@ module cbf_smooth #(
   assign factor = root_y[16] ? 16'hFFFF : root_y[15:0];
   assign running_saturated = root_saturated_q[2] | ((scale_position == 3'd0) ? scale_info.saturated : scale_saturated_q);
 
-  // The shift cannot overflow 19 bits because v^2 < 16 * (x + 1) and x < 2^32 / 4^e
   for (genvar part = 0; part < PARTS; part++) begin : g_product
-    logic [18:0] shifted;
-    logic [18:0] lower;
-    logic [18:0] upper;
-
-    assign shifted = 19'($signed(delay_scaled_q[DELAY-1][part])) << root_e;
+    logic [18:0] sum;
+    logic [18:0] carry;
 
     cbf_smooth_product u_product (
-      .value  (shifted[18:2]),
+      .value  (delay_scaled_q[DELAY-1][part]),
       .factor (factor),
-      .lower  (lower),
-      .upper  (upper)
+      .sum    (sum),
+      .carry  (carry)
     );
 
     always_ff @(posedge clk) begin
-      scale_lower_q[part] <= lower;
-      scale_upper_q[part] <= upper;
-    end
-
-    always_ff @(posedge clk) begin
-      if (rst_q_n && scale_valid) begin
-        assert ($signed(shifted) >>> root_e == 19'($signed(delay_scaled_q[DELAY-1][part])));
-      end
+      scale_sum_q[part] <= sum;
+      scale_carry_q[part] <= carry;
     end
   end
 
@@ -403,7 +453,7 @@ module cbf_smooth #(
   for (genvar part = 0; part < PARTS; part++) begin : g_result
     logic [18:0] total;
 
-    assign total = scale_lower_q[part] + scale_upper_q[part];
+    assign total = scale_sum_q[part] + scale_carry_q[part];
     assign product[part] = total[18:3];
   end
 

@@ -100,19 +100,30 @@ if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
 }
 
 # Sinks: flop and macro clock pins. Clock gates are part of the tree, not sinks.
-proc rise_arrival {pin} {
+# A pin's arrival is that of the rising clock edge, midway between early and late as the port
+# budgets take it.
+proc rise_arrival {pin side} {
   set vertex [lindex [$pin vertices] 0]
-  set latest ""
-  foreach path [$vertex path_iterator rise max] {
-    if {[$path is_clock] && ($latest eq "" || [$path arrival] > $latest)} {
-      set latest [$path arrival]
+  set found ""
+  set paths [$vertex path_iterator rise $side]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![regexp {\^ \(clock (prop|ideal)\)} [$path tag]]} {
+      continue
+    }
+    set time [$path arrival]
+    if {$found eq "" || ($side eq "max" && $time > $found) || ($side eq "min" && $time < $found)} {
+      set found $time
     }
   }
-  return $latest
+  $paths finish
+  return $found
 }
 
+sta::worst_slack_cmd max
 set flops {}
 set macros {}
+set late {}
 set unclocked {}
 foreach pin [all_registers -clock_pins] {
   set inst [$pin instance]
@@ -120,16 +131,19 @@ foreach pin [all_registers -clock_pins] {
   if {[string match ICG* $cell]} {
     continue
   }
-  set arrival [rise_arrival $pin]
-  if {$arrival eq ""} {
+  set early [rise_arrival $pin min]
+  set latest [rise_arrival $pin max]
+  if {$early eq "" || $latest eq ""} {
     lappend unclocked [get_full_name $pin]
     continue
   }
-  set arrival [sta::time_sta_ui $arrival]
+  set name [get_full_name $pin]
+  dict set late $name [sta::time_sta_ui $latest]
+  set middle [sta::time_sta_ui [expr {($early + $latest) / 2}]]
   if {[regexp {^(fakeram|fakeregfile)} $cell]} {
-    dict set macros [get_full_name $pin] $arrival
+    dict set macros $name $middle
   } else {
-    dict set flops [get_full_name $pin] $arrival
+    dict set flops $name $middle
   }
 }
 
@@ -172,6 +186,8 @@ if {[dict size $macros]} {
 }
 
 # Insertion delay
+# The limit is held against the nominal arrival at SS, midway between the early and late derated
+# arrivals. The late figure is reported beside it.
 set worst_pin ""
 set worst 0.0
 dict for {pin arrival} [dict merge $flops $macros] {
@@ -180,8 +196,9 @@ dict for {pin arrival} [dict merge $flops $macros] {
     set worst_pin $pin
   }
 }
-puts [format "clock_insertion: largest insertion delay %.1f ps at %s (limit %.0f ps)" $worst \
-  $worst_pin $insertion_limit]
+set worst_late [tcl::mathfunc::max {*}[dict values $late]]
+puts [format "clock_insertion: largest insertion delay %.1f ps at %s, %.1f ps late derated (limit %.0f ps)" \
+  $worst $worst_pin $worst_late $insertion_limit]
 set over 0
 dict for {pin arrival} [dict merge $flops $macros] {
   if {$arrival > $insertion_limit} {
@@ -201,7 +218,7 @@ if {$over > 10} {
 proc port_flops {inputs outputs} {
   set pins {}
   if {[llength $inputs]} {
-    foreach pin [all_fanout -from $inputs -endpoints_only -flat] {
+    foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
       set inst [$pin instance]
       foreach clock_pin [get_pins -of_objects $inst -filter "is_clock==1"] {
         dict set pins [get_full_name $clock_pin] 1
@@ -209,7 +226,7 @@ proc port_flops {inputs outputs} {
     }
   }
   if {[llength $outputs]} {
-    foreach pin [all_fanin -to $outputs -startpoints_only -flat] {
+    foreach pin [get_fanin -to $outputs -startpoints_only -flat] {
       if {[get_property $pin is_clock]} {
         dict set pins [get_full_name $pin] 1
       } elseif {[$pin instance] ne "NULL"} {
@@ -260,7 +277,7 @@ set stream_pins [port_flops [get_ports {v_valid v_data[*] v_type[*] v_last}] [ge
 spread "V stream" $stream_pins [dict merge $flops $macros] $flop_mean $port_window 0
 if {[llength [info commands mean_clock_arrival]]} {
   puts [format "clock_insertion: the SDC's mean_clock_arrival is %.1f ps" \
-    [sta::time_sta_ui [mean_clock_arrival clk]]]
+    [mean_clock_arrival clk]]
 }
 
 if {$failures} {

@@ -108,8 +108,6 @@ module cbf_tb;
   int reset_length;
   bit reset_armed;
   int reset_low_left;
-  bit reset_drop_pending;
-  longint reset_end_cycle;
   bit reset_first_check;
   int v_accepted;
 
@@ -119,12 +117,10 @@ module cbf_tb;
   bit bus_reset_armed;
   longint bus_reset_armed_cycle;
   int bus_reset_low_left;
-  longint bus_reset_end_cycle;
   bit bus_reset_first_check;
 
   // Soundings seen on the V stream
   int sounding_count;
-  longint header_cycle [SOUNDING_DEPTH];
   longint first_tone_cycle [SOUNDING_DEPTH];
   longint last_tone_cycle [SOUNDING_DEPTH];
   int tone_count [SOUNDING_DEPTH];
@@ -518,7 +514,6 @@ module cbf_tb;
       $display("cycle %0d: V beat type %0d last %0d data %h", at, kind, last, v_data);
     if (kind == 2'd2 && beat_in_packet == 0) begin
       if (sounding_count < SOUNDING_DEPTH) begin
-        header_cycle[sounding_count] = at;
         first_tone_cycle[sounding_count] = -1;
         resume_cycle[sounding_count] = -1;
         last_tone_cycle[sounding_count] = -1;
@@ -591,7 +586,7 @@ module cbf_tb;
     if (bus_rst_q_last && !bus_rst_q)
       bus_reset_cleanup();
     if (rst_q_last && !rst_q) begin
-      link_reset_pending = 1'b1;
+      link_reset_pending = rpt[skip_abort(rpt_index)][FLAG_VICTIM];
       beats_after_reset = 0;
       beat_in_packet = 0;
     end
@@ -626,7 +621,7 @@ module cbf_tb;
       if (n_beat == 0 && through_left > 0 && !chance(through_gap_pct)) begin
         logic [63:0] value;
         value = next_random();
-        n_length = 1 + int'(value[15:0] % 16'(through_max_length));
+        n_length = 1 + int'(value[31:0] % 32'(through_max_length));
         n_holding = 1'b1;
       end else if (n_beat != 0 && !chance(through_gap_pct)) begin
         n_holding = 1'b1;
@@ -635,8 +630,11 @@ module cbf_tb;
         rpt_n_data = through_beat(through_packet_number, n_beat, n_length);
     end
     rpt_n_valid = n_holding;
-    if (!n_holding)
-      rpt_n_data = {next_random(), next_random()};
+    if (!n_holding) begin
+      logic [127:0] noise;
+      noise = {next_random(), next_random()};
+      rpt_n_data = noise[95:0];
+    end
     n_fire = rpt_n_valid && rpt_n_ready;
 
     // Report bus reset, asserted while both report ports are in a transfer, or while rpt_s
@@ -764,9 +762,15 @@ module cbf_tb;
           end
 
           // Tones queue at the input while a header waits, so the gap is taken from the
-          // period of the last tones, less the next sounding's tones at four cycles each
+          // period of the last tones, less the next sounding's tones at the rate measured
+          // within the first sounding
+          if (tone_count[s] == 0) begin
+            fail($sformatf("gap after sounding %0d cannot be measured", s));
+            continue;
+          end
           period = last_tone_cycle[s + 1] - last_tone_cycle[s];
-          gap = period - 4 * tone_count[s + 1];
+          gap = period - longint'(real'(last_tone_cycle[s] - first_tone_cycle[s] + 1)
+                                  * real'(tone_count[s + 1]) / real'(tone_count[s]));
           $display("sounding %0d to %0d: %0d cycles from last tone to last tone, gap %0d cycles (allowed %0d to %0d)",
                    s, s + 1, period, gap, check_low[i], check_high[i]);
           if (gap < check_low[i] || gap > check_high[i])

@@ -1,5 +1,5 @@
 Report bus
-==========
+----------
 
 The report bus is a 96-bit valid/ready stream that enters each instance at the north edge and
 leaves it at the south edge. Every instance passes the packets of the instances north of it
@@ -7,7 +7,7 @@ through unchanged and in order, and inserts its own report packet, one per sound
 of them. The south end of the column delivers the packets of all three links to the SoC.
 
 Signals
--------
+~~~~~~~
 
 =============  ===  =====  ====================================================================
 Port           Dir  Width  Use
@@ -29,7 +29,7 @@ depends on the valid it answers, and ``rpt_n_ready`` does not depend on ``rpt_s_
 same cycle.
 
 Packets
--------
+~~~~~~~
 
 A packet is a header beat followed by zero or more angle beats. Bit 95 marks the first beat of a
 packet and bit 94 its last. A report packet of C chains and R complete tone rows has 1 + C·R
@@ -86,7 +86,7 @@ For example, LINK_ID 2, token 0xA5, C = 4, R = 256 and status 0b0001 give the he
 angle beats.
 
 Abort beat
-----------
+~~~~~~~~~~
 
 A report packet cut short by a link reset (``rst_n``) is closed by an abort beat. It is the
 packet's own header with bit 94 and bit 36 set, so bits 95 and 94 are both 1. Since packets are
@@ -96,7 +96,7 @@ the rest of the sounding is missing. A receiver uses bit 36 to tell an abort bea
 header of an R = 0 packet.
 
 Order and merge
----------------
+~~~~~~~~~~~~~~~
 
 Through packets leave in the order in which they arrived, unchanged, and no packet is ever split.
 The local packet is inserted between two through packets. When the local packet and a through
@@ -106,7 +106,7 @@ the previous packet on the bus was local, and a through packet waits for at most
 packet (at most 1,025 beats).
 
 Latency and throughput
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 A beat taken at ``rpt_n`` at edge e is offered on ``rpt_s`` after edge e+2 and is taken at edge
 e+3 when ``rpt_s_ready`` is high and no local beat goes first. The bus moves one beat a cycle in
@@ -118,7 +118,7 @@ A local packet leaves at one beat a cycle when the bus is free, so its transfer 
 cycles.
 
 Resets
-------
+~~~~~~
 
 Both resets are synchronous, active low, and registered at the west edge before they act. In the
 table the pin is sampled low at edges e1 to en and high at e(n+1).
@@ -151,7 +151,7 @@ both low together            As ``bus_rst_n`` alone, and the local sounding is l
 during the reset is taken at e(n+2).
 
 Where requests meet
--------------------
+~~~~~~~~~~~~~~~~~~~
 
 =========================================  ====================================================
 Case                                       Outcome

@@ -111,16 +111,24 @@ every quantity in the datapath is unsigned. With a0, b1 and a2 in units of 2^-19
    * - p + 8
      - 21
      - 2^-19
-     - formed in one adder as a0 - t2 + 7
+     - a0 - t2 + 7
    * - y
      - 17
      - 2^-15
      - bits 20 to 4 of p + 8
 
-The final step is round half up from 2^-19 to 2^-15. The generator evaluates the
-polynomial for all 49,152 mantissas and checks that y always falls in [2^15, 2^16], so the
-datapath has no saturation and none is built. A clamp that can never act would only cost
-gates and leave branches that no test reaches.
+The final step is round half up from 2^-19 to 2^-15. To give each stage a single
+carry-propagate adder, the datapath folds each truncation into the sum that follows it, which
+changes no result:
+
+.. code-block:: text
+
+   t1 = floor((b1 * 2^10 + 1023 - d * a2) / 2^10)
+   y  = floor((a0 * 2^10 + 8191 - d * t1) / 2^14)
+
+The generator evaluates the polynomial for all 49,152 mantissas and checks that y always
+falls in [2^15, 2^16], so the datapath has no saturation and none is built. A clamp that can
+never act would only cost gates and leave branches that no test reaches.
 
 For x = 0 the mantissa is 0, so segment 0 is read with d = 0. Segments 0 to 15 hold
 a0 = 2^20 - 1 and b1 = a2 = 0, which gives y = 2^16 and e = 15, the same as for x = 1.

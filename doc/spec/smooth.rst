@@ -5,10 +5,10 @@ The smoother ``cbf_smooth`` averages each aligned column with the same column of
 neighbouring tones and scales the result back to unit norm. For tone t - 1 it forms
 s = a*r(t-2) + r(t-1) + a*r(t) with the weight a = SMOOTH_WEIGHT / 8, so it can only produce
 a tone once the aligner has delivered the tone after it. The aligner already supplies the
-exact partial sum of the two older tones (``al_side``), and the smoother adds a*r(t), takes the
-column energy, asks the shared reciprocal square root for 1/sqrt of it and multiplies every
-component by the result. The model ``cbf_model.smooth.smooth_tone`` is the executable form
-of this section.
+exact partial sum of the two older tones (``al_side``). The smoother adds a*r(t), takes the
+energy of each column, asks its reciprocal square root (``cbf_rsqrt``) for 1/sqrt of it, and
+multiplies every component by the result. The model ``cbf_model.smooth.smooth_tone`` is the
+executable form of this section.
 
 Ports
 ~~~~~
@@ -74,15 +74,46 @@ consecutive cycles in the same order, with ``sm_tone`` = ``al_tone`` - 1 modulo 
 flush slot of a chain that received 256 tones (``al_tone`` = 0) gives tone 255.
 
 At LANES = 2 the smoother handles one beat (two elements) a cycle and accepts a slot every
-four cycles. Beat k of the output appears exactly 9 cycles after beat k of the slot. At
-LANES = 1 it handles one element a cycle. The slots must then start at least 8 cycles apart,
-their four beats still arrive in consecutive cycles and are buffered, and beat k of the
-output appears exactly 18 cycles after beat k of the slot.
+four cycles. Beat k of the output appears exactly 9 cycles after beat k of the slot. The
+table follows one column, counted from the cycle in which its first beat is on the ``al_*``
+inputs. The second column of the slot follows two cycles later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Work
+   * - 0, 1
+     - smoothed sum, rounding and clamp of the four components of each beat
+   * - 1, 2
+     - squares of the four components
+   * - 2, 3
+     - column energy, complete in cycle 3 and then held as x for two cycles
+   * - 4 to 6
+     - reciprocal square root, and the exponent found from x beside it
+   * - 6, 7
+     - shift by e - 2 as the values leave the delay line
+   * - 7, 8
+     - partial products reduced to carry-save form
+   * - 8, 9
+     - final sum into the output registers, so the beats leave in cycles 9 and 10
+
+The scaled components wait in a delay line from the squares to the shift.
+
+At LANES = 1 it handles one element a cycle. The slots must then start at least 8 cycles
+apart, and their four beats still arrive in consecutive cycles. Each slot is kept in a
+four-entry buffer, the squares and products work on one element a cycle, and the eight
+results are collected so that the output tone again leaves as four consecutive beats. Beat k
+of the output appears exactly 18 cycles after beat k of the slot.
+
+Two assertions in the RTL check the slot timing that the pipeline relies on: the four beats
+of a slot come in consecutive cycles, and at LANES = 1 a slot starts at least 8 cycles after
+the previous one.
 
 Arithmetic
 ~~~~~~~~~~
 
-All steps work on each I and Q component on its own, except the column energy. The
+Every step works on each I and Q component on its own, except the column energy. The
 integers below are the values on the wires, and the unit is given where it matters.
 
 .. list-table::
@@ -101,13 +132,13 @@ integers below are the values on the wires, and the unit is given where it matte
      - N = sum of v^2 over the eight components of the column, exact
      - 35 bits unsigned
    * - argument
-     - x = min(N, 2^32 - 1)
-     - 32 bits unsigned
+     - x = floor((N + 8) / 16)
+     - 31 bits unsigned
    * - reciprocal
      - (y, e) = rsqrt(x), then y' = min(y, 65535)
      - 16 bits, 4 bits
    * - shifted component
-     - t = v * 2^e, exact
+     - t = floor(v * 2^e / 4)
      - 17 bits signed
    * - product
      - P = t * y' - D + 2^15 (see below)
@@ -123,7 +154,13 @@ therefore s = a*L + 8*C + a*R with both substitutions, which is how the model co
 from the three tones. The side sum fits its 20 bits because an aligned element is never
 larger than sqrt(2) in magnitude.
 
-The product is that of a truncated multiplier. Both floor divisions are round half up, and
+Since 1/sqrt(N) is close to y * 2^(e - 33), the output o = t * y' * 2^-17 is the component
+divided by the column norm in units of 2^-14. The shift is exact whenever e >= 2, which
+holds for every column with N < 2^32 and so for every column of unit-norm tones. The
+reciprocal looks only at the top 16 bits of x, so the division of N by 16 costs nothing
+except for columns far shorter than unit norm.
+
+The product is that of a truncated multiplier. All floor divisions are round half up, and
 the rounding constant of the output is part of the multiplier's sum. The partial-product
 array has the bits t_i * y'_j of the two's complement t (17 bits) and y' (16 bits), with the
 sign row of t in Baugh-Wooley form. Every bit of weight below 2^14 is dropped, so
@@ -135,22 +172,21 @@ sign row of t in Baugh-Wooley form. Every bit of weight below 2^14 is dropped, s
 where t_i is bit i of t modulo 2^17. The constant 2^15 compensates the mean of D. The
 output is rounded to 16 bits once, at the end.
 
-The energy gives 1/sqrt(N) = y * 2^(e - 31) and so o = t * y' * 2^-17 is the component
-divided by the column norm in units of 2^-14. The shift t = v * 2^e never overflows,
-because v^2 <= x < 2^32 / 4^e. For the same reason |t| <= 65535, so |P| < 2^32 and the
-output always fits 16 bits without a clamp.
+No step after the clamp can overflow. Because v^2 <= N < 16 * (x + 1) and the even
+normalization of the reciprocal gives (x + 1) * 4^e <= 2^32, ``|v| * 2^e < 2^18`` and
+``|t| <= 65535``. Then ``|P| < 2^32``, so the output always fits 16 bits without a clamp.
 
-On random unit-norm tones the output differs from the exact s / |s| by at most 1.6 LSB
-(0.44 LSB rms) for every weight, and the norm of an output column is within 1.3e-4 of 1.
+On random unit-norm tones the output differs from the exact s divided by its norm by at most 1.9 LSB
+(0.45 LSB rms) at every weight, and the norm of an output column is within 1.3e-4 of 1.
 
 Saturation
 ~~~~~~~~~~
 
-The smoother can saturate in two places, the clamp of the scaled sum and the clamp of the
-argument. Neither is reached while the three tones have unit-norm columns, because then
-|v| <= 2.75 * 2^14 and N < 2^31. The saturated flag of a tone is set by any of these events in
-either column, and by ``al_sat`` of the tone itself, which was recorded when its slot passed.
-A clamped argument gives an output column that is too short, and the flag marks it.
+The smoother saturates in one place, the clamp of the scaled sum. The clamp is never reached
+while the three tones have unit-norm columns, because then ``|v| <= 2.75 * 2^14``. A column with a
+clamped component is still scaled to unit norm, but its direction is changed. The saturated
+flag of a tone is set by a clamp in either column and by ``al_sat`` of the tone itself, which
+was recorded when its slot passed.
 
 Flags
 ~~~~~
@@ -158,21 +194,23 @@ Flags
 The smoother keeps two flags for each chain, from the slot of the chain's previous tone: the
 OR of ``al_held`` and the OR of ``al_sat`` over that slot's four beats. ``sm_held`` of an output
 tone is the first of these and is the same on its four beats. ``sm_sat`` is cumulative within
-the tone. Beats 0 and 1 carry ``al_sat`` of the tone and the events of column 0, and beats 2
-and 3 add those of column 1, so the fourth beat holds the tone's complete flag. ``sm_end`` is
-set on the four beats of the tone produced by the last flush slot of the sounding (the slot
-with ``al_end``). The stored flags need no reset, because the slot of tone 0 writes them before
-any output reads them.
+the tone, and the fourth beat always carries the tone's complete flag. At LANES = 2, beats 0
+and 1 carry ``al_sat`` of the tone and the clamps of column 0, and beats 2 and 3 add the clamps
+of column 1. At LANES = 1 all four beats carry the complete flag. ``sm_end`` is set on the four
+beats of the tone produced by the last flush slot of the sounding (the slot with ``al_end``).
+The stored flags need no reset, because the slot of tone 0 writes them before any output
+reads them.
 
 Special cases
 ~~~~~~~~~~~~~
 
 A column whose scaled sum is zero in every component has N = 0, and the reciprocal square
 root then returns y = 65536 and e = 15. The column comes out as zero, with no flag, because
-every t is zero and the rounding constant stays below half an output LSB. This is the only
-case in which an output column is not of unit norm. A column with a small but nonzero energy
-is still scaled exactly, since x is not shifted. For example, a column with one component of
-1 LSB and all others zero gives 16384 in that component.
+every t is zero and the rounding constant stays below half an output LSB. The Givens stage
+must therefore accept a zero column. A column with 0 < N < 8 also gives x = 0, which the
+reciprocal treats like x = 1, so it comes out as if N were 16. For example, a column with a
+single component of 1 LSB gives 4096 in that component. Such columns, with a norm below 2^-12,
+are the only ones other than zero that do not come out at unit norm.
 
 SMOOTH_WEIGHT = 0 disables the side taps, so s = 8*C and v = C exactly. The column is still
 renormalized, so the smoother is not an exact pass-through. An aligned column is of unit norm
@@ -182,6 +220,6 @@ five differs from C by 1 LSB, never by more.
 Reset
 ~~~~~
 
-``rst_q_n`` clears the valid bits of the pipeline and the LANES = 1 sequencers, so the
-smoother emits nothing after the cycle in which the reset is registered. It clears none of
+``rst_q_n`` clears the valid bits of the pipeline and the LANES = 1 sequencers, so nothing
+that was in the pipeline when the reset was registered reaches the outputs. It clears none of
 the data registers or the stored flags.

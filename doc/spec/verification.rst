@@ -30,31 +30,41 @@ Runs
 ======================== ====================================================================== ================
 Run                      What it covers                                                         Guards
 ======================== ====================================================================== ================
-test=workload            one full sounding (C = 4, N = 256) at full rate with no stall, the     R1, issue case 4
+test=workload            one full sounding (C = 4, N = 256) at full rate with no stall, the     R1, C4
                          throughput figure and the power activity; at most 4.0 cycles a tone
-test=stalls              two soundings under random gaps in v_valid, in rpt_n_valid and in      R1
-                         rpt_s_ready, and gaps of 1 to 9 cycles inside tone packets
+test=stalls              four soundings under random gaps in v_valid, in rpt_n_valid and in     R1
+                         rpt_s_ready, with gaps of 1 to 9 cycles inside tone packets; the last
+                         two turn fast from tone to tone, or shrink to zero and carry zero
+                         columns
 test=stalls,seed=2       the same case with another stall pattern
-test=chains              C = 1 and C = 2 at 16 and 8 cycles a tone, and soundings at C = 1, 2   issue case 2
+test=chains              C = 1 and C = 2 at 16 and 8 cycles a tone, and soundings at C = 1, 2   C2
                          and 4 with v_valid gaps of 2 to 15 cycles between the beats of a tone
-test=hold                held tones at HOLD_LIMIT 7 and 3 (a run of held tones longer than the  R6, R7
-                         limit), swapped columns with zero correlation at HOLD_LIMIT 0 and 7,
-                         and a threshold of 0
-test=config              register writes between the tones of a sounding and during its         config rule
+test=hold                held tones on every chain at HOLD_LIMIT 7 and 3 (runs of held tones    R6, R7
+                         longer than the limit), swapped columns with zero correlation at
+                         HOLD_LIMIT 0 and 7, and a threshold of 0
+test=config              register writes between the tones of a sounding and during its         register rule
                          readout, which take effect at the next header
-test=malformed           each malformed input of the V stream section, each followed by a       malformed table
-                         sounding whose status bits report it
-test=short               a sounding closed after 1,000 of 1,024 tones, one closed after 3       R2
-                         tones (no complete row), one closed before any tone, then a full one
+test=malformed           each malformed input of the V stream section, inside and outside an    malformed table
+                         open sounding, and full-scale elements that saturate
+test=short               soundings closed by the next header after 1,000 of 1,024 tones, after  R2
+                         every remainder of the tone count modulo C, and before any tone;
+                         soundings of one tone a chain
 test=back_to_back        two full soundings back to back under a busy through stream, the gap   R9
                          between them and the restart of the stream after the readout
-test=merge               through traffic alone (the latency figure), then local packets of 1 to R3
+test=merge               through traffic alone (the latency figure), then local packets of 3 to R3
                          65 beats among through packets, with and without backpressure
-test=reset               rst_n alone inside a tone packet and during a readout, under through   R3, R8, issue
-                         traffic, with the registers back at their reset values afterwards      case 3
-test=bus_reset           bus_rst_n alone after 500 beats of a 1,025-beat local packet, and      R3, R8, issue
-                         again under through traffic alone                                      case 1
+test=reset               rst_n alone inside a tone packet, during a readout and while a         R3, R8, C3
+                         sounding closes, under through traffic, with the registers back at
+                         their reset values afterwards
+test=bus_reset           bus_rst_n alone after 500 beats of a 1,025-beat local packet, under    R3, R8, C1
+                         through traffic alone, and with the last two beats of a local packet
+                         inside the slices
 ======================== ====================================================================== ================
+
+R1 to R11 and C1 to C4 are the rows of the design review table. C1 is a bus reset alone during a
+readout, C2 a v_valid gap inside a tone packet, C3 the abort beat format and C4 the width of the
+aligner at LANES = 1. The bench never overrides LANES, and the workload run fails above four
+cycles a tone, which only LANES = 2 reaches.
 
 Every run also checks the reset rules at power-up and the rpt_s protocol, so R8 and the port
 rules are covered by all of them. The physical findings (R4, R5, R10, R11) are outside the
@@ -79,26 +89,26 @@ Bits  Stream word with bit 63 clear: one V beat
 A word with bit 63 set is a command to the bench, with its code in bits 62:56 and its argument in
 bits 55:0. The commands let a case place resets, traffic and measurements in the stream.
 
-=========== ==============================================================================
-Command     Meaning
-=========== ==============================================================================
-WAIT_LOCAL  hold the stream until the given number of report entries has been checked
-WAIT        hold the stream for the given number of cycles
-RESET       assert rst_n for the given number of cycles while the next beat is being taken;
-            that beat is lost with the rest of the link state
-BUS_RESET   assert bus_rst_n for the given number of cycles, either while both report ports
-            transfer, or while rpt_s transfers a beat inside a local packet
-V_STALL     percentage of cycles in which a new V beat is held back
-S_STALL     percentage of cycles with rpt_s_ready low
-N_STALL     percentage of cycles in which a new through beat is held back
-THROUGH     send the given number of through packets, each of 1 to the given length of beats
+============ ==============================================================================
+Command      Meaning
+============ ==============================================================================
+WAIT_LOCAL   hold the stream until the given number of report entries has been checked
+WAIT         hold the stream for the given number of cycles
+RESET        assert rst_n for the given number of cycles while the next beat is being taken;
+             that beat is lost with the rest of the link state
+BUS_RESET    assert bus_rst_n for the given number of cycles, either while both report ports
+             transfer, or while rpt_s transfers a beat inside a local packet
+V_STALL      percentage of cycles in which a new V beat is held back
+S_STALL      percentage of cycles with rpt_s_ready low
+N_STALL      percentage of cycles in which a new through beat is held back
+THROUGH      send the given number of through packets, each of 1 to the given length of beats
 WAIT_THROUGH hold the stream until every through packet has been sent and seen
-LATENCY     open or close the window in which the report bus latency is measured
-RATE        at the end, check the cycles a tone of a sounding against a bound
-FIGURE_RATE the same, and print the throughput figure
-GAP         at the end, check the gap after a sounding against bounds
-RESUME      at the end, check when the stream resumed after a local packet
-=========== ==============================================================================
+LATENCY      open or close the window in which the report bus latency is measured
+RATE         at the end, check the cycles a tone of a sounding against a bound
+FIGURE_RATE  the same, and print the throughput figure
+GAP          at the end, check the gap after a sounding against bounds
+RESUME       at the end, check when the stream resumed after a local packet
+============ ==============================================================================
 
 An expected entry holds the 96-bit beat in bits 95:0. Bit 96 marks the packets that a link reset
 may cut, bit 97 the abort beat that closes such a packet (never expected otherwise), and bit 103
@@ -115,13 +125,16 @@ from swapped columns, which are orthogonal to the reference, and the zero-correl
 the unit columns e1 e2 and e2 e1 on alternate tones.
 
 All bench inputs change at the falling edge of clk, so nothing races the rising edge or a gated
-clock. A source keeps valid and its data until the beat is taken. Random stalls come from a
-xorshift generator seeded by ``+seed``.
+clock. A source keeps valid and its data until the beat is taken, and changes the data to random
+values in every cycle in which valid is low. Random stalls come from a xorshift generator seeded
+by ``+seed``.
 
 Checks
 ~~~~~~
 
 * Every local report beat equals the model's, all 96 bits, in order.
+* Every output comes from a flop, so none may change between two rising edges. The bench samples
+  them at the falling edge, where its inputs change, and again a quarter period later.
 * Through packets carry their number and beat index. Every through beat at rpt_s must be the
   oldest one outstanding, so a lost, repeated, changed or reordered beat fails.
 * A packet is never split: once rpt_s starts a packet from one source, every beat up to its last
@@ -138,7 +151,9 @@ Checks
   the report that follows.
 * A local packet in readout when rst_n comes may be complete, may be a prefix of the model's
   packet closed by the abort beat (the header with bits 95, 94 and 36 set), or may be missing
-  when its header had not reached rpt_s. The next packet must then follow the model.
+  when its header had not reached rpt_s. At most two of its beats may be taken at rpt_s after the
+  registered reset falls, since no local beat enters the south slice after that. The next packet
+  must then follow the model.
 * After bus_rst_n, whatever was inside the slices is lost: through packets taken before the reset
   are dropped from the expectation and the north source starts a new packet. A local packet cut
   at rpt_s by the reset must come again whole.

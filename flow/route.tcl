@@ -1,0 +1,70 @@
+# Routing of cbf on M1 to M6: global route, antenna repair, repair on global-route parasitics,
+# detailed route
+source [file dirname [info script]]/common.tcl
+
+set build_dir $::env(CBF_BUILD)
+set sdc $::env(CBF_SDC)
+read_db $build_dir/cts.odb
+define_corners SS FF
+foreach corner {SS FF} {
+  foreach lib [corner_libs $corner] {
+    read_liberty -corner $corner $lib
+  }
+}
+source $platform_dir/liberty_suppressions.tcl
+set ::clock_tree_built 1
+read_constraints $sdc func $build_dir/route_sdc.log
+set_dont_use $dont_use_cells
+set_parasitics
+set block [ord::get_db_block]
+
+# Layers
+# M7 belongs to the chip and M8 and M9 to power, so nothing routes above M6. M1 serves pin access.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+
+# Global route
+# Capacity kept back on each layer, from the congestion map of the first global route: M2 and M3
+# carry the pin access and short hops of the dense west strip and fill first, M4 is cut by the
+# SRAMs' pins and obstructions, and M5 and M6 carry the long north-south and east-west runs
+# beside the grid's straps.
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4 0.25
+set_global_routing_layer_adjustment M5 0.20
+set_global_routing_layer_adjustment M6 0.20
+pin_access
+global_route -congestion_report_file $build_dir/route_congestion.rpt -verbose
+
+# Antennas
+# The kit's technology LEF gives no antenna rules, so this finds nothing on ASAP7; it stays so that
+# a rule added to the kit is repaired here.
+repair_antennas -ratio_margin 20
+check_antennas
+
+# Repair on global-route parasitics
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -hold -hold_margin 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/route_congestion_repair.rpt
+check_placement -verbose
+check_supplies
+estimate_parasitics -global_routing
+puts [format "route: at global route, worst setup slack %.1f ps, total %.1f ps, worst hold slack %.1f ps" \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+  [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+write_db $build_dir/global_route.odb
+
+# Detailed route
+detailed_route -output_drc $build_dir/route_drc.rpt -bottom_routing_layer M1 \
+  -top_routing_layer $max_routing_layer -verbose 1
+set violations 0
+if {[file exists $build_dir/route_drc.rpt]} {
+  set file [open $build_dir/route_drc.rpt r]
+  set violations [regexp -all -line {^violation type:} [read $file]]
+  close $file
+}
+puts "route: $violations detailed routing violations"
+write_db $build_dir/route.odb
