@@ -193,10 +193,13 @@ puts "cts: [dict size $report_flops] report port flops"
 # of branch are measured against the mean flop arrival: each clock gate with its flops (judged by
 # its report port flops where it has any), the report port flops on each leaf of the ungated
 # tree, and each SRAM buffer. An early branch gets a delay buffer in front of it; a late one moves
-# up to the net that feeds its driver, or loses the delay buffer that made it late. A branch that
-# would undo its last change is left as it stands, and rounds go on until every branch is within
-# 6 ps, a third of a delay buffer, or nothing changes.
+# up to the net that feeds its driver, or loses the delay buffer that made it late. A delay buffer
+# is never taken out in the round after it went in, and rounds go on until nothing changes.
+# A step is taken only where it brings the branch nearer the mean: a delay buffer adds about
+# 18 ps at SS, a level of the tree about 40 ps.
 set delay_buffer BUFx2_ASAP7_75t_L
+set delay_step 18.0
+set level_step 40.0
 set added 0
 set last_change {}
 for {set round 1} {$round <= 8} {incr round} {
@@ -245,17 +248,21 @@ for {set round 1} {$round <= 8} {incr round} {
 
   # Items: key, the pins to move, and the branch's offset from the mean
   set items {}
+  # A branch with report port flops is centred on them, midway between its earliest and latest.
+  proc centred {arrivals mean} {
+    return [expr {([tcl::mathfunc::min {*}$arrivals] + [tcl::mathfunc::max {*}$arrivals]) / 2 - $mean}]
+  }
   dict for {gate arrivals} $behind {
     if {[dict exists $behind_ports $gate]} {
-      set arrivals [dict get $behind_ports $gate]
+      set offset [centred [dict get $behind_ports $gate] $mean]
+    } else {
+      set offset [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $mean}]
     }
-    lappend items [list [$gate getName] [list [$gate findITerm CLK]] \
-      [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $mean}]]
+    lappend items [list [$gate getName] [list [$gate findITerm CLK]] $offset]
   }
   dict for {net entries} $leaf_ports {
     set driver [[$net getFirstOutput] getInst]
-    set arrivals [lmap entry $entries {lindex $entry 1}]
-    set offset [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $mean}]
+    set offset [centred [lmap entry $entries {lindex $entry 1}] $mean]
     if {[string match clkdelay_* [$driver getName]]} {
       lappend items [list [$driver getName] [list [$driver findITerm A]] $offset]
     } else {
@@ -278,15 +285,21 @@ for {set round 1} {$round <= 8} {incr round} {
   foreach item $items {
     lassign $item key pins offset
     set worst [expr {max($worst, abs($offset))}]
-    if {abs($offset) <= 6.0} {
-      continue
-    }
-    set change [expr {$offset < 0 ? "later" : "earlier"}]
-    if {[dict exists $last_change $key] && [dict get $last_change $key] ne $change} {
-      continue
-    }
     set net [[lindex $pins 0] getNet]
     set driver [$net getFirstOutput]
+    if {$offset < -$delay_step / 2} {
+      set change later
+    } elseif {$driver ne "NULL" && [string match clkdelay_* [[$driver getInst] getName]] \
+        && $offset > $delay_step / 2} {
+      set change earlier
+    } elseif {$offset > $level_step / 2} {
+      set change earlier
+    } else {
+      continue
+    }
+    if {[dict exists $last_change $key] && [dict get $last_change $key] eq "later" && $change eq "earlier"} {
+      continue
+    }
     if {$change eq "later"} {
       set name "clkdelay_${round}_$added"
       insert_clock_buffer $pins $net $delay_buffer $name
@@ -323,6 +336,8 @@ repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 10 -verbose
 detailed_placement
+global_connect
+global_connect
 check_placement -verbose
 check_supplies
 

@@ -96,6 +96,8 @@ if {[file exists $build_dir/eco_drc.rpt]} {
   close $file
 }
 puts "eco: $violations detailed routing violations"
+global_connect
+global_connect
 check_placement -verbose
 check_supplies
 write_db $build_dir/eco.odb

@@ -23,10 +23,11 @@ set block [ord::get_db_block]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 
 # Global route
-# Capacity kept back on each layer, from the congestion map of the first global route: M2 and M3
-# carry the pin access and short hops of the dense west strip and fill first, M4 is cut by the
-# SRAMs' pins and obstructions, and M5 and M6 carry the long north-south and east-west runs
-# beside the grid's straps.
+# Capacity kept back on each layer, from the congestion map of the first global route. M2 and M3
+# take the pin access and the short hops of the dense west strip and came out about half used,
+# while M4 (cut by the SRAMs' pins and obstructions), M5 and M6 stayed at 5 to 26%. Holding half
+# of M2 and a third of M3 back pushes the longer hops up to where the room is and leaves the
+# detailed router space for pin access.
 set_global_routing_layer_adjustment M2 0.50
 set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4 0.25
@@ -49,6 +50,8 @@ repair_timing -hold -hold_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/route_congestion_repair.rpt
+global_connect
+global_connect
 check_placement -verbose
 check_supplies
 estimate_parasitics -global_routing

@@ -354,6 +354,17 @@ def held_sounding(run: Run, chains: int, tones: int, held: range) -> None:
     run.tones(matrices)
 
 
+def held_last_sounding(run: Run, chains: int, tones: int) -> None:
+    """The last tone of every chain (and the one before it on chain 0) has swapped columns."""
+    matrices = sounding_tones(run.rng, chains, tones, drift=0.05)
+    for index in range(len(matrices)):
+        tone = index // chains
+        if tone == tones - 1 or (index % chains == 0 and tone == tones - 2):
+            matrices[index] = swapped(matrices[index])
+    run.header(chains, tones)
+    run.tones(matrices)
+
+
 def zero_correlation_sounding(run: Run, tones: int) -> None:
     """C = 1 with columns e1 e2 and e2 e1 on alternate tones: every correlation is zero."""
     run.header(1, tones)
@@ -374,6 +385,14 @@ def run_hold() -> Run:
     run.tones([unit_columns(0, 1)] + [unit_columns(1, 0)] * 11)
     run.config(ALIGN_THRESHOLD=0, HOLD_LIMIT=7)
     zero_correlation_sounding(run, 6)
+
+    # Held last tones, which the flush slots emit
+    run.config(ALIGN_THRESHOLD=THRESHOLD_HOLD, HOLD_LIMIT=7, SMOOTH_WEIGHT=3)
+    held_last_sounding(run, 4, 12)
+    held_last_sounding(run, 1, 5)
+    run.header(2, 8)
+    run.tones(sounding_tones(run.rng, 2, 8)[:13])
+    run.header(2, 4)
     return run
 
 
@@ -505,6 +524,16 @@ def run_merge() -> Run:
     run.command(S_STALL, 20)
     run.sounding(4, 16)
     run.sounding(1, 4)
+
+    # rpt_s_ready held low for a long time, with and without a local packet waiting
+    run.command(N_STALL, 0)
+    run.command(S_STALL, 100)
+    run.command(WAIT, 400)
+    run.command(S_STALL, 0)
+    run.sounding(2, 8)
+    run.command(S_STALL, 100)
+    run.command(WAIT, 300)
+    run.command(S_STALL, 10)
     run.command(WAIT_THROUGH)
     return run
 

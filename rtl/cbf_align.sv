@@ -1,8 +1,9 @@
-// Phase aligner. Each column is correlated with its chain's reference (r(t-1) from H, or the
-// held-reference register while the chain holds), the correlation is normalised to a unit
-// phasor with the reciprocal square root, and the column is rotated by the phasor's conjugate
-// and written to H[t mod 2]. The pipeline has a fixed depth: a beat read from H in cycle 0 is
-// written back in cycle 11, so a column's last write is 12 cycles after its first read.
+// Phase aligner. Each column is correlated with its chain's reference, the last accepted column
+// kept in the held-reference register, the correlation is normalised to a unit phasor with the
+// reciprocal square root, and the column is rotated by the phasor's conjugate and written to
+// H[t mod 2] and, when accepted, to the held-reference register. The pipeline has a fixed depth:
+// a beat whose reference is read in cycle 0 is written back in cycle 13, so a column's last write
+// is 14 cycles after its first read. H itself is read late, only for the smoother's side sum.
 module cbf_align (
   input  logic        clk,
   input  logic        rst_q_n,
@@ -31,7 +32,8 @@ module cbf_align (
   output logic [79:0] al_side
 );
 
-  localparam int LAST = 11;
+  localparam int LAST = 13;
+  localparam int READ = LAST - 3;
   localparam int LOOP_LIMIT = 16;
 
   // Beat pipeline, index = stage
@@ -42,37 +44,9 @@ module cbf_align (
   logic        first_q [1:LAST];
   logic        flush_q [1:LAST];
   logic        end_q   [1:LAST];
-  logic        held_q  [5:LAST];
-  logic [47:0] data_q  [1:10];
-  logic [79:0] side_q  [2:LAST];
+  logic        held_q  [6:LAST];
+  logic [47:0] data_q  [1:11];
 
-  // H read requests
-  logic        read_centre;
-  logic        read_left;
-  logic        h0_read_enable;
-  logic        h1_read_enable;
-  logic [5:0]  read_address;
-  logic [63:0] h0_read_data;
-  logic [63:0] h1_read_data;
-
-  assign read_centre = slot_valid && !slot_first;
-  assign read_left = read_centre && (slot_tone != 8'd1);
-  assign h0_read_enable = slot_tone[0] ? read_centre : read_left;
-  assign h1_read_enable = slot_tone[0] ? read_left : read_centre;
-  assign read_address = {2'b00, slot_chain, slot_beat};
-
-  // Hold state
-  logic [2:0]  hold_count [8];
-  logic [63:0] held_reference [16];
-  logic [63:0] held_word_q;
-  logic        use_held_q;
-
-  always_ff @(posedge clk) begin
-    held_word_q <= held_reference[{slot_chain, slot_beat}];
-    use_held_q <= (hold_count[{slot_chain, slot_beat[1]}] != 3'd0);
-  end
-
-  // Beat pipeline control
   always_ff @(posedge clk) begin
     if (!rst_q_n) begin
       for (int stage = 1; stage <= LAST; stage++) begin
@@ -105,29 +79,25 @@ module cbf_align (
       tone_q[stage] <= tone_q[stage - 1];
       beat_q[stage] <= beat_q[stage - 1];
     end
-    for (int stage = 2; stage <= 10; stage++) begin
+    for (int stage = 2; stage <= 11; stage++) begin
       data_q[stage] <= data_q[stage - 1];
-    end
-    for (int stage = 3; stage <= LAST; stage++) begin
-      side_q[stage] <= side_q[stage - 1];
     end
   end
 
-  // Stage 1: words from H, correlation products and side sum
-  // The file of r(t-1) is the one not written by tone t, so the parity of the tone picks it.
-  logic [63:0] centre_word;
-  logic [63:0] left_word;
-  logic [63:0] reference;
-  logic        tone_one;
-  logic [3:0]  centre_weight;
-  logic signed [27:0] product_q [8];
-  logic [79:0] side;
+  // Reference read, cycle 0
+  // The held-reference register is loaded with every accepted column, so while the hold count
+  // is zero it equals r(t-1) in H. It is therefore the reference of every column, and the loop
+  // does not pass through the register files.
+  logic [2:0]  hold_count [8];
+  logic [63:0] held_reference [16];
+  logic [63:0] reference_q;
 
-  assign centre_word = tone_q[1][0] ? h0_read_data : h1_read_data;
-  assign left_word = tone_q[1][0] ? h1_read_data : h0_read_data;
-  assign reference = use_held_q ? held_word_q : centre_word;
-  assign tone_one = (tone_q[1] == 8'd1);
-  assign centre_weight = {1'b1, flush_q[1] ? cfg_weight : 3'd0};
+  always_ff @(posedge clk) begin
+    reference_q <= held_reference[{slot_chain, slot_beat}];
+  end
+
+  // Stage 1: correlation products
+  logic signed [27:0] product_q [8];
 
   for (genvar element = 0; element < 2; element++) begin : g_correlate
     logic signed [15:0] reference_re;
@@ -135,8 +105,8 @@ module cbf_align (
     logic signed [11:0] value_re;
     logic signed [11:0] value_im;
 
-    assign reference_re = reference[32 * element +: 16];
-    assign reference_im = reference[32 * element + 16 +: 16];
+    assign reference_re = reference_q[32 * element +: 16];
+    assign reference_im = reference_q[32 * element + 16 +: 16];
     assign value_re = data_q[1][24 * element +: 12];
     assign value_im = data_q[1][24 * element + 12 +: 12];
 
@@ -148,75 +118,64 @@ module cbf_align (
     end
   end
 
-  for (genvar part = 0; part < 4; part++) begin : g_side
-    logic signed [15:0] left_part;
-    logic signed [15:0] centre_part;
-    logic signed [19:0] side_part;
-
-    // Tone 1 has no r(t-2), so the centre stands in; tone 0 has neither.
-    assign centre_part = first_q[1] ? 16'sd0 : centre_word[16 * part +: 16];
-    assign left_part = first_q[1] ? 16'sd0 : (tone_one ? centre_word[16 * part +: 16] : left_word[16 * part +: 16]);
-    assign side_part = left_part * $signed({1'b0, cfg_weight}) + centre_part * $signed({1'b0, centre_weight});
-    assign side[20 * part +: 20] = side_part;
-  end
-
-  always_ff @(posedge clk) begin
-    side_q[2] <= side;
-  end
-
   // Stage 2: column sum c, rounded to 2^-12
-  logic signed [30:0] beat_re;
-  logic signed [30:0] beat_im;
+  // Beat 0 adds the rounding constant and is kept as the partial sum, beat 1 adds the partial
+  // sum, so both beats share one adder tree.
+  logic signed [30:0] addend_re;
+  logic signed [30:0] addend_im;
   logic signed [30:0] partial_re_q;
   logic signed [30:0] partial_im_q;
   logic signed [30:0] column_re;
   logic signed [30:0] column_im;
-  logic signed [16:0] correlation_re_q [3:7];
-  logic signed [16:0] correlation_im_q [3:7];
+  logic signed [16:0] correlation_re_q [3:8];
+  logic signed [16:0] correlation_im_q [3:8];
 
-  assign beat_re = product_q[0] + product_q[1] + product_q[4] + product_q[5];
-  assign beat_im = product_q[2] - product_q[3] + product_q[6] - product_q[7];
-  assign column_re = beat_re + partial_re_q + 31'sd4096;
-  assign column_im = beat_im + partial_im_q + 31'sd4096;
+  assign addend_re = beat_q[2][0] ? partial_re_q : 31'sd4096;
+  assign addend_im = beat_q[2][0] ? partial_im_q : 31'sd4096;
+  assign column_re = product_q[0] + product_q[1] + product_q[4] + product_q[5] + addend_re;
+  assign column_im = product_q[2] - product_q[3] + product_q[6] - product_q[7] + addend_im;
 
   always_ff @(posedge clk) begin
     if (!beat_q[2][0]) begin
-      partial_re_q <= beat_re;
-      partial_im_q <= beat_im;
+      partial_re_q <= column_re;
+      partial_im_q <= column_im;
     end
     correlation_re_q[3] <= column_re[29:13];
     correlation_im_q[3] <= column_im[29:13];
-    for (int stage = 4; stage <= 7; stage++) begin
+    for (int stage = 4; stage <= 8; stage++) begin
       correlation_re_q[stage] <= correlation_re_q[stage - 1];
       correlation_im_q[stage] <= correlation_im_q[stage - 1];
     end
   end
 
-  // Stage 3: |c|^2 in units of 2^-24
+  // Stages 3 and 4: |c|^2 in units of 2^-24
+  // Each square is below 2^31 because their sum is (see Ranges in the specification).
   logic signed [33:0] square_re;
   logic signed [33:0] square_im;
-  logic [31:0]        magnitude;
+  logic [30:0]        square_re_q;
+  logic [30:0]        square_im_q;
   logic [31:0]        magnitude_q;
 
   assign square_re = correlation_re_q[3] * correlation_re_q[3];
   assign square_im = correlation_im_q[3] * correlation_im_q[3];
-  assign magnitude = square_re[31:0] + square_im[31:0];
 
   always_ff @(posedge clk) begin
-    magnitude_q <= magnitude;
+    square_re_q <= square_re[30:0];
+    square_im_q <= square_im[30:0];
+    magnitude_q <= square_re_q + square_im_q;
   end
 
-  // Stage 4: threshold, hold decision and hold count
+  // Stage 5: threshold, hold decision and hold count
   logic       column_valid;
   logic [2:0] column_index;
   logic       below_threshold;
   logic       held;
-  logic       unit_q [5:8];
+  logic       unit_q [6:9];
 
-  assign column_valid = valid_q[4] && beat_q[4][0] && !flush_q[4];
-  assign column_index = {chain_q[4], beat_q[4][1]};
+  assign column_valid = valid_q[5] && beat_q[5][0] && !flush_q[5];
+  assign column_index = {chain_q[5], beat_q[5][1]};
   assign below_threshold = (magnitude_q < {8'd0, cfg_threshold, 8'd0});
-  assign held = column_valid && !first_q[4] && below_threshold && (hold_count[column_index] < cfg_hold_limit);
+  assign held = column_valid && !first_q[5] && below_threshold && (hold_count[column_index] < cfg_hold_limit);
 
   always_ff @(posedge clk) begin
     if (!rst_q_n) begin
@@ -228,29 +187,29 @@ module cbf_align (
     end
   end
 
-  // The decision reaches beat 1 (entering stage 5) and beat 0 (entering stage 6) at once
+  // The decision reaches beat 1 (entering stage 6) and beat 0 (entering stage 7) at once
   always_ff @(posedge clk) begin
     if (!rst_q_n) begin
-      for (int stage = 5; stage <= LAST; stage++) begin
+      for (int stage = 6; stage <= LAST; stage++) begin
         held_q[stage] <= 1'b0;
       end
     end else begin
-      held_q[5] <= held;
-      held_q[6] <= beat_q[5][0] ? held_q[5] : held;
-      for (int stage = 7; stage <= LAST; stage++) begin
+      held_q[6] <= held;
+      held_q[7] <= beat_q[6][0] ? held_q[6] : held;
+      for (int stage = 8; stage <= LAST; stage++) begin
         held_q[stage] <= held_q[stage - 1];
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    unit_q[5] <= first_q[4] || (magnitude_q == 32'd0);
-    for (int stage = 6; stage <= 8; stage++) begin
+    unit_q[6] <= first_q[5] || (magnitude_q == 32'd0);
+    for (int stage = 7; stage <= 9; stage++) begin
       unit_q[stage] <= unit_q[stage - 1];
     end
   end
 
-  // Stages 4 to 6: reciprocal square root
+  // Stages 5 to 7: reciprocal square root
   logic [16:0] inverse;
   logic [3:0]  exponent;
   logic [3:0]  exponent_q;
@@ -262,20 +221,26 @@ module cbf_align (
     .e   (exponent)
   );
 
-  // Stage 7: c * y
-  logic signed [34:0] scaled_re_q;
-  logic signed [34:0] scaled_im_q;
+  // Stage 8: c * y
+  // The phasor takes at most bit 32 of the product, so the two top bits are not kept.
+  logic signed [34:0] scaled_re;
+  logic signed [34:0] scaled_im;
+  logic signed [32:0] scaled_re_q;
+  logic signed [32:0] scaled_im_q;
+
+  assign scaled_re = correlation_re_q[8] * $signed({1'b0, inverse});
+  assign scaled_im = correlation_im_q[8] * $signed({1'b0, inverse});
 
   always_ff @(posedge clk) begin
-    scaled_re_q <= correlation_re_q[7] * $signed({1'b0, inverse});
-    scaled_im_q <= correlation_im_q[7] * $signed({1'b0, inverse});
+    scaled_re_q <= scaled_re[32:0];
+    scaled_im_q <= scaled_im[32:0];
     exponent_q <= exponent;
   end
 
-  // Stage 8: phasor p in units of 2^-15, with the sums for the three-product rotation
+  // Stage 9: phasor p in units of 2^-15, with the sums for the three-product rotation
   logic [3:0]         shift;
-  logic signed [34:0] shifted_re;
-  logic signed [34:0] shifted_im;
+  logic signed [32:0] shifted_re;
+  logic signed [32:0] shifted_im;
   logic signed [17:0] rounded_re;
   logic signed [17:0] rounded_im;
   logic signed [16:0] phasor_re;
@@ -290,30 +255,30 @@ module cbf_align (
   assign shifted_im = scaled_im_q >>> shift;
   assign rounded_re = shifted_re[17:0] + 18'sd1;
   assign rounded_im = shifted_im[17:0] + 18'sd1;
-  assign phasor_re = unit_q[8] ? 17'sd32768 : rounded_re[17:1];
-  assign phasor_im = unit_q[8] ? 17'sd0 : rounded_im[17:1];
+  assign phasor_re = unit_q[9] ? 17'sd32768 : rounded_re[17:1];
+  assign phasor_im = unit_q[9] ? 17'sd0 : rounded_im[17:1];
 
   // The phasor must hold for both beats of the column, so only a valid beat 1 loads it
   always_ff @(posedge clk) begin
-    if (valid_q[8] && beat_q[8][0]) begin
+    if (valid_q[9] && beat_q[9][0]) begin
       phasor_re_q <= phasor_re;
       phasor_sum_q <= phasor_re + phasor_im;
       phasor_difference_q <= phasor_re - phasor_im;
     end
   end
 
-  // Stage 9: element sums for the rotation
+  // Stage 10: element sums for the rotation
   logic signed [12:0] data_sum_q [2];
 
   always_ff @(posedge clk) begin
-    data_sum_q[0] <= $signed(data_q[9][11:0]) + $signed(data_q[9][23:12]);
-    data_sum_q[1] <= $signed(data_q[9][35:24]) + $signed(data_q[9][47:36]);
+    data_sum_q[0] <= $signed(data_q[10][11:0]) + $signed(data_q[10][23:12]);
+    data_sum_q[1] <= $signed(data_q[10][35:24]) + $signed(data_q[10][47:36]);
   end
 
-  // Stage 10: rotation v * conj(p), rounded to 2^-14
+  // Stages 11 and 12: rotation v * conj(p), rounded to 2^-14
   // Three products per element: k1 = p.re (v.re + v.im), k2 = v.re (p.re + p.im) and
-  // k3 = v.im (p.re - p.im), then r.re = k1 - k3 and r.im = k1 - k2.
-  logic [63:0] aligned;
+  // k3 = v.im (p.re - p.im), then r.re = k1 - k3 and r.im = k1 - k2. The result is bits 27 to 12
+  // of each sum, so the products are kept modulo 2^28.
   logic [63:0] aligned_q;
 
   for (genvar element = 0; element < 2; element++) begin : g_rotate
@@ -322,25 +287,85 @@ module cbf_align (
     logic signed [29:0] product_1;
     logic signed [29:0] product_2;
     logic signed [29:0] product_3;
-    logic signed [29:0] rotated_re;
-    logic signed [29:0] rotated_im;
+    logic        [27:0] product_1_q;
+    logic        [27:0] product_2_q;
+    logic        [27:0] product_3_q;
+    logic        [27:0] rotated_re;
+    logic        [27:0] rotated_im;
 
-    assign value_re = data_q[10][24 * element +: 12];
-    assign value_im = data_q[10][24 * element + 12 +: 12];
+    assign value_re = data_q[11][24 * element +: 12];
+    assign value_im = data_q[11][24 * element + 12 +: 12];
     assign product_1 = phasor_re_q * data_sum_q[element];
     assign product_2 = value_re * phasor_sum_q;
     assign product_3 = value_im * phasor_difference_q;
-    assign rotated_re = product_1 - product_3 + 30'sd2048;
-    assign rotated_im = product_1 - product_2 + 30'sd2048;
-    assign aligned[32 * element +: 16] = rotated_re[27:12];
-    assign aligned[32 * element + 16 +: 16] = rotated_im[27:12];
+
+    always_ff @(posedge clk) begin
+      product_1_q <= product_1[27:0];
+      product_2_q <= product_2[27:0];
+      product_3_q <= product_3[27:0];
+    end
+
+    assign rotated_re = product_1_q - product_3_q + 28'd2048;
+    assign rotated_im = product_1_q - product_2_q + 28'd2048;
+
+    always_ff @(posedge clk) begin
+      aligned_q[32 * element +: 16] <= rotated_re[27:12];
+      aligned_q[32 * element + 16 +: 16] <= rotated_im[27:12];
+    end
   end
+
+  // Stages 10 to 12: side sum from H
+  // r(t-1) and r(t-2) are read three cycles before r(t) overwrites the older one. The file of
+  // r(t-1) is the one not written by tone t, so the parity of the tone picks it.
+  logic        read_centre;
+  logic        read_left;
+  logic        h0_read_enable;
+  logic        h1_read_enable;
+  logic [5:0]  read_address;
+  logic [63:0] h0_read_data;
+  logic [63:0] h1_read_data;
+  logic [63:0] centre_word_q;
+  logic [63:0] left_word_q;
+  logic        tone_one;
+  logic [79:0] side_q;
+
+  assign read_centre = valid_q[READ] && !first_q[READ];
+  assign read_left = read_centre && (tone_q[READ] != 8'd1);
+  assign h0_read_enable = tone_q[READ][0] ? read_centre : read_left;
+  assign h1_read_enable = tone_q[READ][0] ? read_left : read_centre;
+  assign read_address = {2'b00, chain_q[READ], beat_q[READ]};
 
   always_ff @(posedge clk) begin
-    aligned_q <= aligned;
+    centre_word_q <= tone_q[READ + 1][0] ? h0_read_data : h1_read_data;
+    left_word_q <= tone_q[READ + 1][0] ? h1_read_data : h0_read_data;
   end
 
-  // Stage 11: outputs, H write and held-reference load
+  assign tone_one = (tone_q[READ + 2] == 8'd1);
+
+  for (genvar part = 0; part < 4; part++) begin : g_side
+    logic signed [15:0] left_part;
+    logic signed [15:0] centre_part;
+    logic signed [19:0] side_part;
+
+    // Tone 1 has no r(t-2), so the centre stands in; tone 0 has neither.
+    assign centre_part = first_q[READ + 2] ? 16'sd0 : centre_word_q[16 * part +: 16];
+    assign left_part = first_q[READ + 2] ? 16'sd0 : (tone_one ? centre_word_q[16 * part +: 16] : left_word_q[16 * part +: 16]);
+
+    // a * L + 8 * C, plus a * C on a flush, as one row per weight bit in a single adder tree
+    always_comb begin
+      side_part = 20'(centre_part) <<< 3;
+      for (int position = 0; position < 3; position++) begin
+        side_part = side_part + (cfg_weight[position] ? 20'(left_part) <<< position : 20'sd0);
+        side_part = side_part + (cfg_weight[position] && flush_q[READ + 2] ? 20'(centre_part) <<< position : 20'sd0);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      side_q[20 * part +: 20] <= side_part;
+    end
+  end
+
+  // Stage 13: outputs, H write and held-reference load
   logic       write_enable;
   logic       h0_write_enable;
   logic       h1_write_enable;
@@ -374,8 +399,6 @@ module cbf_align (
   );
 
   // Held references, one gated group per chain, column and beat
-  // Every accepted column is loaded, so a group always holds the chain's last accepted column
-  // and is read only while the hold count is non-zero.
   for (genvar group = 0; group < 16; group++) begin : g_held
     logic        gated_clk;
     logic [63:0] word_q;
@@ -404,11 +427,11 @@ module cbf_align (
   assign al_held = held_q[LAST];
   assign al_sat = 1'b0;
   assign al_cur = aligned_q;
-  assign al_side = side_q[LAST];
+  assign al_side = side_q;
 
   // Loop checks
-  // A record of each column's first read is kept for LOOP_LIMIT cycles. The column's last write
-  // must find it, and no word may be read in the cycle in which its write lands.
+  // A record of each column's reference read is kept for LOOP_LIMIT cycles. The column's last
+  // write must find it, and no word of H may be read in the cycle in which its write lands.
   logic [11:0] read_record [1:LOOP_LIMIT];
   logic        read_seen [1:LOOP_LIMIT];
   logic        last_write;
@@ -420,7 +443,7 @@ module cbf_align (
         read_seen[age] <= 1'b0;
       end
     end else begin
-      read_seen[1] <= read_centre && !slot_beat[0];
+      read_seen[1] <= slot_valid && !slot_first && !slot_beat[0];
       for (int age = 2; age <= LOOP_LIMIT; age++) begin
         read_seen[age] <= read_seen[age - 1];
       end

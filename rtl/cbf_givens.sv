@@ -28,8 +28,8 @@ module cbf_givens #(
   output logic        ang_end
 );
 
-  localparam int LAST = 28;
-  localparam logic signed [16:0] UNIT_ONE = 17'sd32768;
+  localparam int LAST = 31;
+  localparam logic signed [14:0] UNIT_ONE = 15'sd8192;
 
   typedef struct packed {
     logic        valid;
@@ -98,6 +98,18 @@ module cbf_givens #(
     select_q <= select;
   end
 
+  // One clock gate for each grid phase, for the registers that load only in that phase
+  logic [3:0] phase_clk;
+
+  for (genvar k = 0; k < 4; k++) begin : g_phase_gate
+    cbf_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (phase == 2'(k)),
+      .test_enable (scan_en),
+      .gated_clk   (phase_clk[k])
+    );
+  end
+
   // Tone timeline: valid and saturation flags by cycle
   logic [LAST:0] tick;
   logic [LAST:0] saturation;
@@ -122,55 +134,64 @@ module cbf_givens #(
 
   always_ff @(posedge clk) begin
     case (phase)
-      2'd3: begin
-        {element_q, element_i} <= beat_in.data[31:0];
-        hold_1 <= beat_in.data[63:32];
-      end
-      2'd0: begin
-        {element_q, element_i} <= hold_1;
-        hold_2 <= beat_in.data[31:0];
-        hold_3 <= beat_in.data[63:32];
-      end
-      2'd1: begin
-        {element_q, element_i} <= hold_2;
-      end
-      default: begin
-        {element_q, element_i} <= hold_3;
-      end
+      2'd3: {element_q, element_i} <= beat_in.data[31:0];
+      2'd0: {element_q, element_i} <= hold_1;
+      2'd1: {element_q, element_i} <= hold_2;
+      default: {element_q, element_i} <= hold_3;
     endcase
+  end
+
+  always_ff @(posedge phase_clk[3]) begin
+    hold_1 <= beat_in.data[63:32];
+  end
+
+  always_ff @(posedge phase_clk[0]) begin
+    hold_2 <= beat_in.data[31:0];
+    hold_3 <= beat_in.data[63:32];
   end
 
   assign element_zero = element_i == 16'sd0 && element_q == 16'sd0;
 
-  // Column 2 elements, 2 b in units of 2^-15, and the tone's own fields
+  // Column 2 elements and the tone's own fields. The first stage keeps b3 whole for its phase,
+  // the later stages hold b rounded to units of 2^-13.
   logic [63:0] pair01_1;
   logic [63:0] pair23_1;
-  logic [63:0] pair01_2;
-  logic [63:0] pair23_2;
-  logic [31:0] b1_3;
-  logic [63:0] pair23_3;
-  tone_t       tone_stage [7];
+  logic [59:0] pair01_2;
+  logic [59:0] pair23_2;
+  logic [29:0] b1_3;
+  logic [59:0] pair23_3;
+  logic [59:0] pair_round;
+  logic [3:0]  pair_over;
+  tone_t       tone_stage [8];
 
-  always_ff @(posedge clk) begin
-    if (phase == 2'd1) begin
-      pair01_1 <= beat_in.data;
-      pair01_2 <= pair01_1;
-      b1_3 <= pair01_2[63:32];
-    end
-    if (phase == 2'd2) begin
-      pair23_1 <= beat_in.data;
-      pair23_2 <= pair23_1;
-      pair23_3 <= pair23_2;
-      tone_stage[0] <= '{beat_in.chain, beat_in.tone, beat_in.held, beat_in.last};
-      for (int s = 1; s < 7; s++) begin
-        tone_stage[s] <= tone_stage[s-1];
-      end
+  function automatic logic [14:0] halve(input logic [15:0] value, output logic over);
+    logic signed [16:0] sum;
+    sum = 17'($signed(value)) + 17'sd1;
+    over = sum > 17'sd32767;
+    return over ? 15'sd16383 : 15'(sum >>> 1);
+  endfunction
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      pair_round[15*k +: 15] = halve((phase == 2'd1) ? pair01_1[16*k +: 16] : pair23_1[16*k +: 16], pair_over[k]);
     end
   end
 
-  function automatic logic signed [16:0] double(input logic [15:0] value);
-    return {value, 1'b0};
-  endfunction
+  always_ff @(posedge phase_clk[1]) begin
+    pair01_1 <= beat_in.data;
+    pair01_2 <= pair_round;
+    b1_3 <= pair01_2[59:30];
+  end
+
+  always_ff @(posedge phase_clk[2]) begin
+    pair23_1 <= beat_in.data;
+    pair23_2 <= pair_round;
+    pair23_3 <= pair23_2;
+    tone_stage[0] <= '{beat_in.chain, beat_in.tone, beat_in.held, beat_in.last};
+    for (int s = 1; s < 8; s++) begin
+      tone_stage[s] <= tone_stage[s-1];
+    end
+  end
 
   // Energies n and running sums N (n in cycles 1 to 4, N in cycles 2 to 5)
   logic [31:0] energy;
@@ -232,8 +253,8 @@ module cbf_givens #(
     .e   (energy_e)
   );
 
-  function automatic logic [15:0] half(input logic [16:0] y);
-    return 16'((y + 17'd1) >> 1);
+  function automatic logic [14:0] short(input logic [16:0] y);
+    return 15'((y + 17'd2) >> 2);
   endfunction
 
   // Column 1 phases, cycles 4 to 7
@@ -276,53 +297,56 @@ module cbf_givens #(
   );
 
   // alpha_k = a_k / r_k: products in cycles 5 to 8, result in cycles 7 to 10
-  logic signed [31:0] alpha_product_re;
-  logic signed [31:0] alpha_product_im;
+  logic signed [30:0] alpha_product_re;
+  logic signed [30:0] alpha_product_im;
   logic [3:0]         alpha_e;
   logic               alpha_zero;
-  logic signed [16:0] alpha_re;
-  logic signed [16:0] alpha_im;
+  logic signed [14:0] alpha_re;
+  logic signed [14:0] alpha_im;
 
   always_ff @(posedge clk) begin
-    alpha_product_re <= $signed(element_d[5][15:0]) * $signed({1'b0, half(total_y)});
-    alpha_product_im <= $signed(element_d[5][31:16]) * $signed({1'b0, half(total_y)});
+    alpha_product_re <= $signed(element_d[5][15:0]) * $signed({1'b0, short(total_y)});
+    alpha_product_im <= $signed(element_d[5][31:16]) * $signed({1'b0, short(total_y)});
     alpha_e <= total_e;
     alpha_zero <= element_zero_d[5];
   end
 
-  function automatic logic signed [16:0] clamp_unit(input logic signed [32:0] value, output logic over);
-    over = value > 33'sd65535 || value < -33'sd65536;
-    if (value > 33'sd65535) begin
-      return 17'sd65535;
+  function automatic logic signed [14:0] clamp_unit(input logic signed [32:0] value, output logic over);
+    over = value > 33'sd16383 || value < -33'sd16384;
+    if (value > 33'sd16383) begin
+      return 15'sd16383;
     end
-    if (value < -33'sd65536) begin
-      return -17'sd65536;
+    if (value < -33'sd16384) begin
+      return -15'sd16384;
     end
-    return value[16:0];
+    return value[14:0];
   endfunction
 
+  // Shift first and add the half LSB after, which is the same as adding it first
   function automatic logic signed [32:0] round_right(input logic signed [32:0] value, input logic [4:0] shift);
+    logic signed [32:0] part;
     if (shift == 5'd0) begin
       return value;
     end
-    return (value + (33'sd1 <<< (shift - 5'd1))) >>> shift;
+    part = value >>> (shift - 5'd1);
+    return (part + 33'sd1) >>> 1;
   endfunction
 
   logic alpha_over_re;
   logic alpha_over_im;
-  logic signed [16:0] alpha_clamp_re;
-  logic signed [16:0] alpha_clamp_im;
+  logic signed [14:0] alpha_clamp_re;
+  logic signed [14:0] alpha_clamp_im;
 
   always_comb begin
-    alpha_clamp_re = clamp_unit(round_right(33'(alpha_product_re), 5'(4'd15 - alpha_e)), alpha_over_re);
-    alpha_clamp_im = clamp_unit(round_right(33'(alpha_product_im), 5'(4'd15 - alpha_e)), alpha_over_im);
+    alpha_clamp_re = clamp_unit(round_right(33'(alpha_product_re), 5'd16 - 5'(alpha_e)), alpha_over_re);
+    alpha_clamp_im = clamp_unit(round_right(33'(alpha_product_im), 5'd16 - 5'(alpha_e)), alpha_over_im);
   end
 
   // alpha_0 is one when element 0 is zero (cycle 6)
   always_ff @(posedge clk) begin
     if (phase == 2'd2 && alpha_zero) begin
       alpha_re <= UNIT_ONE;
-      alpha_im <= 17'sd0;
+      alpha_im <= 15'sd0;
     end else begin
       alpha_re <= alpha_clamp_re;
       alpha_im <= alpha_clamp_im;
@@ -330,29 +354,29 @@ module cbf_givens #(
   end
 
   // r_j = sqrt(N_j): mantissa in cycles 5 to 7, product 6 to 8, result 8 to 10
-  logic [15:0] root_top;
-  logic [15:0] root_half;
+  logic [14:0] root_top;
+  logic [14:0] root_short;
   logic [3:0]  root_e;
-  logic [30:0] root_product;
+  logic [29:0] root_product;
   logic [3:0]  root_e_2;
-  logic signed [16:0] root;
-  logic [63:0] root_shifted;
+  logic signed [14:0] root;
+  logic [31:0] root_shifted;
 
-  assign root_shifted = {32'd0, total_d[3]} << {total_e, 1'b0};
+  assign root_shifted = total_d[3] << {total_e, 1'b0};
 
   always_ff @(posedge clk) begin
-    root_top <= root_shifted[31:16];
-    root_half <= half(total_y);
+    root_top <= root_shifted[31:17];
+    root_short <= short(total_y);
     root_e <= total_e;
-    root_product <= 31'(root_top * root_half);
+    root_product <= root_top * root_short;
     root_e_2 <= root_e;
   end
 
-  logic signed [16:0] root_clamp;
+  logic signed [14:0] root_clamp;
   logic               root_clamp_over;
 
   always_comb begin
-    root_clamp = clamp_unit(round_right({2'b00, root_product}, 5'(5'd13 + 5'(root_e_2))), root_clamp_over);
+    root_clamp = clamp_unit(round_right({3'b000, root_product}, 5'd13 + 5'(root_e_2)), root_clamp_over);
   end
 
   always_ff @(posedge clk) begin
@@ -362,26 +386,26 @@ module cbf_givens #(
   // c_k = r_(k-1) / r_k: product in cycles 8 to 10, result in cycles 10 to 12
   logic [16:0] total_y_d [1:2];
   logic [3:0]  total_e_d [1:2];
-  logic [30:0] cos_product;
+  logic [28:0] cos_product;
   logic [3:0]  cos_e;
   logic        cos_zero;
-  logic signed [16:0] cos_value;
+  logic signed [14:0] cos_value;
 
   always_ff @(posedge clk) begin
     total_y_d[1] <= total_y;
     total_y_d[2] <= total_y_d[1];
     total_e_d[1] <= total_e;
     total_e_d[2] <= total_e_d[1];
-    cos_product <= 31'($unsigned(root[15:0]) * half(total_y_d[2]));
+    cos_product <= root[13:0] * short(total_y_d[2]);
     cos_e <= total_e_d[2];
     cos_zero <= total_zero_d[5];
   end
 
-  logic signed [16:0] cos_clamp;
+  logic signed [14:0] cos_clamp;
   logic               cos_clamp_over;
 
   always_comb begin
-    cos_clamp = clamp_unit(round_right({2'b00, cos_product}, 5'(5'd16 - 5'(cos_e))), cos_clamp_over);
+    cos_clamp = clamp_unit(round_right({4'b0000, cos_product}, 5'd15 - 5'(cos_e)), cos_clamp_over);
   end
 
   always_ff @(posedge clk) begin
@@ -393,68 +417,72 @@ module cbf_givens #(
   end
 
   // Coefficients held for the rotation engines
-  logic signed [16:0] alpha_1_re;
-  logic signed [16:0] alpha_1_im;
-  logic signed [16:0] alpha_2_re;
-  logic signed [16:0] alpha_2_im;
-  logic signed [16:0] alpha_3_re;
-  logic signed [16:0] alpha_3_im;
-  logic signed [16:0] cos_1;
-  logic signed [16:0] cos_2;
-  logic signed [16:0] cos_3;
+  logic signed [14:0] alpha_1_re;
+  logic signed [14:0] alpha_1_im;
+  logic signed [14:0] alpha_2_re;
+  logic signed [14:0] alpha_2_im;
+  logic signed [14:0] alpha_3_re;
+  logic signed [14:0] alpha_3_im;
+  logic signed [14:0] alpha_3_late_re;
+  logic signed [14:0] alpha_3_late_im;
+  logic signed [14:0] cos_1;
+  logic signed [14:0] cos_2;
+  logic signed [14:0] cos_3;
+  logic [29:0]        b3_4;
 
-  always_ff @(posedge clk) begin
-    case (phase)
-      2'd0: begin
-        {alpha_1_re, alpha_1_im} <= {alpha_re, alpha_im};
-        cos_3 <= cos_value;
-      end
-      2'd1: begin
-        {alpha_2_re, alpha_2_im} <= {alpha_re, alpha_im};
-      end
-      2'd2: begin
-        {alpha_3_re, alpha_3_im} <= {alpha_re, alpha_im};
-        cos_1 <= cos_value;
-      end
-      default: begin
-        cos_2 <= cos_value;
-      end
-    endcase
+  always_ff @(posedge phase_clk[0]) begin
+    {alpha_1_re, alpha_1_im} <= {alpha_re, alpha_im};
+    cos_3 <= cos_value;
   end
 
-  // Row along column 1: R_0 issued in cycle 7, R_1 in 10, R_2 in 12
-  logic signed [16:0] row_c;
-  logic signed [16:0] row_alpha_re;
-  logic signed [16:0] row_alpha_im;
-  logic signed [16:0] row_u_re;
-  logic signed [16:0] row_u_im;
-  logic signed [16:0] row_v_re;
-  logic signed [16:0] row_v_im;
-  logic signed [16:0] row_re;
-  logic signed [16:0] row_im;
+  always_ff @(posedge phase_clk[1]) begin
+    {alpha_2_re, alpha_2_im} <= {alpha_re, alpha_im};
+  end
+
+  always_ff @(posedge phase_clk[2]) begin
+    {alpha_3_re, alpha_3_im} <= {alpha_re, alpha_im};
+    {alpha_3_late_re, alpha_3_late_im} <= {alpha_3_re, alpha_3_im};
+    cos_1 <= cos_value;
+    b3_4 <= pair23_3[59:30];
+  end
+
+  always_ff @(posedge phase_clk[3]) begin
+    cos_2 <= cos_value;
+  end
+
+  // Row along column 1: R_0 selected in cycle 7, R_1 in 10, R_2 in 13 (results 3 cycles later)
+  logic signed [14:0] row_c;
+  logic signed [14:0] row_alpha_re;
+  logic signed [14:0] row_alpha_im;
+  logic signed [14:0] row_u_re;
+  logic signed [14:0] row_u_im;
+  logic signed [14:0] row_v_re;
+  logic signed [14:0] row_v_im;
+  logic signed [14:0] row_re;
+  logic signed [14:0] row_im;
   logic               row_over;
-  logic signed [16:0] row_0_re;
-  logic signed [16:0] row_0_im;
+  logic signed [14:0] row_0_re;
+  logic signed [14:0] row_0_im;
 
   always_comb begin
     case (phase)
       2'd3: begin
-        row_c = 17'sd0;
+        row_c = 15'sd0;
         row_alpha_re = alpha_re;
         row_alpha_im = alpha_im;
-        row_u_re = 17'sd0;
-        row_u_im = 17'sd0;
-        row_v_re = double(pair01_2[15:0]);
-        row_v_im = double(pair01_2[31:16]);
+        row_u_re = 15'sd0;
+        row_u_im = 15'sd0;
+        row_v_re = pair01_2[14:0];
+        row_v_im = pair01_2[29:15];
       end
       2'd2: begin
         row_c = cos_value;
         row_alpha_re = alpha_1_re;
         row_alpha_im = alpha_1_im;
-        row_u_re = row_0_re;
-        row_u_im = row_0_im;
-        row_v_re = double(b1_3[15:0]);
-        row_v_im = double(b1_3[31:16]);
+        row_u_re = row_re;
+        row_u_im = row_im;
+        row_v_re = b1_3[14:0];
+        row_v_im = b1_3[29:15];
       end
       default: begin
         row_c = cos_2;
@@ -462,8 +490,8 @@ module cbf_givens #(
         row_alpha_im = alpha_2_im;
         row_u_re = row_re;
         row_u_im = row_im;
-        row_v_re = double(pair23_3[15:0]);
-        row_v_im = double(pair23_3[31:16]);
+        row_v_re = pair23_3[14:0];
+        row_v_im = pair23_3[29:15];
       end
     endcase
   end
@@ -484,22 +512,20 @@ module cbf_givens #(
     .saturated (row_over)
   );
 
-  always_ff @(posedge clk) begin
-    if (phase == 2'd1) begin
-      {row_0_re, row_0_im} <= {row_re, row_im};
-    end
+  always_ff @(posedge phase_clk[2]) begin
+    {row_0_re, row_0_im} <= {row_re, row_im};
   end
 
-  // Rotated column 2: w_1 issued in cycle 11, w_2 in 12, w_3 in 14
-  logic signed [16:0] column_c;
-  logic signed [16:0] column_alpha_re;
-  logic signed [16:0] column_alpha_im;
-  logic signed [16:0] column_u_re;
-  logic signed [16:0] column_u_im;
-  logic signed [16:0] column_v_re;
-  logic signed [16:0] column_v_im;
-  logic signed [16:0] column_re;
-  logic signed [16:0] column_im;
+  // Rotated column 2: w_1 selected in cycle 11, w_2 in 13, w_3 in 16 (results 3 cycles later)
+  logic signed [14:0] column_c;
+  logic signed [14:0] column_alpha_re;
+  logic signed [14:0] column_alpha_im;
+  logic signed [14:0] column_u_re;
+  logic signed [14:0] column_u_im;
+  logic signed [14:0] column_v_re;
+  logic signed [14:0] column_v_im;
+  logic signed [14:0] column_re;
+  logic signed [14:0] column_im;
   logic               column_over;
 
   always_comb begin
@@ -508,26 +534,26 @@ module cbf_givens #(
         column_c = cos_1;
         column_alpha_re = alpha_1_re;
         column_alpha_im = alpha_1_im;
-        column_u_re = double(b1_3[15:0]);
-        column_u_im = double(b1_3[31:16]);
+        column_u_re = b1_3[14:0];
+        column_u_im = b1_3[29:15];
         column_v_re = row_0_re;
         column_v_im = row_0_im;
       end
-      2'd0: begin
+      2'd1: begin
         column_c = cos_2;
         column_alpha_re = alpha_2_re;
         column_alpha_im = alpha_2_im;
-        column_u_re = double(pair23_3[15:0]);
-        column_u_im = double(pair23_3[31:16]);
+        column_u_re = pair23_3[14:0];
+        column_u_im = pair23_3[29:15];
         column_v_re = row_re;
         column_v_im = row_im;
       end
       default: begin
         column_c = cos_3;
-        column_alpha_re = alpha_3_re;
-        column_alpha_im = alpha_3_im;
-        column_u_re = double(pair23_3[47:32]);
-        column_u_im = double(pair23_3[63:48]);
+        column_alpha_re = alpha_3_late_re;
+        column_alpha_im = alpha_3_late_im;
+        column_u_re = b3_4[14:0];
+        column_u_im = b3_4[29:15];
         column_v_re = row_re;
         column_v_im = row_im;
       end
@@ -550,29 +576,25 @@ module cbf_givens #(
     .saturated (column_over)
   );
 
-  // Column 2 energies: m_1, m_2, m_3 in cycles 14, 15, 17, and M = m_1 + m_2 in cycle 16
-  logic [31:0] row_energy;
-  logic [31:0] row_energy_1;
-  logic [31:0] both;
-  logic [33:0] row_energy_sum;
-  logic [32:0] both_sum;
-  logic [7:1]  row_energy_zero_d;
-  logic [7:1]  both_zero_d;
-
-  assign row_energy_sum = 34'(column_re * column_re) + 34'(column_im * column_im);
-  assign both_sum = {1'b0, row_energy_1} + {1'b0, row_energy};
+  // Column 2 energies: m_1, m_2, m_3 in cycles 15, 17, 20, and M = m_1 + m_2 in cycle 18
+  logic [28:0] row_energy;
+  logic [28:0] row_energy_1;
+  logic [29:0] both;
+  logic [6:1]  row_energy_zero_d;
+  logic [8:1]  both_zero_d;
 
   always_ff @(posedge clk) begin
-    row_energy <= (row_energy_sum > 34'hFFFF_FFFF) ? 32'hFFFF_FFFF : row_energy_sum[31:0];
-    both <= both_sum[32] ? 32'hFFFF_FFFF : both_sum[31:0];
-    if (phase == 2'd2) begin
-      row_energy_1 <= row_energy;
-    end
-    row_energy_zero_d <= {row_energy_zero_d[6:1], row_energy == 32'd0};
-    both_zero_d <= {both_zero_d[6:1], both == 32'd0};
+    row_energy <= 29'(column_re * column_re) + 29'(column_im * column_im);
+    both <= 30'(row_energy_1) + 30'(row_energy);
+    row_energy_zero_d <= {row_energy_zero_d[5:1], row_energy == 29'd0};
+    both_zero_d <= {both_zero_d[7:1], both == 30'd0};
   end
 
-  // Column 2 reciprocal roots in cycles 17 to 20
+  always_ff @(posedge phase_clk[3]) begin
+    row_energy_1 <= row_energy;
+  end
+
+  // Column 2 reciprocal roots in cycles 18, 20, 21 and 23
   logic [31:0] column_x;
   logic [16:0] column_y;
   logic [3:0]  column_e;
@@ -580,10 +602,12 @@ module cbf_givens #(
   logic [3:0]  rs_1_e;
   logic [16:0] rs_both_y;
   logic [3:0]  rs_both_e;
+  logic [16:0] rs_both_late_y;
+  logic [3:0]  rs_both_late_e;
   logic [16:0] rs_3_y;
   logic [3:0]  rs_3_e;
 
-  assign column_x = (phase == 2'd0) ? both : row_energy;
+  assign column_x = (phase == 2'd2) ? 32'(both) : 32'(row_energy);
 
   cbf_rsqrt u_rsqrt_column (
     .clk (clk),
@@ -592,16 +616,20 @@ module cbf_givens #(
     .e   (column_e)
   );
 
-  always_ff @(posedge clk) begin
-    case (phase)
-      2'd1: {rs_1_y, rs_1_e} <= {column_y, column_e};
-      2'd3: {rs_both_y, rs_both_e} <= {column_y, column_e};
-      2'd0: {rs_3_y, rs_3_e} <= {column_y, column_e};
-      default: ;
-    endcase
+  always_ff @(posedge phase_clk[2]) begin
+    {rs_1_y, rs_1_e} <= {column_y, column_e};
   end
 
-  // Column 2 tilts: psi32 operands in cycle 18, psi42 in cycle 23
+  always_ff @(posedge phase_clk[1]) begin
+    {rs_both_y, rs_both_e} <= {column_y, column_e};
+    {rs_both_late_y, rs_both_late_e} <= {rs_both_y, rs_both_e};
+  end
+
+  always_ff @(posedge phase_clk[3]) begin
+    {rs_3_y, rs_3_e} <= {column_y, column_e};
+  end
+
+  // Column 2 tilts: psi32 operands in cycle 20, psi42 in cycle 26
   logic [16:0] last_over_y;
   logic [3:0]  last_over_e;
   logic        last_over_zero;
@@ -612,17 +640,17 @@ module cbf_givens #(
   logic signed [17:0] last_y;
 
   always_comb begin
-    if (phase == 2'd2) begin
+    if (phase == 2'd0) begin
       last_over_y = rs_1_y;
       last_over_e = rs_1_e;
-      last_over_zero = row_energy_zero_d[4];
+      last_over_zero = row_energy_zero_d[5];
       last_under_y = column_y;
       last_under_e = column_e;
       last_under_zero = row_energy_zero_d[3];
     end else begin
-      last_over_y = rs_both_y;
-      last_over_e = rs_both_e;
-      last_over_zero = both_zero_d[7];
+      last_over_y = rs_both_late_y;
+      last_over_e = rs_both_late_e;
+      last_over_zero = both_zero_d[8];
       last_under_y = rs_3_y;
       last_under_e = rs_3_e;
       last_under_zero = row_energy_zero_d[6];
@@ -641,13 +669,13 @@ module cbf_givens #(
     .y          (last_y)
   );
 
-  // omega_1 in cycle 13, omega_2 in 14, psi32 in 19, psi42 in 24
+  // omega_1 in cycle 14, omega_2 in 16, psi32 in 21, psi42 in 27
   logic signed [17:0] late_x;
   logic signed [17:0] late_y;
   logic [12:0]        late_angle;
 
-  assign late_x = (phase == 2'd1 || phase == 2'd2) ? 18'(column_re) : last_x;
-  assign late_y = (phase == 2'd1 || phase == 2'd2) ? 18'(column_im) : last_y;
+  assign late_x = (phase == 2'd2 || phase == 2'd0) ? 18'(column_re) : last_x;
+  assign late_y = (phase == 2'd2 || phase == 2'd0) ? 18'(column_im) : last_y;
 
   cbf_atan u_atan_late (
     .clk   (clk),
@@ -679,10 +707,11 @@ module cbf_givens #(
   logic [6:0]  psi41;
   logic [8:0]  phi22;
   logic [8:0]  phi32;
+  logic [6:0]  psi32;
   logic [40:0] word_1;
   logic [47:0] word_2;
-  logic [65:0] word_3;
-  logic [72:0] word_4;
+  logic [56:0] word_3;
+  logic [65:0] word_4;
   logic [72:0] word_5;
 
   assign delta_0 = element_zero_d[7] ? 13'd0 : 13'(theta_0 - theta);
@@ -693,39 +722,39 @@ module cbf_givens #(
   assign carried_1 = total_zero_d[7] && !element_zero_d[8];
   assign carried_2 = total_zero_d[6] && !element_zero_d[7];
 
-  always_ff @(posedge clk) begin
-    case (phase)
-      2'd0: begin
-        theta_0 <= theta;
-        psi41 <= psi_code(middle_angle);
-      end
-      2'd1: begin
-        theta_1 <= theta;
-        offset_1[0] <= 13'(delta_1_q + middle_angle + (carried_1 ? theta_3_q : 13'd0));
-        offset_2[0] <= 13'(delta_2_q + middle_angle + (carried_2 ? theta_3_q : 13'd0));
-        offset_1[1] <= offset_1[0];
-        offset_2[1] <= offset_2[0];
-        offset_1[2] <= offset_1[1];
-        offset_2[2] <= offset_2[1];
-        phi22 <= row_energy_zero_d[3] ? 9'd0 : 9'((late_angle - offset_1[1]) >> 4);
-      end
-      2'd2: begin
-        theta_2 <= theta;
-        psi21 <= psi_code(middle_angle);
-        phi32 <= row_energy_zero_d[3] ? 9'd0 : 9'((late_angle - offset_2[2]) >> 4);
-      end
-      default: begin
-        phi_column_1 <= {delta_2[12:4], delta_1[12:4], delta_0[12:4]};
-        delta_1_q <= delta_1;
-        delta_2_q <= delta_2;
-        theta_3_q <= theta;
-        word_1 <= {psi_code(middle_angle), psi21, phi_column_1[26:0]};
-        word_2 <= {psi41, word_1};
-        word_3 <= {phi32, phi22, word_2};
-        word_4 <= {psi_code(late_angle), word_3};
-        word_5 <= word_4;
-      end
-    endcase
+  always_ff @(posedge phase_clk[0]) begin
+    theta_0 <= theta;
+    psi41 <= psi_code(middle_angle);
+    phi32 <= row_energy_zero_d[3] ? 9'd0 : 9'((late_angle - offset_2[2]) >> 4);
+  end
+
+  always_ff @(posedge phase_clk[1]) begin
+    theta_1 <= theta;
+    offset_1[0] <= 13'(delta_1_q + middle_angle + (carried_1 ? theta_3_q : 13'd0));
+    offset_2[0] <= 13'(delta_2_q + middle_angle + (carried_2 ? theta_3_q : 13'd0));
+    offset_1[1] <= offset_1[0];
+    offset_2[1] <= offset_2[0];
+    offset_1[2] <= offset_1[1];
+    offset_2[2] <= offset_2[1];
+    psi32 <= psi_code(late_angle);
+  end
+
+  always_ff @(posedge phase_clk[2]) begin
+    theta_2 <= theta;
+    psi21 <= psi_code(middle_angle);
+    phi22 <= row_energy_zero_d[3] ? 9'd0 : 9'((late_angle - offset_1[2]) >> 4);
+  end
+
+  always_ff @(posedge phase_clk[3]) begin
+    phi_column_1 <= {delta_2[12:4], delta_1[12:4], delta_0[12:4]};
+    delta_1_q <= delta_1;
+    delta_2_q <= delta_2;
+    theta_3_q <= theta;
+    word_1 <= {psi_code(middle_angle), psi21, phi_column_1[26:0]};
+    word_2 <= {psi41, word_1};
+    word_3 <= {phi22, word_2};
+    word_4 <= {phi32, word_3};
+    word_5 <= {psi32, word_4};
   end
 
   // Saturation events, each in the cycle of its tone
@@ -736,17 +765,17 @@ module cbf_givens #(
     event_at[2] = beat_in.sat | total_over;
     event_at[3] = total_over;
     event_at[4] = total_over;
-    event_at[6] = alpha_over_re | alpha_over_im;
+    event_at[5] = |pair_over;
+    event_at[6] = alpha_over_re | alpha_over_im | (|pair_over);
     event_at[7] = alpha_over_re | alpha_over_im | root_clamp_over;
     event_at[8] = alpha_over_re | alpha_over_im | root_clamp_over;
-    event_at[9] = alpha_over_re | alpha_over_im | root_clamp_over | cos_clamp_over | row_over;
-    event_at[10] = cos_clamp_over;
+    event_at[9] = alpha_over_re | alpha_over_im | root_clamp_over | cos_clamp_over;
+    event_at[10] = cos_clamp_over | row_over;
     event_at[11] = cos_clamp_over;
-    event_at[12] = row_over;
-    event_at[13] = column_over | row_energy_sum > 34'hFFFF_FFFF;
-    event_at[14] = row_over | column_over | row_energy_sum > 34'hFFFF_FFFF;
-    event_at[15] = both_sum[32];
-    event_at[16] = column_over | row_energy_sum > 34'hFFFF_FFFF;
+    event_at[13] = row_over;
+    event_at[14] = column_over;
+    event_at[16] = row_over | column_over;
+    event_at[19] = column_over;
     for (int t = 0; t <= LAST; t++) begin
       if (2'(t) != phase) begin
         event_at[t] = 1'b0;
@@ -754,18 +783,19 @@ module cbf_givens #(
     end
   end
 
-  // Outputs in cycle 29
+  // Outputs in cycle 32
   always_ff @(posedge clk) begin
     if (!rst_q_n) begin
       ang_valid <= 1'b0;
     end else begin
       ang_valid <= tick[LAST];
     end
-    if (phase == 2'd0) begin
-      ang_word <= {psi_code(late_angle), word_5};
-      ang_sat <= saturation[LAST];
-      {ang_chain, ang_tone, ang_held, ang_end} <= tone_stage[6];
-    end
+  end
+
+  always_ff @(posedge phase_clk[3]) begin
+    ang_word <= {psi_code(late_angle), word_5};
+    ang_sat <= saturation[LAST];
+    {ang_chain, ang_tone, ang_held, ang_end} <= tone_stage[7];
   end
 
 endmodule

@@ -21,12 +21,12 @@ module cbf_givens_ratio (
   assign under_shift = (under_e >= over_e) ? 4'd0 : 4'(over_e - under_e);
 
   function automatic logic [16:0] round_down(input logic [16:0] value, input logic [3:0] shift);
-    logic [17:0] sum;
+    logic [17:0] part;
     if (shift == 4'd0) begin
       return value;
     end
-    sum = {1'b0, value} + (18'd1 << (shift - 4'd1));
-    return 17'(sum >> shift);
+    part = {1'b0, value >> (shift - 4'd1)} + 18'd1;
+    return 17'(part >> 1);
   endfunction
 
   assign over_aligned = round_down(over_y, over_shift);

@@ -14,6 +14,7 @@ module cbf_rsqrt (
   logic [31:0] shift_8;
   logic [31:0] shift_4;
   logic [3:0]  pairs;
+  logic [15:0] mantissa;
 
   assign pairs[3] = (x[31:16] == 16'd0);
   assign shift_16 = pairs[3] ? {x[15:0], 16'd0} : x;
@@ -22,56 +23,75 @@ module cbf_rsqrt (
   assign pairs[1] = (shift_8[31:28] == 4'd0);
   assign shift_4 = pairs[1] ? {shift_8[27:0], 4'd0} : shift_8;
   assign pairs[0] = (shift_4[31:30] == 2'd0);
+  assign mantissa = pairs[0] ? shift_4[29:14] : shift_4[31:16];
 
-  logic [15:0] mantissa_q;
-  logic [3:0]  e_1_q;
-
-  always_ff @(posedge clk) begin
-    mantissa_q <= pairs[0] ? shift_4[29:14] : shift_4[31:16];
-    e_1_q <= pairs;
-  end
-
-  // Segment coefficients and inner sum
-  // t1 = b1 - floor(d * a2 / 2^10) is formed as floor((b1 * 2^10 + 1023 - d * a2) / 2^10), so the
-  // product and the subtraction share one carry-propagate adder.
+  // Segment coefficients
   logic [19:0] a0;
   logic [14:0] b1;
   logic [10:0] a2;
-  logic [9:0]  offset;
-  logic [24:0] inner_total;
 
   cbf_rsqrt_table u_table (
-    .segment (mantissa_q[15:10]),
+    .segment (mantissa[15:10]),
     .a0      (a0),
     .b1      (b1),
     .a2      (a2)
   );
 
-  assign offset = mantissa_q[9:0];
-  assign inner_total = {b1, 10'd1023} - offset * a2;
+  logic [19:0] a0_1_q;
+  logic [14:0] b1_q;
+  logic [10:0] a2_q;
+  logic [9:0]  offset_1_q;
+  logic [3:0]  e_1_q;
 
-  logic [19:0] a0_q;
+  always_ff @(posedge clk) begin
+    a0_1_q <= a0;
+    b1_q <= b1;
+    a2_q <= a2;
+    offset_1_q <= mantissa[9:0];
+    e_1_q <= pairs;
+  end
+
+  // Inner sum
+  // t1 = b1 - floor(d * a2 / 2^10) is formed as floor((b1 * 2^10 + 1023 - d * a2) / 2^10). The
+  // product is written as one shifted row per offset bit, so that synthesis builds a single
+  // carry-save tree for the product and the sum. A `*` would become a Booth multiplier with a
+  // carry-propagate adder of its own ahead of the subtraction.
+  logic [24:0] inner_total;
+
+  always_comb begin
+    inner_total = {b1_q, 10'd1023};
+    for (int position = 0; position < 10; position++) begin
+      inner_total = inner_total - (offset_1_q[position] ? 25'(a2_q) << position : 25'd0);
+    end
+  end
+
+  logic [19:0] a0_2_q;
   logic [14:0] inner_sum_q;
-  logic [9:0]  offset_q;
+  logic [9:0]  offset_2_q;
   logic [3:0]  e_2_q;
 
   always_ff @(posedge clk) begin
-    a0_q <= a0;
+    a0_2_q <= a0_1_q;
     inner_sum_q <= inner_total[24:10];
-    offset_q <= offset;
+    offset_2_q <= offset_1_q;
     e_2_q <= e_1_q;
   end
 
-  // Outer product and rounding
-  // y = floor((a0 - floor(d * t1 / 2^10) + 7) / 2^4) in one adder, where 7 is the half LSB (8)
+  // Outer sum and rounding
+  // y = floor((a0 - floor(d * t1 / 2^10) + 7) / 2^4) in one tree, where 7 is the half LSB (8)
   // plus the compensation constant (-1). The generator proves that y stays in [2^15, 2^16] for
   // every mantissa, so it needs no clamp.
-  logic [30:0] total;
+  logic [30:0] outer_total;
 
-  assign total = {1'b0, a0_q, 10'd0} + 31'd8191 - offset_q * inner_sum_q;
+  always_comb begin
+    outer_total = {1'b0, a0_2_q, 10'd0} + 31'd8191;
+    for (int position = 0; position < 10; position++) begin
+      outer_total = outer_total - (offset_2_q[position] ? 31'(inner_sum_q) << position : 31'd0);
+    end
+  end
 
   always_ff @(posedge clk) begin
-    y <= total[30:14];
+    y <= outer_total[30:14];
     e <= e_2_q;
   end
 

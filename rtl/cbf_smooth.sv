@@ -34,41 +34,17 @@ module cbf_smooth #(
 
   localparam int PARTS = 2 * LANES;
   localparam int STEPS = 4 / LANES;
-  localparam int DELAY = 4 + STEPS;
+  localparam int SQUARE_STAGES = (LANES == 1) ? 0 : 1;
+  localparam int SQUARE_ROWS = (LANES == 1) ? 10 : 2;
+  localparam int DELAY = 4 + SQUARE_STAGES + STEPS;
 
   typedef struct packed {
     logic [1:0] chain;
     logic [7:0] tone;
-    logic [1:0] beat;
     logic       last;
     logic       held;
     logic       saturated;
-  } tone_info_t;
-
-  // Flags of each chain's previous tone
-  logic [3:0] chain_held_q;
-  logic [3:0] chain_saturated_q;
-  logic       slot_held_q;
-  logic       slot_saturated_q;
-  logic       previous_held;
-  logic       previous_saturated;
-
-  assign previous_held = (al_beat == 2'd0) ? chain_held_q[al_chain] : slot_held_q;
-  assign previous_saturated = (al_beat == 2'd0) ? chain_saturated_q[al_chain] : slot_saturated_q;
-
-  always_ff @(posedge clk) begin
-    slot_held_q <= previous_held;
-    slot_saturated_q <= previous_saturated;
-    if (al_valid && !al_flush) begin
-      if (al_beat == 2'd0) begin
-        chain_held_q[al_chain] <= al_held;
-        chain_saturated_q[al_chain] <= al_sat;
-      end else begin
-        chain_held_q[al_chain] <= chain_held_q[al_chain] | al_held;
-        chain_saturated_q[al_chain] <= chain_saturated_q[al_chain] | al_sat;
-      end
-    end
-  end
+  } tone_tag_t;
 
   // Slot timing that the pipeline relies on: four beats in consecutive cycles, and at
   // LANES = 1 at least 8 cycles from one slot to the next
@@ -94,23 +70,104 @@ module cbf_smooth #(
     end
   end
 
+  // Input registers
+  // The aligner's outputs come from the far side of the macro, so they are registered here
+  // before any arithmetic. The weight is cleared on a flush slot, which has no r(t).
+  logic        in_valid_q;
+  logic [1:0]  in_chain_q;
+  logic [7:0]  in_tone_q;
+  logic [1:0]  in_beat_q;
+  logic        in_first_q;
+  logic        in_flush_q;
+  logic        in_end_q;
+  logic        in_held_q;
+  logic        in_sat_q;
+  logic [2:0]  in_weight_q;
+  logic [63:0] in_cur_q;
+  logic [79:0] in_side_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_q_n) begin
+      in_valid_q <= 1'b0;
+    end else begin
+      in_valid_q <= al_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    in_chain_q <= al_chain;
+    in_tone_q <= al_tone;
+    in_beat_q <= al_beat;
+    in_first_q <= al_first;
+    in_flush_q <= al_flush;
+    in_end_q <= al_end;
+    in_held_q <= al_held;
+    in_sat_q <= al_sat;
+    in_weight_q <= al_flush ? 3'd0 : cfg_weight;
+    in_cur_q <= al_cur;
+    in_side_q <= al_side;
+  end
+
+  // Flags of each chain's previous tone
+  logic [3:0] chain_held_q;
+  logic [3:0] chain_saturated_q;
+  logic       slot_held_q;
+  logic       slot_saturated_q;
+  logic       previous_held;
+  logic       previous_saturated;
+
+  assign previous_held = (in_beat_q == 2'd0) ? chain_held_q[in_chain_q] : slot_held_q;
+  assign previous_saturated = (in_beat_q == 2'd0) ? chain_saturated_q[in_chain_q] : slot_saturated_q;
+
+  always_ff @(posedge clk) begin
+    slot_held_q <= previous_held;
+    slot_saturated_q <= previous_saturated;
+    if (in_valid_q && !in_flush_q) begin
+      if (in_beat_q == 2'd0) begin
+        chain_held_q[in_chain_q] <= in_held_q;
+        chain_saturated_q[in_chain_q] <= in_sat_q;
+      end else begin
+        chain_held_q[in_chain_q] <= chain_held_q[in_chain_q] | in_held_q;
+        chain_saturated_q[in_chain_q] <= chain_saturated_q[in_chain_q] | in_sat_q;
+      end
+    end
+  end
+
   // Smoothed sum, rounding and clamp
+  // s = side + a * R + 4 is summed in carry-save form first, from the side sum and the three
+  // shifted copies of R that the weight bits select.
   logic signed [16:0] scaled [4];
   logic [3:0]         clamped;
 
   for (genvar part = 0; part < 4; part++) begin : g_front
-    logic signed [19:0] side;
-    logic signed [15:0] current;
-    logic signed [19:0] weighted;
-    logic signed [20:0] total;
+    logic signed [20:0] side;
+    logic signed [20:0] current;
+    logic [4:0][20:0]   rows;
+    logic [20:0]        sum;
+    logic [20:0]        carry;
+    logic [20:0]        total;
     logic signed [17:0] rounded;
     logic               above;
     logic               below;
 
-    assign side = al_side[20 * part +: 20];
-    assign current = al_cur[16 * part +: 16];
-    assign weighted = al_flush ? 20'sd0 : $signed({1'b0, cfg_weight}) * current;
-    assign total = 21'(side) + 21'(weighted) + 21'sd4;
+    assign side = 21'($signed(in_side_q[20 * part +: 20]));
+    assign current = 21'($signed(in_cur_q[16 * part +: 16]));
+    assign rows[0] = side;
+    assign rows[1] = in_weight_q[0] ? current : 21'd0;
+    assign rows[2] = in_weight_q[1] ? current <<< 1 : 21'd0;
+    assign rows[3] = in_weight_q[2] ? current <<< 2 : 21'd0;
+    assign rows[4] = 21'd4;
+
+    cbf_smooth_compress #(
+      .ROWS  (5),
+      .WIDTH (21)
+    ) u_compress (
+      .rows  (rows),
+      .sum   (sum),
+      .carry (carry)
+    );
+
+    assign total = sum + carry;
     assign rounded = total[20:3];
     assign above = (rounded > 18'sd65535);
     assign below = (rounded < -18'sd65535);
@@ -128,7 +185,7 @@ module cbf_smooth #(
   end
 
   logic               front_valid_q;
-  tone_info_t         front_info_q;
+  logic [1:0]         front_beat_q;
   logic signed [16:0] front_scaled_q [4];
   logic               front_clamped_q;
 
@@ -136,32 +193,61 @@ module cbf_smooth #(
     if (!rst_q_n) begin
       front_valid_q <= 1'b0;
     end else begin
-      front_valid_q <= al_valid & ~al_first;
+      front_valid_q <= in_valid_q & ~in_first_q;
     end
   end
 
   always_ff @(posedge clk) begin
-    front_info_q.chain <= al_chain;
-    front_info_q.tone <= al_tone - 8'd1;
-    front_info_q.beat <= al_beat;
-    front_info_q.last <= al_end;
-    front_info_q.held <= previous_held;
-    front_info_q.saturated <= previous_saturated;
+    front_beat_q <= in_beat_q;
     front_scaled_q <= scaled;
     front_clamped_q <= |clamped;
   end
 
+  // Tone tags
+  // The tag of an output tone is the same on all its steps, so it is kept once per slot in a
+  // four-entry file, written on beat 0 and read while the slot passes the products. A tag is
+  // read at most 12 cycles after it is written at LANES = 2 (20 at LANES = 1), and slots come
+  // at least 4 (8) cycles apart, so four entries suffice. The pointers have one bit more than
+  // the index so that the assertion below can tell a full file from an empty one.
+  logic       tag_write;
+  tone_tag_t  tag_entry [4];
+  logic [2:0] tag_write_q;
+  logic [2:0] tag_read_q;
+
+  assign tag_write = in_valid_q & ~in_first_q & (in_beat_q == 2'd0);
+
+  for (genvar entry = 0; entry < 4; entry++) begin : g_tag
+    logic      tag_clock;
+    tone_tag_t tag_q;
+
+    cbf_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (tag_write && tag_write_q[1:0] == 2'(entry)),
+      .test_enable (scan_en),
+      .gated_clk   (tag_clock)
+    );
+
+    always_ff @(posedge tag_clock) begin
+      tag_q.chain <= in_chain_q;
+      tag_q.tone <= in_tone_q - 8'd1;
+      tag_q.last <= in_end_q;
+      tag_q.held <= previous_held;
+      tag_q.saturated <= previous_saturated;
+    end
+
+    assign tag_entry[entry] = tag_q;
+  end
+
+
   // Lane stream of PARTS components a cycle, tagged with the index of its first element
   logic                         lane_valid_q;
-  tone_info_t                   lane_info_q;
   logic [2:0]                   lane_position_q;
   logic [PARTS-1:0][16:0]       lane_scaled_q;
   logic                         lane_clamped_q;
 
   if (LANES == 2) begin : g_lanes_beat
     assign lane_valid_q = front_valid_q;
-    assign lane_info_q = front_info_q;
-    assign lane_position_q = {front_info_q.beat, 1'b0};
+    assign lane_position_q = {front_beat_q, 1'b0};
     assign lane_clamped_q = front_clamped_q;
     for (genvar part = 0; part < 4; part++) begin : g_part
       assign lane_scaled_q[part] = front_scaled_q[part];
@@ -169,30 +255,26 @@ module cbf_smooth #(
   end else begin : g_lanes_element
     // Slot buffer, one entry per beat
     logic signed [16:0] entry_scaled [4][4];
-    tone_info_t         entry_info [4];
     logic               entry_clamped [4];
 
     for (genvar entry = 0; entry < 4; entry++) begin : g_entry
       logic               entry_clock;
       logic signed [16:0] scaled_q [4];
-      tone_info_t         info_q;
       logic               clamped_q;
 
       cbf_clock_gate u_gate (
         .clk         (clk),
-        .enable      (front_valid_q && front_info_q.beat == 2'(entry)),
+        .enable      (front_valid_q && front_beat_q == 2'(entry)),
         .test_enable (scan_en),
         .gated_clk   (entry_clock)
       );
 
       always_ff @(posedge entry_clock) begin
         scaled_q <= front_scaled_q;
-        info_q <= front_info_q;
         clamped_q <= front_clamped_q;
       end
 
       assign entry_scaled[entry] = scaled_q;
-      assign entry_info[entry] = info_q;
       assign entry_clamped[entry] = clamped_q;
     end
 
@@ -203,7 +285,7 @@ module cbf_smooth #(
     always_ff @(posedge clk) begin
       if (!rst_q_n) begin
         element_active_q <= 1'b0;
-      end else if (front_valid_q && front_info_q.beat == 2'd0) begin
+      end else if (front_valid_q && front_beat_q == 2'd0) begin
         element_active_q <= 1'b1;
       end else if (element_q == 3'd7) begin
         element_active_q <= 1'b0;
@@ -211,7 +293,7 @@ module cbf_smooth #(
     end
 
     always_ff @(posedge clk) begin
-      if (front_valid_q && front_info_q.beat == 2'd0) begin
+      if (front_valid_q && front_beat_q == 2'd0) begin
         element_q <= 3'd0;
       end else begin
         element_q <= element_q + 3'd1;
@@ -219,7 +301,6 @@ module cbf_smooth #(
     end
 
     logic               element_valid_q;
-    tone_info_t         element_info_q;
     logic [2:0]         element_position_q;
     logic [1:0][16:0]   element_scaled_q;
     logic               element_clamped_q;
@@ -233,7 +314,6 @@ module cbf_smooth #(
     end
 
     always_ff @(posedge clk) begin
-      element_info_q <= entry_info[element_q[2:1]];
       element_position_q <= element_q;
       element_scaled_q[0] <= entry_scaled[element_q[2:1]][2 * element_q[0]];
       element_scaled_q[1] <= entry_scaled[element_q[2:1]][2 * element_q[0] + 1];
@@ -241,87 +321,148 @@ module cbf_smooth #(
     end
 
     assign lane_valid_q = element_valid_q;
-    assign lane_info_q = element_info_q;
     assign lane_position_q = element_position_q;
     assign lane_scaled_q = element_scaled_q;
     assign lane_clamped_q = element_clamped_q;
   end
 
   // Squares of the lane step
-  logic                         energy_valid_q;
-  logic [2:0]                   energy_position_q;
-  logic [PARTS-1:0][31:0]       square_q;
-  logic                         energy_clamped_q;
+  // At LANES = 2 each square is reduced to carry-save form in a stage of its own. At LANES = 1
+  // the rows of the two squares go straight into the column sum. All rows are reduced modulo
+  // 2^35, the width of the column energy, so the sum and carry still add up to the exact energy.
+  logic                                    energy_valid;
+  logic [2:0]                              energy_position;
+  logic                                    energy_clamped;
+  logic [PARTS-1:0][SQUARE_ROWS-1:0][34:0] square_rows;
 
-  for (genvar part = 0; part < PARTS; part++) begin : g_square
-    logic [31:0] square;
+  if (LANES == 1) begin : g_square_direct
+    for (genvar part = 0; part < PARTS; part++) begin : g_square
+      cbf_smooth_square u_square (
+        .value (lane_scaled_q[part]),
+        .rows  (square_rows[part])
+      );
+    end
 
-    cbf_smooth_square u_square (
-      .value  (lane_scaled_q[part]),
-      .square (square)
-    );
+    assign energy_valid = lane_valid_q;
+    assign energy_position = lane_position_q;
+    assign energy_clamped = lane_clamped_q;
+  end else begin : g_square_staged
+    logic       valid_q;
+    logic [2:0] position_q;
+    logic       clamped_q;
+
+    for (genvar part = 0; part < PARTS; part++) begin : g_square
+      logic [9:0][34:0] rows;
+      logic [34:0]      sum;
+      logic [34:0]      carry;
+      logic [34:0]      sum_q;
+      logic [34:0]      carry_q;
+
+      cbf_smooth_square u_square (
+        .value (lane_scaled_q[part]),
+        .rows  (rows)
+      );
+
+      cbf_smooth_compress #(
+        .ROWS  (10),
+        .WIDTH (35)
+      ) u_compress (
+        .rows  (rows),
+        .sum   (sum),
+        .carry (carry)
+      );
+
+      always_ff @(posedge clk) begin
+        sum_q <= sum;
+        carry_q <= carry;
+      end
+
+      assign square_rows[part] = {carry_q, sum_q};
+    end
 
     always_ff @(posedge clk) begin
-      square_q[part] <= square;
+      if (!rst_q_n) begin
+        valid_q <= 1'b0;
+      end else begin
+        valid_q <= lane_valid_q;
+      end
     end
+
+    always_ff @(posedge clk) begin
+      position_q <= lane_position_q;
+      clamped_q <= lane_clamped_q;
+    end
+
+    assign energy_valid = valid_q;
+    assign energy_position = position_q;
+    assign energy_clamped = clamped_q;
   end
+
+  // Column energy, accumulated in carry-save form from the rounding constant 8 of x = N / 16
+  logic                                        energy_first;
+  logic                                        energy_last;
+  logic [PARTS*SQUARE_ROWS+1:0][34:0]          energy_rows;
+  logic [34:0]                                 column_sum;
+  logic [34:0]                                 column_carry;
+  logic                                        column_clamped;
+  logic                                        column_last_q;
+  logic [34:0]                                 column_sum_q;
+  logic [34:0]                                 column_carry_q;
+  logic                                        column_clamped_q;
+
+  assign energy_first = (energy_position[1:0] == 2'd0);
+  assign energy_last = (energy_position[1:0] == 2'(4 - LANES));
+  assign energy_rows[0] = energy_first ? 35'd8 : column_sum_q;
+  assign energy_rows[1] = energy_first ? 35'd0 : column_carry_q;
+  assign energy_rows[PARTS*SQUARE_ROWS+1:2] = square_rows;
+
+  cbf_smooth_compress #(
+    .ROWS  (PARTS * SQUARE_ROWS + 2),
+    .WIDTH (35)
+  ) u_energy (
+    .rows  (energy_rows),
+    .sum   (column_sum),
+    .carry (column_carry)
+  );
+
+  assign column_clamped = (energy_first ? 1'b0 : column_clamped_q) | energy_clamped;
 
   always_ff @(posedge clk) begin
     if (!rst_q_n) begin
-      energy_valid_q <= 1'b0;
+      column_last_q <= 1'b0;
     end else begin
-      energy_valid_q <= lane_valid_q;
+      column_last_q <= energy_valid & energy_last;
     end
   end
 
   always_ff @(posedge clk) begin
-    energy_position_q <= lane_position_q;
-    energy_clamped_q <= lane_clamped_q;
-  end
-
-  // Column energy, passed on as x = N / 16 rounded half up
-  logic        energy_first;
-  logic        energy_last;
-  logic [34:0] column_partial_q;
-  logic        column_clamped_q;
-  logic [34:0] column_energy;
-  logic        column_clamped;
-
-  assign energy_first = (energy_position_q[1:0] == 2'd0);
-  assign energy_last = (energy_position_q[1:0] == 2'(4 - LANES));
-
-  always_comb begin
-    column_energy = energy_first ? 35'd8 : column_partial_q;
-    for (int part = 0; part < PARTS; part++) begin
-      column_energy = column_energy + 35'(square_q[part]);
-    end
-  end
-
-  assign column_clamped = (energy_first ? 1'b0 : column_clamped_q) | energy_clamped_q;
-
-  always_ff @(posedge clk) begin
-    column_partial_q <= column_energy;
+    column_sum_q <= column_sum;
+    column_carry_q <= column_carry;
     column_clamped_q <= column_clamped;
   end
 
+  // Argument x = N / 16, held until the next column is complete
   logic        argument_clock;
+  logic [34:0] energy;
   logic [31:0] argument_q;
   logic        argument_saturated_q;
 
+  assign energy = column_sum_q + column_carry_q;
+
   cbf_clock_gate u_argument_gate (
     .clk         (clk),
-    .enable      (energy_valid_q & energy_last),
+    .enable      (column_last_q),
     .test_enable (scan_en),
     .gated_clk   (argument_clock)
   );
 
   always_ff @(posedge argument_clock) begin
-    argument_q <= {1'b0, column_energy[34:4]};
-    argument_saturated_q <= column_clamped;
+    argument_q <= {1'b0, energy[34:4]};
+    argument_saturated_q <= column_clamped_q;
   end
 
   // The exponent is also found from x here, so that the shift by e - 2 can happen a cycle
-  // before the reciprocal appears. It follows the definition of the reciprocal's e exactly
+  // before the reciprocal is used. It follows the definition of the reciprocal's e exactly
   // (leading zero bit pairs, 15 for x < 4).
   logic [3:0]      leading_pairs;
   logic [1:0][3:0] exponent_q;
@@ -340,8 +481,10 @@ module cbf_smooth #(
   end
 
   // Reciprocal square root, with the column flag kept beside it
+  // y' = min(y, 65535) is an OR, since every y with bit 16 set is at least 65536.
   logic [16:0] root_y;
   logic [2:0]  root_saturated_q;
+  logic [15:0] factor;
 
   cbf_rsqrt u_rsqrt (
     .clk (clk),
@@ -350,13 +493,14 @@ module cbf_smooth #(
     .e   ()
   );
 
+  assign factor = root_y[15:0] | {16{root_y[16]}};
+
   always_ff @(posedge clk) begin
     root_saturated_q <= {root_saturated_q[1:0], argument_saturated_q};
   end
 
   // Delay line of the scaled values, shifted by e - 2 on entry to its last stage
   logic [DELAY-1:0]            delay_valid_q;
-  tone_info_t                  delay_info_q [DELAY];
   logic [2:0]                  delay_position_q [DELAY];
   logic [PARTS-1:0][16:0]      delay_scaled_q [DELAY];
   logic [PARTS-1:0][16:0]      shifted;
@@ -384,11 +528,9 @@ module cbf_smooth #(
   end
 
   always_ff @(posedge clk) begin
-    delay_info_q[0] <= lane_info_q;
     delay_position_q[0] <= lane_position_q;
     delay_scaled_q[0] <= lane_scaled_q;
     for (int stage = 1; stage < DELAY; stage++) begin
-      delay_info_q[stage] <= delay_info_q[stage - 1];
       delay_position_q[stage] <= delay_position_q[stage - 1];
     end
     for (int stage = 1; stage < DELAY - 1; stage++) begin
@@ -397,24 +539,22 @@ module cbf_smooth #(
     delay_scaled_q[DELAY-1] <= shifted;
   end
 
-  // Clamp the mantissa and reduce the partial products to carry-save form
+  // Partial products reduced to carry-save form
   logic                   scale_valid;
-  tone_info_t             scale_info;
+  tone_tag_t              scale_tag;
   logic [2:0]             scale_position;
-  logic [15:0]            factor;
   logic                   running_saturated;
   logic                   scale_valid_q;
-  tone_info_t             scale_info_q;
+  tone_tag_t              scale_tag_q;
   logic [2:0]             scale_position_q;
   logic [PARTS-1:0][18:0] scale_sum_q;
   logic [PARTS-1:0][18:0] scale_carry_q;
   logic                   scale_saturated_q;
 
   assign scale_valid = delay_valid_q[DELAY-1];
-  assign scale_info = delay_info_q[DELAY-1];
+  assign scale_tag = tag_entry[tag_read_q[1:0]];
   assign scale_position = delay_position_q[DELAY-1];
-  assign factor = root_y[16] ? 16'hFFFF : root_y[15:0];
-  assign running_saturated = root_saturated_q[2] | ((scale_position == 3'd0) ? scale_info.saturated : scale_saturated_q);
+  assign running_saturated = root_saturated_q[2] | ((scale_position == 3'd0) ? scale_tag.saturated : scale_saturated_q);
 
   for (genvar part = 0; part < PARTS; part++) begin : g_product
     logic [18:0] sum;
@@ -442,7 +582,24 @@ module cbf_smooth #(
   end
 
   always_ff @(posedge clk) begin
-    scale_info_q <= scale_info;
+    if (!rst_q_n) begin
+      tag_write_q <= 3'd0;
+      tag_read_q <= 3'd0;
+    end else begin
+      if (tag_write) begin
+        tag_write_q <= tag_write_q + 3'd1;
+      end
+      if (scale_valid && scale_position == 3'(8 - PARTS / 2)) begin
+        tag_read_q <= tag_read_q + 3'd1;
+      end
+    end
+    if (rst_q_n && tag_write) begin
+      assert (tag_write_q - tag_read_q != 3'd4);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    scale_tag_q <= scale_tag;
     scale_position_q <= scale_position;
     scale_saturated_q <= running_saturated;
   end
@@ -468,25 +625,29 @@ module cbf_smooth #(
     end
 
     always_ff @(posedge clk) begin
-      sm_chain <= scale_info_q.chain;
-      sm_tone <= scale_info_q.tone;
-      sm_beat <= scale_info_q.beat;
+      sm_chain <= scale_tag_q.chain;
+      sm_tone <= scale_tag_q.tone;
+      sm_beat <= scale_position_q[2:1];
       sm_data <= product;
-      sm_held <= scale_info_q.held;
+      sm_held <= scale_tag_q.held;
       sm_sat <= scale_saturated_q;
-      sm_end <= scale_info_q.last;
+      sm_end <= scale_tag_q.last;
     end
   end else begin : g_output_element
-    // Element results, one gated entry each
-    logic [31:0] result [8];
+    // Element results
+    // Beat k leaves with element 4 + k on the products, so four registers are enough: elements
+    // 4 to 6 reuse the registers of elements 0 to 2 in the cycle their old contents leave, and
+    // element 7 goes straight to the output.
+    logic [31:0] result [4];
+    logic        emit;
 
-    for (genvar element = 0; element < 8; element++) begin : g_result
+    for (genvar element = 0; element < 4; element++) begin : g_result
       logic        result_clock;
       logic [31:0] result_q;
 
       cbf_clock_gate u_gate (
         .clk         (clk),
-        .enable      (scale_valid_q && scale_position_q == 3'(element)),
+        .enable      (scale_valid_q && scale_position_q[1:0] == 2'(element) && scale_position_q != 3'd7),
         .test_enable (scan_en),
         .gated_clk   (result_clock)
       );
@@ -498,51 +659,26 @@ module cbf_smooth #(
       assign result[element] = result_q;
     end
 
-    // Element 5 starts the four beats, so element 7 is in place for the last one
-    logic       emit_start;
-    logic       emit_active_q;
-    logic [1:0] emit_beat_q;
-    tone_info_t emit_info_q;
-    logic       emit_saturated_q;
-    logic [1:0] emit_beat;
-
-    assign emit_start = scale_valid_q && scale_position_q == 3'd5;
-    assign emit_beat = emit_start ? 2'd0 : emit_beat_q;
-
-    always_ff @(posedge clk) begin
-      if (!rst_q_n) begin
-        emit_active_q <= 1'b0;
-      end else if (emit_start) begin
-        emit_active_q <= 1'b1;
-      end else if (emit_beat_q == 2'd3) begin
-        emit_active_q <= 1'b0;
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      emit_beat_q <= emit_beat + 2'd1;
-      if (emit_start) begin
-        emit_info_q <= scale_info_q;
-        emit_saturated_q <= scale_saturated_q;
-      end
-    end
+    assign emit = scale_valid_q & scale_position_q[2];
 
     always_ff @(posedge clk) begin
       if (!rst_q_n) begin
         sm_valid <= 1'b0;
       end else begin
-        sm_valid <= emit_start | emit_active_q;
+        sm_valid <= emit;
       end
     end
 
     always_ff @(posedge clk) begin
-      sm_chain <= emit_start ? scale_info_q.chain : emit_info_q.chain;
-      sm_tone <= emit_start ? scale_info_q.tone : emit_info_q.tone;
-      sm_beat <= emit_beat;
-      sm_data <= {result[2 * emit_beat + 1], result[2 * emit_beat]};
-      sm_held <= emit_start ? scale_info_q.held : emit_info_q.held;
-      sm_sat <= emit_start ? scale_saturated_q : emit_saturated_q;
-      sm_end <= emit_start ? scale_info_q.last : emit_info_q.last;
+      sm_chain <= scale_tag_q.chain;
+      sm_tone <= scale_tag_q.tone;
+      sm_beat <= scale_position_q[1:0];
+      sm_data[31:0] <= scale_position_q[0] ? result[2] : result[0];
+      sm_data[63:32] <= scale_position_q[1:0] == 2'd3 ? product :
+                        scale_position_q[0] ? result[3] : result[1];
+      sm_held <= scale_tag_q.held;
+      sm_sat <= scale_saturated_q;
+      sm_end <= scale_tag_q.last;
     end
   end
 

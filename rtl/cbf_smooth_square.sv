@@ -1,7 +1,7 @@
-// Square of a signed component from a folded squarer array
+// Partial-product rows of the square of a signed component, from a folded squarer array
 module cbf_smooth_square (
   input  logic signed [16:0] value,
-  output logic [31:0]        square
+  output logic [9:0][34:0]   rows
 );
 
   logic        negative;
@@ -12,24 +12,18 @@ module cbf_smooth_square (
   assign negative = value[16];
   assign folded = value[15:0] ^ {16{negative}};
 
+  // Row i holds a_i at 4^i and a_i * a_j at 2^(i + j + 1) for j > i, which covers bits 2i to
+  // i + 16. Row i + 9 starts above the end of row i, so the two share one row.
   always_comb begin
-    logic [31:0] correction;
-
-    correction = '0;
-    correction[0] = negative;
-    correction[16:1] = folded & {16{negative}};
-    square = correction;
-
-    // a_i * 4^i plus a_i * a_j * 2^(i + j + 1) for i < j
+    rows = '0;
     for (int i = 0; i < 16; i++) begin
-      logic [31:0] row;
-      row = '0;
-      row[2 * i] = folded[i];
+      rows[i % 9][2 * i] = folded[i];
       for (int j = i + 1; j < 16; j++) begin
-        row[i + j + 1] = folded[i] & folded[j];
+        rows[i % 9][i + j + 1] = folded[i] & folded[j];
       end
-      square = square + row;
     end
+    rows[9][0] = negative;
+    rows[9][16:1] = folded & {16{negative}};
   end
 
 endmodule

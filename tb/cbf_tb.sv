@@ -705,6 +705,10 @@ module cbf_tb;
     if (n_fire) begin
       through_queue.push_back(rpt_n_data);
       through_cycle_queue.push_back(cycle + 1);
+
+      // Three slices of two entries each
+      if (through_queue.size() > 6)
+        fail($sformatf("%0d through beats inside the macro, at most 6 fit", through_queue.size()));
       n_holding = 1'b0;
       n_beat++;
       if (n_beat == n_length) begin

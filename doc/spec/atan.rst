@@ -58,8 +58,8 @@ that is the sum over c < D of (number of bit pairs in column c) * 2^c / 4, divid
 Octant reduction
 ~~~~~~~~~~~~~~~~
 
-The magnitudes |x| and |y| are 18-bit unsigned (|-2^17| = 2^17 fits). The octant flag
-``swap`` is |y| > |x|. Both magnitudes are shifted left by s = 18 - (bit length of |x| OR |y|),
+The magnitudes \|x\| and \|y\| are 18-bit unsigned (\|-2^17\| = 2^17 fits). The octant flag
+``swap`` is \|y\| > \|x\|. Both magnitudes are shifted left by s = 18 - (bit length of \|x\| OR \|y\|),
 which brings the leading one of the larger magnitude to bit 17 (s = 0 when both are zero). Bits 17
 to 4 of the shifted larger magnitude are the divisor ``den`` and bits 17 to 4 of the smaller one
 are the dividend ``num``. The four low bits are dropped, so both are truncated. Bit 13 of den is

@@ -7,7 +7,7 @@ the standard's decomposition: the phase of the last row of each column is remove
 phases phi11, phi21, phi31 of column 1 are removed from both columns, three Givens rotations
 take column 1 to the first unit vector and are applied to column 2, and the same steps give
 phi22, phi32, psi32 and psi42 from the rotated column 2. The unit has no feedback loop, so its
-latency is fixed and free, and it accepts one tone every four cycles.
+latency is free, and it accepts one tone every four cycles.
 
 We write a_l and b_l (l = 0..3) for the elements of column 1 and column 2 (the 802.11 rows 1 to
 4 are l = 0 to 3). The model ``model/cbf_model/givens.py`` (``compress(s) -> (word, saturated)``)
@@ -52,7 +52,7 @@ A tone is four beats in consecutive cycles with sm_beat = 0, 1, 2, 3 (column 1 e
 1, then 2 and 3, then column 2 likewise). Consecutive tones start at least four cycles apart.
 The unit takes chain, tone, held and end from beat 3 and ORs sm_sat over the four beats.
 Because the shared units are scheduled by a free-running four-cycle grid, a tone first waits
-for the next grid start, so ang_valid rises for one cycle 30 to 33 cycles after beat 0 was on
+for the next grid start, so ang_valid rises for one cycle 33 to 36 cycles after beat 0 was on
 sm_*. Words leave in tone order. A beat with sm_beat = 0 starts a tone only if rst_q_n is high
 in that cycle. rst_q_n clears the valid pipeline and the grid phase but no datapath register,
 so every tone in flight while rst_q_n is low is dropped whole. The hardware is the same at
@@ -102,19 +102,25 @@ therefore bits 12:4 of the angle, taken modulo 2^13 for phi and clamped to 127 f
 first-quadrant arctangent can reach 2048, that is code 128).
 
 Internal values that are bounded by one in magnitude (the coefficients alpha and c, the roots
-r, the rotated rows R and w) are 17-bit two's complement in units of 2^-15, range [-2, 2).
-Energies are 32-bit unsigned. Every rounding is round half up (add half an LSB, then floor),
-written ``rnd(v, s) = floor((v + 2^(s-1)) / 2^s)``, and every value that leaves its range is
-saturated and sets the tone's saturated flag. On unit-norm input no saturation occurs.
+r, column 2 and the rotated rows R and w) are 15-bit two's complement in units of 2^-13, range
+[-2, 2). Column 1 stays at its full 16 bits wherever it enters a product, because its small
+elements set the precision of the rotation. Energies are exact unsigned integers. Every rounding
+is round half up (add half an LSB, then floor), written ``rnd(v, s) = floor((v + 2^(s-1)) / 2^s)``
+with ``rnd(v, 0) = v``, and every value that leaves its range is saturated and sets the tone's
+saturated flag. On unit-norm input no saturation occurs.
 
 The reciprocal square root ``rsqrt(x)`` returns (y, e) with 1/sqrt(x) close to y 2^(e-31),
-y in [2^15, 2^16]. Products use the halved mantissa ``h = floor((y + 1) / 2)``, in [2^14, 2^15],
-so that every multiplier operand fits 17 bits.
+y in [2^15, 2^16]. Products use the short mantissa ``h = floor((y + 2) / 4)``, in [2^13, 2^14],
+so that no multiplier is wider than 16 by 16 bits.
+
+The widths were chosen against the double-precision procedure: at 2^-15 and 17 bits the
+agreement is the same as at the widths above, and at 2^-12 the worst error grows from 0.14 to
+0.6 step.
 
 Column 1
 ~~~~~~~~
 
-The element energies and their running sums are exact:
+The element energies and their running sums are exact::
 
     n_l = I(a_l)^2 + Q(a_l)^2,  N_0 = n_0,  N_k = min(N_(k-1) + n_k, 2^32 - 1)
 
@@ -122,17 +128,17 @@ with the reciprocal square roots rsqrt(N_k) (k = 0..3) and rsqrt(n_k) (k = 1..3)
 
 The phases are theta_l = atan(I(a_l), Q(a_l)) for l = 0..3. An element with n_l = 0 (l < 3)
 takes theta_l = theta_3, because a zero element has phase 0 once the earlier phases are
-removed. Then
+removed. Then::
 
     phi_l1 = (theta_l - theta_3) mod 2^13,  l = 0, 1, 2.
 
-The tilts psi_k1 = atan(|a_k| / sqrt(N_(k-1))) (k = 1, 2, 3) use the ratio of two reciprocal
+The tilts psi_k1 = atan(sqrt(n_k / N_(k-1))) (k = 1, 2, 3) use the ratio of two reciprocal
 roots, which needs no multiplier: tan psi_k1 = rsqrt(N_(k-1)) / rsqrt(n_k). With (y1, e1) =
-rsqrt(n_k) and (y2, e2) = rsqrt(N_(k-1)) and E = max(e1, e2), the arctangent gets
+rsqrt(n_k) and (y2, e2) = rsqrt(N_(k-1)) and E = max(e1, e2), the arctangent gets::
 
     x = rnd(y1, E - e1),  y = rnd(y2, E - e2)
 
-(no rounding when the shift is 0). A zero element (n_k = 0) gives (x, y) = (1, 0), so psi = 0.
+A zero element (n_k = 0) gives (x, y) = (1, 0), so psi = 0.
 A zero sum with a nonzero element (N_(k-1) = 0) gives (0, 1), so psi = 2048 and code 127.
 
 The same ratio rule, written ``ratio(A, B)`` for atan(sqrt(A / B)) with rsqrt(B) as the
@@ -142,7 +148,7 @@ Rotation coefficients
 ~~~~~~~~~~~~~~~~~~~~~
 
 Rather than removing the phase of each element and rotating real numbers, we apply complex
-Givens rotations to column 2 directly,
+Givens rotations to column 2 directly::
 
     [ w_k ]   [ c_k        -alpha_k ] [ b_k     ]
     [ R_k ] = [ conj(alpha_k)   c_k ] [ R_(k-1) ],    c_k = r_(k-1) / r_k,  alpha_k = a_k / r_k,
@@ -150,43 +156,44 @@ Givens rotations to column 2 directly,
 where r_k = sqrt(N_k) is the norm of elements 0..k of column 1 and R is the row that collects
 column 2's component along column 1. The rotated row w_k differs from the 802.11 row k (after
 the phase removals) only by the phase exp(j theta_k), which is subtracted from its angle, so the
-results are the standard's in exact arithmetic. With (y, e) = rsqrt(N_k) and h its halved
-mantissa, in unit format:
+results are the standard's in exact arithmetic. With (y, e) = rsqrt(N_k) and h its short
+mantissa, in unit format::
 
-    alpha_k = rnd(a_k * h, 15 - e)        (I and Q separately, a_k in units of 2^-14)
-    t       = floor(N_k * 2^(2e) / 2^16) mod 2^16
-    r_k     = rnd(t * h, 13 + e)          (k = 0, 1, 2)
-    c_k     = rnd(r_(k-1) * h_k, 16 - e_k)  (k = 1, 2, 3; h_k, e_k from rsqrt(N_k))
+    alpha_k = rnd(a_k * h, 16 - e)          (I and Q separately, a_k in units of 2^-14)
+    t       = floor((N_k * 2^(2e) mod 2^32) / 2^17)
+    r_k     = rnd(t * h, 13 + e)            (k = 0, 1, 2)
+    c_k     = rnd(r_(k-1) * h_k, 15 - e_k)  (k = 1, 2, 3; h_k, e_k from rsqrt(N_k))
 
-t is the 16-bit mantissa of N_k after the even normalization of the square root, taken by
-truncation. Two cases are fixed: alpha_0 = 1 (32768 + j0) when n_0 = 0, and c_k = 1 when
+t is the 15-bit mantissa of N_k after the even normalization of the square root, taken by
+truncation. Two cases are fixed: alpha_0 = 1 (8192 + j0) when n_0 = 0, and c_k = 1 when
 N_k = 0 (no rotation).
 
 Column 2 rotations
 ~~~~~~~~~~~~~~~~~~
 
-Column 2 enters as 2 b_l (units of 2^-15). Each complex output is formed from the exact
-products at 2^-30 and rounded once:
+Column 2 enters as B_l = rnd(b_l, 1) in unit format (saturated, so 32767 sets the flag).
+Each complex output is formed from the exact products at 2^-26 and rounded once::
 
-    R_0 = rnd(conj(alpha_0) * 2 b_0, 15)
-    w_k = rnd(c_k * 2 b_k - alpha_k * R_(k-1), 15)       k = 1, 2, 3
-    R_k = rnd(c_k * R_(k-1) + conj(alpha_k) * 2 b_k, 15)  k = 1, 2
+    R_0 = rnd(conj(alpha_0) * B_0, 13)
+    w_k = rnd(c_k * B_k - alpha_k * R_(k-1), 13)       k = 1, 2, 3
+    R_k = rnd(c_k * R_(k-1) + conj(alpha_k) * B_k, 13)  k = 1, 2
 
-Real and imaginary parts are rounded and saturated separately. R_3 is not formed: its
+Real and imaginary parts are rounded and saturated separately. The hardware forms each complex
+product from three multiplications, which gives the same exact sum. R_3 is not formed: its
 magnitude is the part of column 2 along column 1, which the 802.11 procedure drops.
 
 Column 2 angles
 ~~~~~~~~~~~~~~~
 
-With m_k = min(I(w_k)^2 + Q(w_k)^2, 2^32 - 1) and M = min(m_1 + m_2, 2^32 - 1):
+With the exact energies m_k = I(w_k)^2 + Q(w_k)^2 (below 2^29) and M = m_1 + m_2::
 
     psi32 = ratio(m_2, m_1),   psi42 = ratio(m_3, M)
 
 Row 4 of column 2 is not exactly real after fixed-point rotations. We use its magnitude
 sqrt(m_3) and drop its residual phase. As in the standard, the phase of column 2 is that of
-b_3 at the input, beta = atan(I(b_3), Q(b_3)).
+b_3 at the input, beta = atan(I(b_3), Q(b_3)), taken from the full 16-bit element.
 
-The row phases are omega_k = atan(I(w_k), Q(w_k)) for k = 1, 2, and
+The row phases are omega_k = atan(I(w_k), Q(w_k)) for k = 1, 2, and::
 
     phi_k2 = (omega_k - g_k) mod 2^13,  g_k = theta_k - theta_3 + beta
 
@@ -201,23 +208,28 @@ The rules above give a defined word for every input. A zero tone gives the all-z
 column 1 with leading zero elements gives psi = 127 at its first nonzero element and rotations
 that swap the rows as the standard's do. When column 2 is parallel to column 1, the exact
 rotated rows are zero but the fixed-point ones keep a residue of a few LSB, so psi32, psi42,
-phi22 and phi32 then depend on that residue.
+phi22 and phi32 then depend on that residue. Likewise a rotated row below 2^-14 in magnitude
+rounds to zero and reports phase 0.
 
 Accuracy
 ~~~~~~~~
 
 Against the 802.11 procedure in double precision on the same quantized input (3,000 random
 unitary 4x2 matrices from Gram-Schmidt of complex Gaussian columns), 3.4% of the angle fields
-differ, always by one code and only where the exact angle lies within 0.12 step of a bin
-boundary (two LSB of the 13-bit arctangent). Most of this is the 13-bit rounding of the
-arctangent itself.
+differ, always by one code and only where the exact angle lies within 0.14 step of a bin
+boundary (about two LSB of the 13-bit arctangent). Most of this is the 13-bit rounding of the
+arctangent itself, which alone accounts for about 3.1%.
 
 Hardware
 ~~~~~~~~
 
 The tone is processed as a fixed schedule with a period of four cycles, so every arithmetic
-unit serves up to four operations of the same kind for each tone. The table counts the
-shared units.
+unit serves up to four operations of the same kind for each tone and picks its operands from
+the grid phase alone. Tones at any spacing of four cycles or more therefore never meet on a
+unit, at the cost of up to three cycles of input delay (a three-deep tap line on sm_*). Most
+intermediate registers load in one phase of the grid, so they are clocked through four clock
+gates, one for each phase, instead of carrying an enable each. The table counts the shared
+units.
 
 .. list-table::
    :header-rows: 1
@@ -240,6 +252,10 @@ shared units.
    * - multiplier for r, for c
      - 2
      - r_0..r_2; c_1..c_3
-   * - rotation engine (six multipliers)
+   * - rotation engine (five multipliers, three cycles)
      - 2
      - R_0, R_1, R_2; w_1, w_2, w_3
+
+Each multiplier has a pipeline stage to itself. Only a mantissa increment or a pre-addition of
+the rotation engine comes before it in the same stage, and only the sum of the two squares of
+an energy comes after it. Each rounding shift with its saturation has a stage of its own.

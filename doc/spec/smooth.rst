@@ -74,7 +74,7 @@ consecutive cycles in the same order, with ``sm_tone`` = ``al_tone`` - 1 modulo 
 flush slot of a chain that received 256 tones (``al_tone`` = 0) gives tone 255.
 
 At LANES = 2 the smoother handles one beat (two elements) a cycle and accepts a slot every
-four cycles. Beat k of the output appears exactly 9 cycles after beat k of the slot. The
+four cycles. Beat k of the output appears exactly 12 cycles after beat k of the slot. The
 table follows one column, counted from the cycle in which its first beat is on the ``al_*``
 inputs. The second column of the slot follows two cycles later.
 
@@ -84,27 +84,36 @@ inputs. The second column of the slot follows two cycles later.
    * - Cycle
      - Work
    * - 0, 1
-     - smoothed sum, rounding and clamp of the four components of each beat
+     - the beats are taken into the input registers
    * - 1, 2
-     - squares of the four components
+     - smoothed sum, rounding and clamp of the four components of each beat
    * - 2, 3
-     - column energy, complete in cycle 3 and then held as x for two cycles
-   * - 4 to 6
+     - squares of the four components, in carry-save form
+   * - 3, 4
+     - column energy, accumulated in carry-save form
+   * - 5
+     - final addition of the energy, then x held for two cycles
+   * - 6 to 8
      - reciprocal square root, and the exponent found from x beside it
-   * - 6, 7
+   * - 9
+     - mantissa clamped to 16 bits
+   * - 9, 10
      - shift by e - 2 as the values leave the delay line
-   * - 7, 8
-     - partial products reduced to carry-save form
-   * - 8, 9
-     - final sum into the output registers, so the beats leave in cycles 9 and 10
+   * - 10, 11
+     - partial products of the output product reduced to carry-save form
+   * - 11, 12
+     - final sum into the output registers, so the beats leave in cycles 12 and 13
 
-The scaled components wait in a delay line from the squares to the shift.
+The scaled components wait in a delay line from the squares to the shift. Every stage holds
+at most one carry-propagate addition or one partial-product reduction, so each fits about
+700 ps of logic at the slow corner. The sums of squares stay in carry-save form modulo 2^35
+until the final addition, which is exact because N is below 2^35.
 
 At LANES = 1 it handles one element a cycle. The slots must then start at least 8 cycles
 apart, and their four beats still arrive in consecutive cycles. Each slot is kept in a
 four-entry buffer, the squares and products work on one element a cycle, and the eight
 results are collected so that the output tone again leaves as four consecutive beats. Beat k
-of the output appears exactly 18 cycles after beat k of the slot.
+of the output appears exactly 21 cycles after beat k of the slot.
 
 Two assertions in the RTL check the slot timing that the pipeline relies on: the four beats
 of a slot come in consecutive cycles, and at LANES = 1 a slot starts at least 8 cycles after

@@ -2,7 +2,7 @@ Verification
 ------------
 
 The top-level testbench ``cbf_tb`` instantiates the macro once, as ``dut`` with its default
-parameters (LANES = 2), and checks it at the ports alone against the bit-exact model. It never
+parameters, and checks it at the ports alone against the bit-exact model. It never
 looks inside the design. Each run reads one case from ``tests/cases``, which
 ``model/gen_cases.py`` writes by sending the same V stream through ``cbf_model.top.CbfModel``.
 The bench drives that stream, plays the instance to the north with its own through traffic,
@@ -31,28 +31,30 @@ Runs
 Run                      What it covers                                                         Guards
 ======================== ====================================================================== ================
 test=workload            one full sounding (C = 4, N = 256) at full rate with no stall, the     R1, C4
-                         throughput figure and the power activity; at most 4.0 cycles a tone
+                         throughput figure and the power activity; at most 8.0 cycles a tone
 test=stalls              four soundings under random gaps in v_valid, in rpt_n_valid and in     R1
                          rpt_s_ready, with gaps of 1 to 9 cycles inside tone packets; the last
                          two turn fast from tone to tone, or shrink to zero and carry zero
                          columns
 test=stalls,seed=2       the same case with another stall pattern
-test=chains              C = 1 and C = 2 at 16 and 8 cycles a tone, and soundings at C = 1, 2   C2
+test=chains              C = 1 and C = 2 at 16 and 8 cycles a tone, and soundings at C = 1, 2   C2, C4
                          and 4 with v_valid gaps of 2 to 15 cycles between the beats of a tone
 test=hold                held tones on every chain at HOLD_LIMIT 7 and 3 (runs of held tones    R6, R7
                          longer than the limit), swapped columns with zero correlation at
-                         HOLD_LIMIT 0 and 7, and a threshold of 0
+                         HOLD_LIMIT 0 and 7, a threshold of 0, and held last tones, which the
+                         flush slots emit
 test=config              register writes between the tones of a sounding and during its         register rule
                          readout, which take effect at the next header
 test=malformed           each malformed input of the V stream section, inside and outside an    malformed table
-                         open sounding, and full-scale elements that saturate
+                         open sounding, and full-scale elements
 test=short               soundings closed by the next header after 1,000 of 1,024 tones, after  R2
                          every remainder of the tone count modulo C, and before any tone;
                          soundings of one tone a chain
 test=back_to_back        two full soundings back to back under a busy through stream, the gap   R9
                          between them and the restart of the stream after the readout
 test=merge               through traffic alone (the latency figure), then local packets of 3 to R3
-                         65 beats among through packets, with and without backpressure
+                         65 beats among through packets, with and without backpressure, and
+                         rpt_s_ready held low for 300 and 400 cycles
 test=reset               rst_n alone inside a tone packet, during a readout and while a         R3, R8, C3
                          sounding closes, under through traffic, with the registers back at
                          their reset values afterwards
@@ -63,8 +65,9 @@ test=bus_reset           bus_rst_n alone after 500 beats of a 1,025-beat local p
 
 R1 to R11 and C1 to C4 are the rows of the design review table. C1 is a bus reset alone during a
 readout, C2 a v_valid gap inside a tone packet, C3 the abort beat format and C4 the width of the
-aligner at LANES = 1. The bench never overrides LANES, and the workload run fails above four
-cycles a tone, which only LANES = 2 reaches.
+aligner at LANES = 1. The bench never overrides LANES and runs the macro at its default
+(LANES = 1). C4 is covered there by the C = 2 soundings at full input rate, whose chains come back
+after 16 cycles, and by the workload, all bit-exact.
 
 Every run also checks the reset rules at power-up and the rpt_s protocol, so R8 and the port
 rules are covered by all of them. The physical findings (R4, R5, R10, R11) are outside the
@@ -139,6 +142,8 @@ Checks
   oldest one outstanding, so a lost, repeated, changed or reordered beat fails.
 * A packet is never split: once rpt_s starts a packet from one source, every beat up to its last
   mark comes from that source.
+* At most six through beats are inside the macro at any time (two in each slice), so rpt_n_ready
+  must fall once the slices are full.
 * After a local packet, a through packet whose first beat has waited at least three cycles goes
   next, so the merge alternates when both sources wait.
 * Once rpt_s_valid is high it stays high with the same data until the beat is taken.
@@ -167,8 +172,9 @@ Figures and timing checks
 
 The workload run prints ``FIGURE cycles_per_tone``: the cycles from the rising edge that takes
 the first beat of the sounding's first tone to the edge that takes the last beat of its last
-tone, both counted, divided by the number of tones. At four beats a tone with no stall this is
-4.000, and the run fails above 4.0 (8.0 would mean LANES = 1).
+tone, both counted, divided by the number of tones. The bound is the rate that the input stage
+section gives for LANES = 1, 8.0 cycles a tone at C = 4, 8.0 at C = 2 and 16.0 at C = 1, which
+LANES = 2 meets with room. The bench cannot see LANES, so it holds both values to the same bound.
 
 The merge run prints ``FIGURE rpt_latency``: for each through beat sent while no local packet
 is pending and rpt_s_ready is held high, the cycles from the edge at which rpt_n takes it to the
@@ -176,14 +182,45 @@ edge at which rpt_s hands it on. The figure is the largest of them. Three regist
 3, and the limit is 4.
 
 The back-to-back run measures the gap after the first sounding as the cycles from its last tone
-to the second sounding's last tone, less the 4,096 cycles of the second sounding's own tones.
-Tones wait at the input while the second header is held, so the cycles from one sounding's last
-tone to the next one's first tone say nothing at the port. The bound is 1,050 to 1,266 cycles: at
+to the second sounding's last tone, less the second sounding's own tones at the rate measured in
+the first one. Tones wait at the input while the second header is held, so the cycles from one
+sounding's last tone to the next one's first tone say nothing at the port. The bound is 1,050 to 1,266 cycles: at
 least the close (19 cycles), the readout of 1,025 beats through three slices and the restart (7
 cycles), less the 4 cycles by which the port measure falls short of the slot stream, and at most
 200 cycles more for the pipeline and 16 for a through packet ahead of the local one. The run also
 checks that the beat after the second header and the beat behind it is taken 1 to 3 cycles after
 the last beat of the first local packet leaves rpt_s.
+
+Results
+~~~~~~~
+
+At the default parameters (LANES = 1) every run passes. All twelve take about 1.1 s of simulation
+together, and 19,133 cycles is the longest run. With these runs the signoff mutant check catches
+26 of 30 drawn mutants over all modules and 18 of 20 in control logic, and coverage reaches 99.6%
+of lines and 97.5% of branches.
+
+=================== ====== ======== ========= =========== =============================================
+Run                 Result Cycles   Local     Through     Figures and timing checks
+                                    beats     beats
+=================== ====== ======== ========= =========== =============================================
+test=workload       pass   9,528    1,025     0           cycles_per_tone 7.988
+test=stalls         pass   7,533    717       2,574
+test=stalls,seed=2  pass   7,499    717       2,607
+test=chains         pass   5,012    341       0           15.438 cycles a tone at C = 1, 7.906 at C = 2
+test=hold           pass   4,807    380       0
+test=config         pass   2,512    227       0
+test=malformed      pass   1,579    72        0
+test=short          pass   11,240   1,080     0
+test=back_to_back   pass   19,133   2,050     16,871      7.988 cycles a tone, gap 1,136, resume after 3
+test=merge          pass   3,944    159       2,484       rpt_latency 3
+test=reset          pass   8,655    345       7,612       two aborts (after 152 and 22 beats), one
+                                                          packet removed before its readout
+test=bus_reset      pass   13,847   1,608     12,007      local packet sent again whole twice
+=================== ====== ======== ========= =========== =============================================
+
+The same runs also pass from random and all-ones initial state (Verilator
+``+verilator+rand+reset+1`` and ``+2``), except that from random state with seed 3 an assertion
+of the smoother fires at the first rising edge, before the registered reset has acted.
 
 Limits of the bench
 ~~~~~~~~~~~~~~~~~~~
@@ -197,5 +234,13 @@ Limits of the bench
   one. The bench cannot see when a local packet starts to wait, so it does not check the turn
   after a through packet.
 * The gap bound leaves 200 cycles for a pipeline latency that the specification does not fix.
+* The rate bounds are those of LANES = 1, so a LANES = 2 build that fell from 4 to 8 cycles a tone
+  would still pass.
+* No input at the ports sets the saturated flag of an angle beat (the aligner, the smoother and
+  the compressor each leave no saturation point reachable from 12-bit inputs), so the path of
+  that flag is not tested.
+* The cases are written from the model and committed. After a change of the model they must be
+  written again, or the bench fails on a stale case. The stimulus uses floating-point channels
+  before rounding to 12 bits, so another platform's math library could change a rare element.
 * scan_en is held low and scan_in at 0 throughout, so the test enables of the clock gates are not
   exercised.

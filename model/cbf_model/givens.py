@@ -3,10 +3,10 @@
 from .atan import atan2_turns
 from .rsqrt import rsqrt
 
-# Internal unit-range values (alpha, cos, r, R, w): signed, units of 2^-15
-UNIT_FRACTION = 15
-UNIT_MIN = -(1 << 16)
-UNIT_MAX = (1 << 16) - 1
+# Internal unit-range values (alpha, cos, r, b, R, w): 15-bit signed, units of 2^-13
+UNIT_FRACTION = 13
+UNIT_MIN = -(1 << 14)
+UNIT_MAX = (1 << 14) - 1
 UNIT_ONE = 1 << UNIT_FRACTION
 
 WORD32_MAX = (1 << 32) - 1
@@ -43,25 +43,25 @@ def round_shift(value: int, shift: int) -> int:
     return (value + (1 << (shift - 1))) >> shift
 
 
-def half_mantissa(y: int) -> int:
-    """rsqrt mantissa y (2^15..2^16) rounded to 2^14..2^15 for the multipliers."""
-    return (y + 1) >> 1
+def short_mantissa(y: int) -> int:
+    """rsqrt mantissa y (2^15..2^16) rounded to 2^13..2^14 for the multipliers."""
+    return (y + 2) >> 2
 
 
 def square_root(x: int, y: int, e: int, flag: Flag) -> int:
     """sqrt(x * 2^-28) in unit format, from x and its rsqrt (y, e)."""
-    top = ((x << (2 * e)) & WORD32_MAX) >> 16
-    return flag.unit(round_shift(top * half_mantissa(y), 13 + e))
+    top = ((x << (2 * e)) & WORD32_MAX) >> 17
+    return flag.unit(round_shift(top * short_mantissa(y), 13 + e))
 
 
 def scale(value: int, y: int, e: int, flag: Flag) -> int:
     """value * 2^-14 * rsqrt(x * 2^-28) in unit format (value in units of 2^-14)."""
-    return flag.unit(round_shift(value * half_mantissa(y), 15 - e))
+    return flag.unit(round_shift(value * short_mantissa(y), 16 - e))
 
 
 def scale_unit(value: int, y: int, e: int, flag: Flag) -> int:
-    """value * rsqrt(x * 2^-28) in unit format (value in unit format)."""
-    return flag.unit(round_shift(value * half_mantissa(y), 16 - e))
+    """value * 2^-13 * rsqrt(x * 2^-28) in unit format (value in unit format)."""
+    return flag.unit(round_shift(value * short_mantissa(y), 15 - e))
 
 
 def ratio_angle(over: tuple[int, int, bool], under: tuple[int, int, bool]) -> int:
@@ -93,31 +93,31 @@ def phi_index(angle: int) -> int:
 
 def rotate(cos: int, alpha: tuple[int, int], b: tuple[int, int], row: tuple[int, int],
            flag: Flag) -> tuple[int, int]:
-    """cos * b - alpha * row, with b in units of 2^-14 and the rest in unit format."""
+    """cos * b - alpha * row, all in unit format."""
     ar, ai = alpha
     br, bi = b
     rr, ri = row
-    real = 2 * cos * br - (ar * rr - ai * ri)
-    imag = 2 * cos * bi - (ar * ri + ai * rr)
-    return flag.unit(round_shift(real, 15)), flag.unit(round_shift(imag, 15))
+    real = cos * br - (ar * rr - ai * ri)
+    imag = cos * bi - (ar * ri + ai * rr)
+    return flag.unit(round_shift(real, 13)), flag.unit(round_shift(imag, 13))
 
 
 def accumulate(cos: int, alpha: tuple[int, int], b: tuple[int, int], row: tuple[int, int],
                flag: Flag) -> tuple[int, int]:
-    """cos * row + conj(alpha) * b, with b in units of 2^-14 and the rest in unit format."""
+    """cos * row + conj(alpha) * b, all in unit format."""
     ar, ai = alpha
     br, bi = b
     rr, ri = row
-    real = cos * rr + 2 * (ar * br + ai * bi)
-    imag = cos * ri + 2 * (ar * bi - ai * br)
-    return flag.unit(round_shift(real, 15)), flag.unit(round_shift(imag, 15))
+    real = cos * rr + (ar * br + ai * bi)
+    imag = cos * ri + (ar * bi - ai * br)
+    return flag.unit(round_shift(real, 13)), flag.unit(round_shift(imag, 13))
 
 
 def compress(s) -> tuple[int, bool]:
     """Angle word of one smoothed tone s (2 columns of 4 (i, q) 16-bit ints, 2^-14)."""
     flag = Flag()
     a = [tuple(element) for element in s[0]]
-    b = [tuple(element) for element in s[1]]
+    b = [(flag.unit(round_shift(i, 1)), flag.unit(round_shift(q, 1))) for i, q in s[1]]
 
     # Column 1 energies
     n = [i * i + q * q for i, q in a]
@@ -129,7 +129,7 @@ def compress(s) -> tuple[int, bool]:
 
     # Column 1 phases
     theta = [atan2_turns(i, q) for i, q in a]
-    beta = atan2_turns(b[3][0], b[3][1])
+    beta = atan2_turns(s[1][3][0], s[1][3][1])
 
     # Column 1 tilts
     psi1 = []
@@ -162,8 +162,8 @@ def compress(s) -> tuple[int, bool]:
 
     # Column 2 angles
     omega = [atan2_turns(wr, wi) for wr, wi in w[:2]]
-    m = [flag.word32(wr * wr + wi * wi) for wr, wi in w]
-    both = flag.word32(m[0] + m[1])
+    m = [wr * wr + wi * wi for wr, wi in w]
+    both = m[0] + m[1]
     rs_m = [rsqrt(x) + (x == 0,) for x in m]
     rs_both = rsqrt(both) + (both == 0,)
     psi32 = ratio_angle(rs_m[0], rs_m[1])
