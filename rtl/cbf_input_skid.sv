@@ -23,8 +23,6 @@ module cbf_input_skid #(
   logic             take;
   logic             main_load;
   logic             skid_load;
-  logic             main_clk;
-  logic             skid_clk;
 
   // The ready flop is masked by the registered reset so that no beat is taken while in reset
   assign in_ready = ready_q & rst_q_n;
@@ -56,26 +54,15 @@ module cbf_input_skid #(
   end
 
   // Data registers
-  cbf_clock_gate u_main_gate (
-    .clk        (clk),
-    .enable     (main_load),
-    .test_enable(scan_en),
-    .gated_clk  (main_clk)
-  );
-
-  cbf_clock_gate u_skid_gate (
-    .clk        (clk),
-    .enable     (skid_load),
-    .test_enable(scan_en),
-    .gated_clk  (skid_clk)
-  );
-
-  always_ff @(posedge main_clk) begin
-    main_data <= skid_valid ? skid_data : in_data;
-  end
-
-  always_ff @(posedge skid_clk) begin
-    skid_data <= in_data;
+  // These flops take the pins, so they stay on the ungated clock tree, which keeps them at the
+  // mean clock arrival that the port budgets count from.
+  always_ff @(posedge clk) begin
+    if (main_load) begin
+      main_data <= skid_valid ? skid_data : in_data;
+    end
+    if (skid_load) begin
+      skid_data <= in_data;
+    end
   end
 
   assign out_valid = main_valid;

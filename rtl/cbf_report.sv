@@ -209,7 +209,9 @@ module cbf_report (
   );
 
   // North and mid-height slices
-  cbf_report_slice u_north (
+  cbf_report_slice #(
+    .GATED (1'b0)
+  ) u_north (
     .clk       (clk),
     .rst_q_n   (bus_rst_q_n),
     .scan_en   (scan_en),

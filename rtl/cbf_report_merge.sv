@@ -142,7 +142,8 @@ module cbf_report_merge (
 
   // South slice
   cbf_report_slice #(
-    .WIDTH (97)
+    .WIDTH (97),
+    .GATED (1'b0)
   ) u_south (
     .clk       (clk),
     .rst_q_n   (bus_rst_q_n),

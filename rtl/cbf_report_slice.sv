@@ -1,9 +1,12 @@
 // Report bus register slice, a two-entry skid buffer with registered ready.
 // A beat moves from the input into the main entry, which drives the output, or into the skid
 // entry when the output stalls. Ready is the skid entry's empty flag, so no path runs from
-// out_ready to in_ready. Both entries run on gated clocks that pulse only when they load.
+// out_ready to in_ready. Inside the macro both entries run on gated clocks that pulse only when
+// they load. A slice at the pins keeps its entries on the ungated tree instead, so its flops sit
+// at the mean clock arrival that the port budgets and the abutment hold margin count from.
 module cbf_report_slice #(
-  parameter int WIDTH = 96
+  parameter int WIDTH = 96,
+  parameter bit GATED = 1'b1
 ) (
   input  logic             clk,
   input  logic             rst_q_n,
@@ -24,8 +27,6 @@ module cbf_report_slice #(
   logic             advance;
   logic             main_load;
   logic             skid_load;
-  logic             main_clk;
-  logic             skid_clk;
 
   assign in_ready = !skid_valid;
   assign out_valid = main_valid;
@@ -50,29 +51,46 @@ module cbf_report_slice #(
   end
 
   // Entry data
-  cbf_clock_gate u_main_gate (
-    .clk         (clk),
-    .enable      (main_load),
-    .test_enable (scan_en),
-    .gated_clk   (main_clk)
-  );
+  if (GATED) begin : g_gated
+    logic main_clk;
+    logic skid_clk;
 
-  cbf_clock_gate u_skid_gate (
-    .clk         (clk),
-    .enable      (skid_load),
-    .test_enable (scan_en),
-    .gated_clk   (skid_clk)
-  );
+    cbf_clock_gate u_main_gate (
+      .clk         (clk),
+      .enable      (main_load),
+      .test_enable (scan_en),
+      .gated_clk   (main_clk)
+    );
 
-  always_ff @(posedge main_clk) begin
-    if (skid_valid)
-      main_data <= skid_data;
-    else
-      main_data <= in_data;
-  end
+    cbf_clock_gate u_skid_gate (
+      .clk         (clk),
+      .enable      (skid_load),
+      .test_enable (scan_en),
+      .gated_clk   (skid_clk)
+    );
 
-  always_ff @(posedge skid_clk) begin
-    skid_data <= in_data;
+    always_ff @(posedge main_clk) begin
+      if (skid_valid)
+        main_data <= skid_data;
+      else
+        main_data <= in_data;
+    end
+
+    always_ff @(posedge skid_clk) begin
+      skid_data <= in_data;
+    end
+  end else begin : g_plain
+    always_ff @(posedge clk) begin
+      if (main_load) begin
+        if (skid_valid)
+          main_data <= skid_data;
+        else
+          main_data <= in_data;
+      end
+      if (skid_load) begin
+        skid_data <= in_data;
+      end
+    end
   end
 
 endmodule

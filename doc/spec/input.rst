@@ -161,9 +161,10 @@ the reset came is cut, and the downstream units, which share the reset, drop it.
 Clock gating
 ~~~~~~~~~~~~
 
-Sixteen ``cbf_clock_gate`` instances cover the wide register groups: two for the skid buffer
-entries, eight for the beats of the double buffer, one for slot_data, four for the registers and
-one for the shadow copy. Their test enable is scan_en.
+Fourteen ``cbf_clock_gate`` instances cover the wide register groups: eight for the beats of the
+double buffer, one for slot_data, four for the registers and
+one for the shadow copy. Their test enable is scan_en. The skid buffer entries take the pins, so
+they load through enables on the ungated clock and stay at the mean clock arrival of the tree.
 
 Size
 ~~~~

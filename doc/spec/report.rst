@@ -176,8 +176,11 @@ A beat taken at ``rpt_n`` at edge e is in ``u_north`` after e, in ``u_mid`` afte
 ``u_south`` after e+2, and ``rpt_s`` takes it at e+3 when ``rpt_s_ready`` is high. The latency
 north pin to south pin is 3 cycles against the allowed 4, and each slice passes one beat a cycle.
 
-The entries load through clock gates (one for the main and one for the skid entry of each slice),
-since they hold for many cycles between beats.
+The entries of ``u_mid`` load through clock gates (one for the main and one for the skid entry),
+since they hold for many cycles between beats. The entries of ``u_north`` and ``u_south`` face the
+pins, so they load through enables on the ungated clock instead. That keeps the port flops on the
+balanced register tree, at the mean clock arrival from which the port budgets and the hold margin
+across the abutment are counted.
 
 Merge
 -----
