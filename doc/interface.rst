@@ -24,7 +24,9 @@ scan_out   out 8     scan chain outputs
 Each reset is sampled on a rising edge of clk and registered once before it acts. A reset pin
 that is low at edge e closes the ports behind it from the cycle after e (v_ready for rst_n,
 rpt_n_ready and rpt_s_valid for bus_rst_n), and they may take a transfer again in the first cycle
-after the pin has been sampled high. Either reset may be asserted alone. The report bus reset is
+after the pin has been sampled high. Either reset may be asserted alone once the macro has been reset. At power-up both must be
+asserted together for at least two cycles, because the merge on bus_rst_n takes requests from the
+reader on rst_n, whose state is unknown until the link has been reset. The report bus reset is
 driven for the whole column by the SoC, the link reset for one link.
 
 In the shift mode (scan_en high) every flop of the macro is on one of the eight chains, which

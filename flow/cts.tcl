@@ -41,8 +41,8 @@ foreach inst [$block getInsts] {
 puts "cts: [llength $sram_pins] SRAM clock pins taken off the tree"
 
 # Register tree
-# BUFx12 throughout keeps the levels few; clusters of 24 sinks within 40 um suit rows of
-# 0.27 um and a 78 um wide core.
+# BUFx12 throughout keeps the levels few. Clusters of 24 sinks within 40 um suit a core about
+# 80 um wide.
 set tree_buffer BUFx12_ASAP7_75t_L
 clock_tree_synthesis -root_buf $tree_buffer -buf_list [list $tree_buffer] \
   -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 40 \
@@ -160,9 +160,7 @@ detailed_placement
 estimate_parasitics -placement
 
 # Timing with the tree
-# The SDC is read again with the tree built, so the port budgets count from the mean arrival.
-set ::clock_tree_built 1
-read_constraints $sdc func $build_dir/cts_sdc_tree.log
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew -digits 1
 puts [format "cts: before repair, worst setup slack %.1f ps, total %.1f ps, worst hold slack %.1f ps" \
@@ -170,12 +168,9 @@ puts [format "cts: before repair, worst setup slack %.1f ps, total %.1f ps, wors
   [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
 # Report port flops
-# The report ports of abutted macros time against each other, so their flops must sit within
-# 10 ps of the mean arrival. A flop too early gets a delay buffer in front of its clock pin, and
-# one too late moves up to the net that drives its leaf buffer.
-
-# Report port flops
-# Flops that capture from rpt_n_* or rpt_s_ready, or launch to rpt_s_* or rpt_n_ready
+# The report ports of abutted macros time against each other, so the flops that capture from
+# rpt_n_* or rpt_s_ready, or launch to rpt_s_* or rpt_n_ready, must sit within 10 ps of the mean
+# arrival.
 set report_flops {}
 foreach pin [get_fanout -from [get_ports {rpt_n_valid rpt_n_data[*] rpt_s_ready}] -endpoints_only -flat] {
   dict set report_flops [get_full_name [$pin instance]] 1
@@ -193,8 +188,8 @@ puts "cts: [dict size $report_flops] report port flops"
 # of branch are measured against the mean flop arrival: each clock gate with its flops (judged by
 # its report port flops where it has any), the report port flops on each leaf of the ungated
 # tree, and each SRAM buffer. An early branch gets a delay buffer in front of it; a late one moves
-# up to the net that feeds its driver, or loses the delay buffer that made it late. A delay buffer
-# is never taken out in the round after it went in, and rounds go on until nothing changes.
+# up to the net that feeds its driver. A delay buffer, once in, stays, which stops a branch from
+# swinging about the mean, and rounds go on until nothing changes.
 # A step is taken only where it brings the branch nearer the mean: a delay buffer adds about
 # 18 ps at SS, a level of the tree about 40 ps.
 set delay_buffer BUFx2_ASAP7_75t_L
@@ -288,33 +283,19 @@ for {set round 1} {$round <= 8} {incr round} {
     set net [[lindex $pins 0] getNet]
     set driver [$net getFirstOutput]
     if {$offset < -$delay_step / 2} {
-      set change later
-    } elseif {$driver ne "NULL" && [string match clkdelay_* [[$driver getInst] getName]] \
-        && $offset > $delay_step / 2} {
-      set change earlier
-    } elseif {$offset > $level_step / 2} {
-      set change earlier
-    } else {
-      continue
-    }
-    if {[dict exists $last_change $key] && [dict get $last_change $key] eq "later" && $change eq "earlier"} {
-      continue
-    }
-    if {$change eq "later"} {
       set name "clkdelay_${round}_$added"
       insert_clock_buffer $pins $net $delay_buffer $name
-      dict set last_change $name $change
+      dict set last_change $name later
+      set change later
       incr added
-    } elseif {$driver ne "NULL" && [clock_buffer [$driver getInst]]} {
+    } elseif {$offset > $level_step / 2 && $driver ne "NULL" && [clock_buffer [$driver getInst]] \
+        && !([dict exists $last_change $key] && [dict get $last_change $key] eq "later")} {
       set feed [[[$driver getInst] findITerm A] getNet]
       foreach pin $pins {
         $pin disconnect
         $pin connect $feed
       }
-      if {[string match clkdelay_* [[$driver getInst] getName]] && [llength [$net getITerms]] == 1} {
-        odb::dbInst_destroy [$driver getInst]
-        odb::dbNet_destroy $net
-      }
+      set change earlier
     } else {
       continue
     }
@@ -329,6 +310,13 @@ for {set round 1} {$round <= 8} {incr round} {
 }
 puts "cts: $added delay buffers in the tree"
 detailed_placement
+
+# Constraints with the tree
+# The SDC is read again once the tree is final, so that the port budgets count from the mean
+# arrival. It can be read so only once in a session: sdc.tcl refuses to move an input delay that
+# has a reference pin.
+set ::clock_tree_built 1
+read_constraints $sdc func $build_dir/cts_sdc_tree.log
 estimate_parasitics -placement
 
 # Repair

@@ -48,6 +48,7 @@ repair_timing -hold -hold_margin 5
 
 # Legalise the new and resized cells only
 set changed {}
+set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
@@ -55,7 +56,7 @@ foreach inst [$block getInsts] {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
-  } elseif {![$inst isFixed]} {
+  } elseif {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
     lappend changed $inst
   }
 }
@@ -87,8 +88,7 @@ foreach net [dict keys $touched] {
 }
 puts "eco: [dict size $touched] nets rerouted"
 global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.rpt
-detailed_route -output_drc $build_dir/eco_drc.rpt -bottom_routing_layer M1 \
-  -top_routing_layer $max_routing_layer -verbose 1
+detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1
 set violations 0
 if {[file exists $build_dir/eco_drc.rpt]} {
   set file [open $build_dir/eco_drc.rpt r]

@@ -8,10 +8,11 @@ set block [ord::get_db_block]
 puts "finish: from $source_db"
 
 # Fill
-# Every row is filled so that the wells and rails run unbroken; the taps stay. No metal fill is
-# added, since M7 must carry nothing but the stack pads.
+# Every row is filled so that the wells and rails run unbroken; the taps stay. Each threshold
+# flavour has its own fillers, since the placer matches the implant of the neighbours. No metal
+# fill is added, since M7 must carry nothing but the stack pads.
 set fillers {}
-foreach flavour {R} {
+foreach flavour $vt_flavours {
   lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
 }
 filler_placement $fillers

@@ -61,8 +61,7 @@ puts [format "route: at global route, worst setup slack %.1f ps, total %.1f ps, 
 write_db $build_dir/global_route.odb
 
 # Detailed route
-detailed_route -output_drc $build_dir/route_drc.rpt -bottom_routing_layer M1 \
-  -top_routing_layer $max_routing_layer -verbose 1
+detailed_route -output_drc $build_dir/route_drc.rpt -verbose 1
 set violations 0
 if {[file exists $build_dir/route_drc.rpt]} {
   set file [open $build_dir/route_drc.rpt r]

@@ -52,7 +52,8 @@ file copy -force $::env(CBF_SDC) $views/cbf.sdc
 
 # LEF
 # Every routing layer up to M6 and M8 is blocked whole. M7 is the chip's, so only the stack pads
-# stand there as obstructions, one rectangle each, and the supply pins stay on M9.
+# stand there as obstructions, one rectangle each. M9 keeps only the supply pins, which the chip's
+# straps join from above.
 write_abstract_lef -bloat_occupied_layers $views/cbf_abstract.lef
 set pads {}
 foreach net [$block getNets] {
@@ -77,7 +78,7 @@ foreach net [$block getNets] {
   }
 }
 
-# The abstract's own M7 entries, if any, give way to the pads.
+# The abstract's own M7 and M9 blocks give way to the pads and the pins.
 set file [open $views/cbf_abstract.lef r]
 set text [read $file]
 close $file
@@ -89,7 +90,7 @@ foreach line [split $text "\n"] {
     set in_obs 1
   }
   if {$in_obs && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
-    set skip [expr {$layer eq "M7"}]
+    set skip [expr {$layer in {M7 M9}}]
   }
   if {$in_obs && [regexp {^\s*END\s*$} $line]} {
     lappend output "    LAYER M7 ;"

@@ -29,6 +29,8 @@ WAIT = 11
 N_STALL = 12
 FIGURE_RATE = 13
 RESUME = 14
+FLUSH = 15
+ALIGN = 16
 
 # Expected report entry flags
 VICTIM = 1 << 96
@@ -58,6 +60,9 @@ class Case:
 
     def check(self, code: int, sounding: int, low: int, high: int) -> None:
         self.command(code, sounding | low << 8 | high << 32)
+
+    def check_flush(self, sounding: int, reference: int, low: int, high: int) -> None:
+        self.command(FLUSH, sounding | reference << 8 | low << 16 | high << 32)
 
     def expect(self, beats: list[int], victim: bool = False) -> None:
         flag = VICTIM if victim else 0
@@ -245,6 +250,15 @@ RATE_ONE_CHAIN = 16000
 GAP_LOW = 19 + 1025 + 3 + 7 - 4
 GAP_HIGH = GAP_LOW + 200 + 16
 
+# One slot of the schedule, by which each further flush slot delays the close: 8 cycles at
+# LANES = 1 and 4 at LANES = 2, within a cycle
+SLOT_LOW = 3
+SLOT_HIGH = 9
+
+# Period of the compressor's schedule. A tone waits up to three cycles for its grid phase, so
+# headers whose report delays are compared are offered at the same phase.
+GRID = 4
+
 
 def swapped(v: list) -> list:
     return [v[1], v[0]]
@@ -304,6 +318,32 @@ def sparse_tones(rng: random.Random, chains: int, tones: int) -> list:
     return result
 
 
+def clamp_tones(variants: list) -> list:
+    """Five tones a chain that drive the compressor's rotations out of range, in stream order.
+
+    With SMOOTH_WEIGHT = 1 the smoothed first column of tone 2 is (1, 0, B, B) in LSBs, so its
+    first two partial energies are both 1 and the cosine of the first rotation rounds up to 2.
+    The smoothed second column is a short one (energy 38) that the smoother scales to just above
+    one, so the rotation values that this cosine multiplies leave their range. Every column is
+    real and positive or zero, so each phasor is 1. A variant (element, imaginary, sign) places
+    the short element of the second column.
+    """
+    per_chain = []
+    for element, imaginary, sign in variants:
+        short = (0, 3 * sign) if imaginary else (3 * sign, 0)
+        second = [[(0, 0)] * 4 for _ in range(2)]
+        second[0][element] = short
+        second[0][2] = (1, 0)
+        second[0][3] = (1, 0)
+        second[1][element] = short
+        first = [[(1, 0), (0, 0), (1800, 0), (900, 0)], [(0, 0), (0, 0), (1800, 0), (900, 0)]]
+        left = [first[0], second[0]]
+        centre = [first[1], [(0, 0)] * 4]
+        right = [first[1], second[1]]
+        per_chain.append([left, left, centre, right, right])
+    return [per_chain[chain][tone] for tone in range(5) for chain in range(len(variants))]
+
+
 def run_stalls() -> Run:
     run = Run("stalls", "random stalls on the V stream and both report ports", 2)
     run.command(THROUGH, through(400, 12))
@@ -324,6 +364,12 @@ def run_stalls() -> Run:
     run.config(ALIGN_THRESHOLD=0)
     run.header(4, 40)
     run.tones(sparse_tones(run.rng, 4, 40))
+
+    # Tones that saturate the compressor, so the report carries the saturated flag
+    run.config(HOLD_LIMIT=0, SMOOTH_WEIGHT=1)
+    for element in (0, 1):
+        run.header(4, 5)
+        run.tones(clamp_tones([(element, imaginary, sign) for imaginary in (False, True) for sign in (1, -1)]))
     run.command(WAIT_THROUGH)
     return run
 
@@ -495,6 +541,21 @@ def run_short() -> Run:
     run.sounding(1, 1)
     run.sounding(2, 1)
     run.sounding(4, 8)
+
+    # Only the chains that received a tone are flushed, so a sounding closed inside its first
+    # row reports one slot sooner than one closed after a whole row
+    for chains in (4, 2):
+        run.wait_local(run.case.position)
+        numbers = []
+        for count in (chains - 1, chains):
+            if numbers:
+                run.command(ALIGN, GRID)
+            numbers.append(run.header(chains, 4))
+            run.tones(sounding_tones(run.rng, chains, 4)[:count])
+            run.command(WAIT, 200)
+        run.command(ALIGN, GRID)
+        run.case.check_flush(numbers[1], numbers[0], SLOT_LOW, SLOT_HIGH)
+    run.sounding(1, 1)
     return run
 
 
@@ -577,6 +638,30 @@ def run_reset() -> Run:
     run.link_reset(3, decoder.config_packet([(decoder.ADDRESS["HOLD_LIMIT"], 1)])[0], readout=True)
     run.sounding(1, 5)
     run.command(WAIT_THROUGH)
+
+    # While the local header waits between packets at a full south slice: rpt_s_ready rises in
+    # the cycle in which rst_n is registered, so the merge could take the header in that cycle
+    run.sounding(1, 4)
+    run.command(N_STALL, 0)
+    run.command(THROUGH, through(40, 1))
+    run.command(S_STALL, 100)
+    run.command(WAIT, 500)
+    run.command(S_STALL, 0)
+    run.command(WAIT, 1)
+    run.link_reset(3, decoder.config_packet([(decoder.ADDRESS["LINK_ID"], 1)])[0], readout=True)
+    run.sounding(2, 4)
+    run.command(WAIT_THROUGH)
+
+    # During readout with rpt_s_ready held low, so the abort beat waits at a full south slice
+    run.sounding(2, 8)
+    start = run.case.open_packet()
+    run.wait_local(start + 5)
+    run.command(S_STALL, 100)
+    run.command(WAIT, 40)
+    run.link_reset(2, decoder.config_packet([(decoder.ADDRESS["SMOOTH_WEIGHT"], 2)])[0], readout=True)
+    run.command(WAIT, 30)
+    run.command(S_STALL, 0)
+    run.sounding(1, 4)
     return run
 
 

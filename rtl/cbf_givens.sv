@@ -49,6 +49,12 @@ module cbf_givens #(
     logic       last;
   } tone_t;
 
+  // The schedule takes a tone's four beats from four consecutive cycles
+  for (genvar b = 0; b < 3; b++) begin : g_beat_order
+    assert property (@(posedge clk) disable iff (!rst_q_n)
+      sm_valid && sm_beat == 2'(b) |=> sm_valid && sm_beat == 2'(b + 1));
+  end
+
   // Grid phase
   logic [1:0] phase;
 
@@ -384,7 +390,7 @@ module cbf_givens #(
   end
 
   // c_k = r_(k-1) / r_k: product in cycles 8 to 10, result in cycles 10 to 12
-  logic [16:0] total_y_d [1:2];
+  logic [14:0] total_short_d [1:2];
   logic [3:0]  total_e_d [1:2];
   logic [28:0] cos_product;
   logic [3:0]  cos_e;
@@ -392,11 +398,11 @@ module cbf_givens #(
   logic signed [14:0] cos_value;
 
   always_ff @(posedge clk) begin
-    total_y_d[1] <= total_y;
-    total_y_d[2] <= total_y_d[1];
+    total_short_d[1] <= short(total_y);
+    total_short_d[2] <= total_short_d[1];
     total_e_d[1] <= total_e;
     total_e_d[2] <= total_e_d[1];
-    cos_product <= root[13:0] * short(total_y_d[2]);
+    cos_product <= root[13:0] * total_short_d[2];
     cos_e <= total_e_d[2];
     cos_zero <= total_zero_d[5];
   end

@@ -34,9 +34,7 @@ module cbf_smooth #(
 
   localparam int PARTS = 2 * LANES;
   localparam int STEPS = 4 / LANES;
-  localparam int SQUARE_STAGES = (LANES == 1) ? 0 : 1;
-  localparam int SQUARE_ROWS = (LANES == 1) ? 10 : 2;
-  localparam int DELAY = 4 + SQUARE_STAGES + STEPS;
+  localparam int DELAY = 4 + STEPS;
 
   typedef struct packed {
     logic [1:0] chain;
@@ -206,9 +204,9 @@ module cbf_smooth #(
   // Tone tags
   // The tag of an output tone is the same on all its steps, so it is kept once per slot in a
   // four-entry file, written on beat 0 and read while the slot passes the products. A tag is
-  // read at most 12 cycles after it is written at LANES = 2 (20 at LANES = 1), and slots come
-  // at least 4 (8) cycles apart, so four entries suffice. The pointers have one bit more than
-  // the index so that the assertion below can tell a full file from an empty one.
+  // read at most 10 cycles after it is written at LANES = 2 and 18 cycles at LANES = 1, and
+  // slots come at least 4 and 8 cycles apart, so four entries suffice. The pointers have one
+  // bit more than the index so that the assertion below can tell a full file from an empty one.
   logic       tag_write;
   tone_tag_t  tag_entry [4];
   logic [2:0] tag_write_q;
@@ -237,7 +235,6 @@ module cbf_smooth #(
 
     assign tag_entry[entry] = tag_q;
   end
-
 
   // Lane stream of PARTS components a cycle, tagged with the index of its first element
   logic                         lane_valid_q;
@@ -326,98 +323,35 @@ module cbf_smooth #(
     assign lane_clamped_q = element_clamped_q;
   end
 
-  // Squares of the lane step
-  // At LANES = 2 each square is reduced to carry-save form in a stage of its own. At LANES = 1
-  // the rows of the two squares go straight into the column sum. All rows are reduced modulo
-  // 2^35, the width of the column energy, so the sum and carry still add up to the exact energy.
-  logic                                    energy_valid;
-  logic [2:0]                              energy_position;
-  logic                                    energy_clamped;
-  logic [PARTS-1:0][SQUARE_ROWS-1:0][34:0] square_rows;
+  // Column energy
+  // The partial-product rows of the squares go straight into a carry-save accumulator that
+  // starts from the rounding constant 8 of x = N / 16. All rows are reduced modulo 2^35, the
+  // width of the column energy, so the sum and carry still add up to the exact energy.
+  logic                      energy_first;
+  logic                      energy_last;
+  logic [10*PARTS+1:0][34:0] energy_rows;
+  logic [34:0]               column_sum;
+  logic [34:0]               column_carry;
+  logic                      column_clamped;
+  logic                      column_last_q;
+  logic [34:0]               column_sum_q;
+  logic [34:0]               column_carry_q;
+  logic                      column_clamped_q;
 
-  if (LANES == 1) begin : g_square_direct
-    for (genvar part = 0; part < PARTS; part++) begin : g_square
-      cbf_smooth_square u_square (
-        .value (lane_scaled_q[part]),
-        .rows  (square_rows[part])
-      );
-    end
-
-    assign energy_valid = lane_valid_q;
-    assign energy_position = lane_position_q;
-    assign energy_clamped = lane_clamped_q;
-  end else begin : g_square_staged
-    logic       valid_q;
-    logic [2:0] position_q;
-    logic       clamped_q;
-
-    for (genvar part = 0; part < PARTS; part++) begin : g_square
-      logic [9:0][34:0] rows;
-      logic [34:0]      sum;
-      logic [34:0]      carry;
-      logic [34:0]      sum_q;
-      logic [34:0]      carry_q;
-
-      cbf_smooth_square u_square (
-        .value (lane_scaled_q[part]),
-        .rows  (rows)
-      );
-
-      cbf_smooth_compress #(
-        .ROWS  (10),
-        .WIDTH (35)
-      ) u_compress (
-        .rows  (rows),
-        .sum   (sum),
-        .carry (carry)
-      );
-
-      always_ff @(posedge clk) begin
-        sum_q <= sum;
-        carry_q <= carry;
-      end
-
-      assign square_rows[part] = {carry_q, sum_q};
-    end
-
-    always_ff @(posedge clk) begin
-      if (!rst_q_n) begin
-        valid_q <= 1'b0;
-      end else begin
-        valid_q <= lane_valid_q;
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      position_q <= lane_position_q;
-      clamped_q <= lane_clamped_q;
-    end
-
-    assign energy_valid = valid_q;
-    assign energy_position = position_q;
-    assign energy_clamped = clamped_q;
-  end
-
-  // Column energy, accumulated in carry-save form from the rounding constant 8 of x = N / 16
-  logic                                        energy_first;
-  logic                                        energy_last;
-  logic [PARTS*SQUARE_ROWS+1:0][34:0]          energy_rows;
-  logic [34:0]                                 column_sum;
-  logic [34:0]                                 column_carry;
-  logic                                        column_clamped;
-  logic                                        column_last_q;
-  logic [34:0]                                 column_sum_q;
-  logic [34:0]                                 column_carry_q;
-  logic                                        column_clamped_q;
-
-  assign energy_first = (energy_position[1:0] == 2'd0);
-  assign energy_last = (energy_position[1:0] == 2'(4 - LANES));
+  assign energy_first = (lane_position_q[1:0] == 2'd0);
+  assign energy_last = (lane_position_q[1:0] == 2'(4 - LANES));
   assign energy_rows[0] = energy_first ? 35'd8 : column_sum_q;
   assign energy_rows[1] = energy_first ? 35'd0 : column_carry_q;
-  assign energy_rows[PARTS*SQUARE_ROWS+1:2] = square_rows;
+
+  for (genvar part = 0; part < PARTS; part++) begin : g_square
+    cbf_smooth_square u_square (
+      .value (lane_scaled_q[part]),
+      .rows  (energy_rows[10 * part + 11 : 10 * part + 2])
+    );
+  end
 
   cbf_smooth_compress #(
-    .ROWS  (PARTS * SQUARE_ROWS + 2),
+    .ROWS  (10 * PARTS + 2),
     .WIDTH (35)
   ) u_energy (
     .rows  (energy_rows),
@@ -425,13 +359,13 @@ module cbf_smooth #(
     .carry (column_carry)
   );
 
-  assign column_clamped = (energy_first ? 1'b0 : column_clamped_q) | energy_clamped;
+  assign column_clamped = (energy_first ? 1'b0 : column_clamped_q) | lane_clamped_q;
 
   always_ff @(posedge clk) begin
     if (!rst_q_n) begin
       column_last_q <= 1'b0;
     end else begin
-      column_last_q <= energy_valid & energy_last;
+      column_last_q <= lane_valid_q & energy_last;
     end
   end
 
@@ -581,6 +515,7 @@ module cbf_smooth #(
     end
   end
 
+  // Tag pointers, the read side advancing on the last step of a slot
   always_ff @(posedge clk) begin
     if (!rst_q_n) begin
       tag_write_q <= 3'd0;
@@ -640,6 +575,8 @@ module cbf_smooth #(
     // element 7 goes straight to the output.
     logic [31:0] result [4];
     logic        emit;
+    logic [31:0] emit_low;
+    logic [31:0] emit_high;
 
     for (genvar element = 0; element < 4; element++) begin : g_result
       logic        result_clock;
@@ -660,6 +597,17 @@ module cbf_smooth #(
     end
 
     assign emit = scale_valid_q & scale_position_q[2];
+    assign emit_low = scale_position_q[0] ? result[2] : result[0];
+
+    always_comb begin
+      if (scale_position_q[1:0] == 2'd3) begin
+        emit_high = product;
+      end else if (scale_position_q[0]) begin
+        emit_high = result[3];
+      end else begin
+        emit_high = result[1];
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (!rst_q_n) begin
@@ -673,9 +621,7 @@ module cbf_smooth #(
       sm_chain <= scale_tag_q.chain;
       sm_tone <= scale_tag_q.tone;
       sm_beat <= scale_position_q[1:0];
-      sm_data[31:0] <= scale_position_q[0] ? result[2] : result[0];
-      sm_data[63:32] <= scale_position_q[1:0] == 2'd3 ? product :
-                        scale_position_q[0] ? result[3] : result[1];
+      sm_data <= {emit_high, emit_low};
       sm_held <= scale_tag_q.held;
       sm_sat <= scale_saturated_q;
       sm_end <= scale_tag_q.last;

@@ -78,7 +78,9 @@ switch $damage {
     }
   }
   port_spread {
-    delay_chain [report_flop] 2
+    set inst [report_flop]
+    delay_chain $inst 2
+    puts "clock_insertion: damage in front of [$inst getName]"
   }
   default {
     error "clock_insertion: unknown damage $damage"

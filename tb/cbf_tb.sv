@@ -25,6 +25,8 @@ module cbf_tb;
   localparam int CMD_N_STALL = 12;
   localparam int CMD_FIGURE_RATE = 13;
   localparam int CMD_RESUME = 14;
+  localparam int CMD_FLUSH = 15;
+  localparam int CMD_ALIGN = 16;
 
   // Expected report entry flags ([103:96])
   localparam int FLAG_VICTIM = 96;
@@ -104,6 +106,7 @@ module cbf_tb;
   int v_wait_local;
   longint v_wait_until;
   bit v_wait_through;
+  longint v_wait_align;
   bit v_ended;
   int reset_length;
   bit reset_armed;
@@ -126,6 +129,9 @@ module cbf_tb;
   int tone_count [SOUNDING_DEPTH];
   longint resume_cycle [SOUNDING_DEPTH];
   longint packet_end_cycle [SOUNDING_DEPTH];
+  longint header_cycle [SOUNDING_DEPTH];
+  logic [7:0] header_token [SOUNDING_DEPTH];
+  longint report_cycle [256];
   int beat_in_packet;
   int beats_since_header;
 
@@ -133,6 +139,7 @@ module cbf_tb;
   int check_count;
   int check_code [CHECK_DEPTH];
   int check_sounding [CHECK_DEPTH];
+  int check_reference [CHECK_DEPTH];
   longint check_low [CHECK_DEPTH];
   longint check_high [CHECK_DEPTH];
 
@@ -157,6 +164,8 @@ module cbf_tb;
   int packet_number;
   bit link_reset_pending;
   int beats_after_reset;
+  int south_after_reset;
+  int reset_slice_beats;
   bit latency_window;
   longint latency_max;
   longint latency_min;
@@ -331,16 +340,18 @@ module cbf_tb;
       fail($sformatf("local packet %0d beat %0d (entry %0d): expected %h seen %h",
                      packet_number, rpt_index - rpt_packet_start, rpt_index, expected, data));
 
-    // After a link reset no local beat enters the south slice, which holds two
+    // After a link reset no local beat enters the south slice, so a beat of the cut packet
+    // must be one of those the slice held when the registered reset fell
     if (link_reset_pending && rpt[rpt_index][FLAG_VICTIM]) begin
       beats_after_reset++;
-      if (beats_after_reset > 2)
-        fail($sformatf("local beat %0d of packet %0d taken after the link reset, at most 2 allowed",
-                       beats_after_reset, packet_number));
+      if (south_after_reset > reset_slice_beats)
+        fail($sformatf("local beat %0d of packet %0d is beat %0d at rpt_s after the link reset, the south slice held at most %0d",
+                       beats_after_reset, packet_number, south_after_reset, reset_slice_beats));
     end
     if (s_state == S_IDLE) begin
       rpt_packet_start = rpt_index;
       s_state = S_LOCAL;
+      report_cycle[data[7:0]] = cycle + 1;
     end
     rpt_index++;
     local_seen++;
@@ -362,6 +373,8 @@ module cbf_tb;
 
   task automatic south_beat(logic [95:0] data);
     logic [95:0] head;
+    if (link_reset_pending)
+      south_after_reset++;
     if (s_state == S_IDLE) begin
       if (!data[95]) begin
         fail($sformatf("beat %h outside a packet on rpt_s", data));
@@ -462,6 +475,12 @@ module cbf_tb;
           vin_index++;
           return;
         end
+        CMD_ALIGN: begin
+          v_wait_align = argument;
+          v_waiting = 1'b1;
+          vin_index++;
+          return;
+        end
         CMD_RESET: begin
           reset_length = int'(argument);
           reset_armed = 1'b1;
@@ -489,6 +508,16 @@ module cbf_tb;
             check_count++;
           end
         end
+        CMD_FLUSH: begin
+          if (check_count < CHECK_DEPTH) begin
+            check_code[check_count] = code;
+            check_sounding[check_count] = int'(argument[7:0]);
+            check_reference[check_count] = int'(argument[15:8]);
+            check_low[check_count] = longint'(argument[31:16]);
+            check_high[check_count] = longint'(argument[47:32]);
+            check_count++;
+          end
+        end
         default: fail($sformatf("unknown command %h in the case", word));
       endcase
       vin_index++;
@@ -501,6 +530,8 @@ module cbf_tb;
     if (v_wait_until > 0 && cycle < v_wait_until)
       return 1'b0;
     if (v_wait_through && (through_left > 0 || n_holding || n_beat != 0 || through_queue.size() > 0))
+      return 1'b0;
+    if (v_wait_align > 0 && cycle % v_wait_align != 0)
       return 1'b0;
     return 1'b1;
   endfunction
@@ -518,6 +549,8 @@ module cbf_tb;
         resume_cycle[sounding_count] = -1;
         last_tone_cycle[sounding_count] = -1;
         tone_count[sounding_count] = 0;
+        header_cycle[sounding_count] = at;
+        header_token[sounding_count] = v_data[7:0];
       end
       sounding_count++;
       beats_since_header = 0;
@@ -588,7 +621,11 @@ module cbf_tb;
     if (rst_q_last && !rst_q) begin
       link_reset_pending = rpt[skip_abort(rpt_index)][FLAG_VICTIM];
       beats_after_reset = 0;
+      south_after_reset = 0;
       beat_in_packet = 0;
+
+      // The slice's skid entry empties at an edge with rpt_s_ready high, which leaves one beat
+      reset_slice_beats = rpt_s_ready ? 1 : 2;
     end
     rst_q_last = rst_q;
     bus_rst_q_last = bus_rst_q;
@@ -661,6 +698,7 @@ module cbf_tb;
           v_wait_local = 0;
           v_wait_until = 0;
           v_wait_through = 1'b0;
+          v_wait_align = 0;
         end
       end
       if (!v_waiting)
@@ -800,6 +838,27 @@ module cbf_tb;
             fail($sformatf("sounding %0d: stream resumed %0d cycles after local packet %0d ended, allowed 1 to 3",
                            s, taken - packet_end, packet));
         end
+        CMD_FLUSH: begin
+          int r;
+          longint latency;
+          longint reference;
+          r = check_reference[i];
+          if (s + 1 >= sounding_count || r + 1 >= sounding_count || r >= SOUNDING_DEPTH
+              || report_cycle[header_token[s]] < 0 || report_cycle[header_token[r]] < 0) begin
+            fail($sformatf("close of soundings %0d and %0d cannot be measured", s, r));
+            continue;
+          end
+
+          // From the header that closes a sounding to its report header at rpt_s; each flush
+          // slot takes one slot of the schedule
+          latency = report_cycle[header_token[s]] - header_cycle[s + 1];
+          reference = report_cycle[header_token[r]] - header_cycle[r + 1];
+          $display("soundings %0d and %0d: report header %0d and %0d cycles after the closing header, difference %0d (allowed %0d to %0d)",
+                   s, r, latency, reference, latency - reference, check_low[i], check_high[i]);
+          if (latency - reference < check_low[i] || latency - reference > check_high[i])
+            fail($sformatf("sounding %0d reports %0d cycles after sounding %0d from its close, allowed %0d to %0d",
+                           s, latency - reference, r, check_low[i], check_high[i]));
+        end
         CMD_RATE, CMD_FIGURE_RATE: begin
           real rate;
           if (tone_count[s] == 0) begin
@@ -860,6 +919,7 @@ module cbf_tb;
     v_wait_local = 0;
     v_wait_until = 0;
     v_wait_through = 1'b0;
+    v_wait_align = 0;
     v_ended = 1'b0;
     reset_armed = 1'b0;
     reset_low_left = 0;
@@ -887,6 +947,10 @@ module cbf_tb;
     packet_number = 0;
     link_reset_pending = 1'b0;
     beats_after_reset = 0;
+    south_after_reset = 0;
+    reset_slice_beats = 2;
+    for (int i = 0; i < 256; i++)
+      report_cycle[i] = -1;
     latency_window = 1'b0;
     latency_max = 0;
     latency_min = 1000000;

@@ -74,7 +74,7 @@ consecutive cycles in the same order, with ``sm_tone`` = ``al_tone`` - 1 modulo 
 flush slot of a chain that received 256 tones (``al_tone`` = 0) gives tone 255.
 
 At LANES = 2 the smoother handles one beat (two elements) a cycle and accepts a slot every
-four cycles. Beat k of the output appears exactly 12 cycles after beat k of the slot. The
+four cycles. Beat k of the output appears exactly 10 cycles after beat k of the slot. The
 table follows one column, counted from the cycle in which its first beat is on the ``al_*``
 inputs. The second column of the slot follows two cycles later.
 
@@ -88,36 +88,39 @@ inputs. The second column of the slot follows two cycles later.
    * - 1, 2
      - smoothed sum, rounding and clamp of the four components of each beat
    * - 2, 3
-     - squares of the four components, in carry-save form
-   * - 3, 4
-     - column energy, accumulated in carry-save form
-   * - 5
+     - squares of the four components, added into the column energy in carry-save form
+   * - 4
      - final addition of the energy, then x held for two cycles
-   * - 6 to 8
+   * - 5 to 7
      - reciprocal square root, and the exponent found from x beside it
-   * - 9
-     - mantissa clamped to 16 bits
-   * - 9, 10
+   * - 7, 8
      - shift by e - 2 as the values leave the delay line
-   * - 10, 11
-     - partial products of the output product reduced to carry-save form
-   * - 11, 12
-     - final sum into the output registers, so the beats leave in cycles 12 and 13
+   * - 8, 9
+     - clamp of y and the partial products, reduced to carry-save form
+   * - 9, 10
+     - final sum into the output registers, so the beats leave in cycles 10 and 11
 
-The scaled components wait in a delay line from the squares to the shift. Every stage holds
-at most one carry-propagate addition or one partial-product reduction, so each fits about
-700 ps of logic at the slow corner. The sums of squares stay in carry-save form modulo 2^35
-until the final addition, which is exact because N is below 2^35.
+The scaled components wait in a delay line from the squares to the shift. The aligner's
+outputs come from the far side of the macro, so they go straight into registers. After that
+each stage holds at most one carry-propagate addition or one reduction of partial products,
+which fits the budget of about 700 ps of logic per stage at the slow corner. The partial
+products of the squares and the running energy are kept in carry-save form modulo 2^35 until
+the final addition, which is exact because N is below 2^35.
 
 At LANES = 1 it handles one element a cycle. The slots must then start at least 8 cycles
 apart, and their four beats still arrive in consecutive cycles. Each slot is kept in a
-four-entry buffer, the squares and products work on one element a cycle, and the eight
-results are collected so that the output tone again leaves as four consecutive beats. Beat k
-of the output appears exactly 21 cycles after beat k of the slot.
+four-entry buffer after the clamp, and the squares and products work on one element a cycle.
+Output beat k leaves while element 4 + k of the slot is at the final sum, so only the first
+seven results are kept, in four registers, and element 7 goes straight to the output. Beat k
+of the output appears exactly 18 cycles after beat k of the slot.
 
-Two assertions in the RTL check the slot timing that the pipeline relies on: the four beats
-of a slot come in consecutive cycles, and at LANES = 1 a slot starts at least 8 cycles after
-the previous one.
+The chain, tone index and flags of an output tone are the same on its four beats, so they are
+kept once per slot in a four-entry tag file, written on beat 0 of the slot and read as the
+slot reaches the products.
+
+Assertions in the RTL check the slot timing that the pipeline relies on: the four beats of a
+slot come in consecutive cycles, at LANES = 1 a slot starts at least 8 cycles after the
+previous one, and the tag file never holds more than four tones.
 
 Arithmetic
 ~~~~~~~~~~
@@ -229,6 +232,6 @@ five differs from C by 1 LSB, never by more.
 Reset
 ~~~~~
 
-``rst_q_n`` clears the valid bits of the pipeline and the LANES = 1 sequencers, so nothing
-that was in the pipeline when the reset was registered reaches the outputs. It clears none of
-the data registers or the stored flags.
+``rst_q_n`` clears the valid bits of the pipeline, the LANES = 1 sequencer and the pointers
+of the tag file, so nothing that was in the pipeline when the reset was registered reaches
+the outputs. It clears none of the data registers or the stored flags.

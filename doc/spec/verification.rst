@@ -32,10 +32,11 @@ Run                      What it covers                                         
 ======================== ====================================================================== ================
 test=workload            one full sounding (C = 4, N = 256) at full rate with no stall, the     R1, C4
                          throughput figure and the power activity; at most 8.0 cycles a tone
-test=stalls              four soundings under random gaps in v_valid, in rpt_n_valid and in     R1
-                         rpt_s_ready, with gaps of 1 to 9 cycles inside tone packets; the last
-                         two turn fast from tone to tone, or shrink to zero and carry zero
-                         columns
+test=stalls              soundings under random gaps in v_valid, in rpt_n_valid and in          R1
+                         rpt_s_ready, with gaps of 1 to 9 cycles inside tone packets; later
+                         ones turn fast from tone to tone, shrink to zero and carry zero
+                         columns, or drive the compressor's rotations out of range, so that
+                         their reports carry the saturated flag
 test=stalls,seed=2       the same case with another stall pattern
 test=chains              C = 1 and C = 2 at 16 and 8 cycles a tone, and soundings at C = 1, 2   C2, C4
                          and 4 with v_valid gaps of 2 to 15 cycles between the beats of a tone
@@ -49,7 +50,8 @@ test=malformed           each malformed input of the V stream section, inside an
                          open sounding, and full-scale elements
 test=short               soundings closed by the next header after 1,000 of 1,024 tones, after  R2
                          every remainder of the tone count modulo C, and before any tone;
-                         soundings of one tone a chain
+                         soundings of one tone a chain; pairs closed inside and after their
+                         first row, whose reports must lie one flush slot apart
 test=back_to_back        two full soundings back to back under a busy through stream, the gap   R9
                          between them and the restart of the stream after the readout
 test=merge               through traffic alone (the latency figure), then local packets of 3 to R3
@@ -57,7 +59,9 @@ test=merge               through traffic alone (the latency figure), then local 
                          rpt_s_ready held low for 300 and 400 cycles
 test=reset               rst_n alone inside a tone packet, during a readout and while a         R3, R8, C3
                          sounding closes, under through traffic, with the registers back at
-                         their reset values afterwards
+                         their reset values afterwards; while the local header waits at a
+                         full south slice, and during a readout under full backpressure,
+                         where the abort beat must wait
 test=bus_reset           bus_rst_n alone after 500 beats of a 1,025-beat local packet, under    R3, R8, C1
                          through traffic alone, and with the last two beats of a local packet
                          inside the slices
@@ -111,6 +115,8 @@ RATE         at the end, check the cycles a tone of a sounding against a bound
 FIGURE_RATE  the same, and print the throughput figure
 GAP          at the end, check the gap after a sounding against bounds
 RESUME       at the end, check when the stream resumed after a local packet
+FLUSH        at the end, compare the report delays of two soundings after their close
+ALIGN        hold the stream until the cycle count is a multiple of the argument
 ============ ==============================================================================
 
 An expected entry holds the 96-bit beat in bits 95:0. Bit 96 marks the packets that a link reset
@@ -126,6 +132,14 @@ the hold run), makes the columns orthonormal and gives each column a random phas
 as an SVD engine leaves it, before rounding to 12 bits with 2047 as full scale. Held tones come
 from swapped columns, which are orthogonal to the reference, and the zero-correlation case uses
 the unit columns e1 e2 and e2 e1 on alternate tones.
+
+The saturating tones are built from real, positive columns, so every phasor is 1, with
+SMOOTH_WEIGHT = 1. The smoothed first column of the middle tone is (1, 0, B, B) in LSBs, so
+its first two partial energies are both 1 and the cosine of the first rotation rounds up to 2,
+the top of its range. The smoothed second column is a short one (energy 38) that the
+smoother scales to 1.06, so the rotation values that this cosine multiplies leave their range.
+Eight variants place the short element on element 0 or 1, real or imaginary, with either sign,
+which reaches both clamps of both rotation outputs.
 
 All bench inputs change at the falling edge of clk, so nothing races the rising edge or a gated
 clock. A source keeps valid and its data until the beat is taken, and changes the data to random
@@ -156,9 +170,12 @@ Checks
   the report that follows.
 * A local packet in readout when rst_n comes may be complete, may be a prefix of the model's
   packet closed by the abort beat (the header with bits 95, 94 and 36 set), or may be missing
-  when its header had not reached rpt_s. At most two of its beats may be taken at rpt_s after the
-  registered reset falls, since no local beat enters the south slice after that. The next packet
-  must then follow the model.
+  when its header had not reached rpt_s. No local beat enters the south slice after the
+  registered reset falls, so every beat of the packet that rpt_s takes afterwards must be one
+  of those the slice held at that edge. The bench counts every beat taken at rpt_s from that
+  edge on, through beats included, and a beat of the cut packet may be at most the second of
+  them, or the first when rpt_s_ready was high at that edge (the skid entry empties then, so
+  the slice holds one beat). The next packet must then follow the model.
 * After bus_rst_n, whatever was inside the slices is lost: through packets taken before the reset
   are dropped from the expectation and the north source starts a new packet. A local packet cut
   at rpt_s by the reset must come again whole.
@@ -180,6 +197,15 @@ The merge run prints ``FIGURE rpt_latency``: for each through beat sent while no
 is pending and rpt_s_ready is held high, the cycles from the edge at which rpt_n takes it to the
 edge at which rpt_s hands it on. The figure is the largest of them. Three register slices give
 3, and the limit is 4.
+
+The short run compares two soundings with the same C that are closed by the next header long
+after their last tone, one with C - 1 tones and one with C. The decoder sends a flush slot
+only for each chain that received a tone, so the second sounding has one flush slot more, and
+its local header must reach rpt_s one slot of the schedule later, counted from the closing
+header. The bound is 3 to 9 cycles, one slot (8 cycles at LANES = 1, 4 at LANES = 2) within a
+cycle. Both closing headers are offered at the same phase of the compressor's four-cycle grid
+(ALIGN), which would otherwise add up to three cycles to either delay. The measured difference
+is 7 cycles at C = 4 and 8 at C = 2.
 
 The back-to-back run measures the gap after the first sounding as the cycles from its last tone
 to the second sounding's last tone, less the second sounding's own tones at the rate measured in
