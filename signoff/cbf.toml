@@ -34,3 +34,15 @@ model = ["tb/models/fakeram_256x64.sv"]
 [[macro]]
 name = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.sv"]
+
+# Coverage points that no input at the ports can reach; the bounds are derived in the
+# specification's verification section.
+[[coverage.exclude]]
+module = "cbf_smooth"
+text = ["if (above) begin", "end else if (below) begin"]
+reason = "the clamp of the scaled sum needs an aligned component above 65535 / 2.75 / 2^14 = 1.4545, and a 12-bit input element rotated by a unit phasor reaches 1.4142"
+
+[[coverage.exclude]]
+module = "cbf_givens"
+text = ["return over ? 15'sd16383", "total <= total_over ?"]
+reason = "the halving saturates only at a smoothed component of 32767 and the energy sum only above 2^32; the smoother's largest output component is 17378 (1.0607), so a column's energy is at most 8 * 17378^2 < 2^32"

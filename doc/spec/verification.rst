@@ -198,14 +198,13 @@ is pending and rpt_s_ready is held high, the cycles from the edge at which rpt_n
 edge at which rpt_s hands it on. The figure is the largest of them. Three register slices give
 3, and the limit is 4.
 
-The short run compares two soundings with the same C that are closed by the next header long
-after their last tone, one with C - 1 tones and one with C. The decoder sends a flush slot
-only for each chain that received a tone, so the second sounding has one flush slot more, and
-its local header must reach rpt_s one slot of the schedule later, counted from the closing
-header. The bound is 3 to 9 cycles, one slot (8 cycles at LANES = 1, 4 at LANES = 2) within a
-cycle. Both closing headers are offered at the same phase of the compressor's four-cycle grid
-(ALIGN), which would otherwise add up to three cycles to either delay. The measured difference
-is 7 cycles at C = 4 and 8 at C = 2.
+The short run compares two soundings with the same C (4, and then 2) that are closed by the next
+header long after their last tone, one with C - 1 tones and one with C. The decoder sends a
+flush slot only for each chain that received a tone, so the second sounding has one flush slot
+more, and its local header must reach rpt_s one slot of the schedule later, counted from the
+closing header. The bound is 3 to 9 cycles, one slot (8 cycles at LANES = 1, 4 at LANES = 2)
+within a cycle. Both closing headers are offered at the same phase of the compressor's four-
+cycle grid (ALIGN), which would otherwise add up to three cycles to either delay.
 
 The back-to-back run measures the gap after the first sounding as the cycles from its last tone
 to the second sounding's last tone, less the second sounding's own tones at the rate measured in
@@ -220,33 +219,92 @@ the last beat of the first local packet leaves rpt_s.
 Results
 ~~~~~~~
 
-At the default parameters (LANES = 1) every run passes. All twelve take about 1.1 s of simulation
-together, and 19,133 cycles is the longest run. With these runs the signoff mutant check catches
-26 of 30 drawn mutants over all modules and 18 of 20 in control logic, and coverage reaches 99.6%
-of lines and 97.5% of branches.
+At the default parameters (LANES = 1) every run passes. All twelve take about 1.0 s of simulation
+together, and 19,157 cycles is the longest run. With these runs the signoff mutant check catches
+27 of 30 drawn mutants over all modules and 18 of 20 in control logic, and coverage reaches 99.7%
+of lines and 99.2% of branches. The points left uncovered are those of the Coverage section,
+and with them excluded both figures reach 100%.
 
 =================== ====== ======== ========= =========== =============================================
 Run                 Result Cycles   Local     Through     Figures and timing checks
                                     beats     beats
 =================== ====== ======== ========= =========== =============================================
-test=workload       pass   9,528    1,025     0           cycles_per_tone 7.988
-test=stalls         pass   7,533    717       2,574
-test=stalls,seed=2  pass   7,499    717       2,607
-test=chains         pass   5,012    341       0           15.438 cycles a tone at C = 1, 7.906 at C = 2
-test=hold           pass   4,807    380       0
-test=config         pass   2,512    227       0
-test=malformed      pass   1,579    72        0
-test=short          pass   11,240   1,080     0
-test=back_to_back   pass   19,133   2,050     16,871      7.988 cycles a tone, gap 1,136, resume after 3
-test=merge          pass   3,944    159       2,484       rpt_latency 3
-test=reset          pass   8,655    345       7,612       two aborts (after 152 and 22 beats), one
-                                                          packet removed before its readout
+test=workload       pass   9,531    1,025     0           cycles_per_tone 7.988
+test=stalls         pass   8,122    759       2,574       eight tones with the saturated flag
+test=stalls,seed=2  pass   8,114    759       2,607
+test=chains         pass   5,031    341       0           15.438 cycles a tone at C = 1, 7.906 at C = 2
+test=hold           pass   4,803    380       0
+test=config         pass   2,523    227       0
+test=malformed      pass   1,614    72        0
+test=short          pass   12,592   1,092     0           one more flush slot: 7 cycles at C = 4, 8 at
+                                                          C = 2
+test=back_to_back   pass   19,157   2,050     16,895      7.988 cycles a tone, gap 1,151, resume after 3
+test=merge          pass   3,906    159       2,445       rpt_latency 3
+test=reset          pass   9,776    368       7,646       three aborts (after 152, 22 and 8 beats), two
+                                                          packets removed before their readout
 test=bus_reset      pass   13,847   1,608     12,007      local packet sent again whole twice
 =================== ====== ======== ========= =========== =============================================
 
-The same runs also pass from random and all-ones initial state (Verilator
-``+verilator+rand+reset+1`` and ``+2``), except that from random state with seed 3 an assertion
-of the smoother fires at the first rising edge, before the registered reset has acted.
+The same runs also pass from all-ones initial state and from random initial state with seeds 1
+to 3 (Verilator ``+verilator+rand+reset+1``, and ``+2`` with ``+verilator+seed+N``). From random
+state with seed 10 or 12 an assertion of the smoother (the shift check in ``g_shift``) fires at
+the first rising edge, before the registered reset has acted, so every run fails there.
+
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+Five drawn mutants survive the runs. None of them can change an output, so no test can catch
+them. The signoff check leaves them as survivors because its proof does not finish within its
+time on the whole macro.
+
+* ``cbf_align.sv``, the reset value of ``flush_q`` inverted, and the reset of ``first_q`` lost
+  (``rst_q_n`` stuck at 1 in ``first_q[stage] <= 1'b0``). Both bits move through the stages
+  together with ``valid_q``, which the same reset clears, so a value that comes from the reset
+  only ever sits in a stage whose valid bit is 0. Every use is qualified by the valid bit of its
+  own beat: the hold decision and hold count (``column_valid``), the H reads and writes, and the
+  phasor, which loads only on a valid beat 1. The side sum, ``al_first`` and ``al_flush`` carry
+  the bits unqualified, but the smoother reads ``al_first`` only together with ``al_valid`` (its
+  front valid bit and tag write), ``al_flush`` only together with ``al_valid`` (the flag latch)
+  or in the data path (the weight), and at LANES = 1 the scaled values reach the products only
+  through slot buffer entries that load on a valid beat.
+* ``cbf_smooth.sv``, the condition ``in_valid_q && !in_flush_q`` of the held and saturated flag
+  latch stuck at 1. The latch then also loads on invalid and flush beats. An invalid beat has
+  ``al_held`` = 0 (the aligner sets it only for a valid beat that is not a flush) and ``al_sat``
+  is constant 0. Between slots the decoder holds slot_beat at 3, so an invalid beat only ORs 0
+  into the flags, and only after a reset, before the first slot, is slot_beat 0, where the
+  latch of chain 0 is cleared. A flush beat clears the flags of its chain, but its beat 0 reads
+  them for its own output tone in the same cycle, before the write. After a flush slot or a
+  reset, the next slot of every chain is tone 0 of a new sounding, whose four beats set the
+  flags again before tone 1 reads them. So no output tone reads a flag that the mutant changes.
+* ``cbf_recip.sv``, bit 4 of a constant inverted in ``sum + rows[j]`` (the 15-bit row 7). Row 7
+  is the slope shifted left by 7, and every other row and the starting sum are zero below bit 7
+  as well. The inverted bit puts 16 into bits 6 to 0 of the sum, which never carries into bit 7,
+  and the reciprocal is bits 19 to 7. A copy of the module with the change gives the same result
+  for all 8,192 divisors.
+* ``cbf_givens_ratio.sv``, ``under_e[0]`` stuck at 0 in ``under_e >= over_e``. The comparison
+  changes only when ``under_e`` is odd and equal to ``over_e``, and then the other arm gives the
+  shift ``over_e - under_e`` = 0, the same as the first. A copy gives the same result for every
+  pair of exponents.
+
+Coverage
+~~~~~~~~
+
+Four points stay uncovered, and none can be reached from the ports:
+
+* ``cbf_smooth.sv``, the two clamp branches of the scaled sum (``if (above)``,
+  ``else if (below)``). The clamp needs an aligned component above 65,535 / 2.75 = 23,831
+  (1.4545) with SMOOTH_WEIGHT = 7. An aligned element is a 12-bit input element rotated by a
+  unit phasor, whose magnitude is at most that of (-2048, -2048), 1.4142 (23,170 in units of
+  2^-14, plus rounding).
+* ``cbf_givens.sv``, the saturating arm of the halving of column 2 (``return over ?``). It needs a
+  smoothed component of 32,767. The smoother's largest output component is 17,378 (1.0607),
+  reached by a column of energy 36 that a single component takes whole, as the smoother model
+  gives it for every column energy up to 2^22 and for random energies above.
+* ``cbf_givens.sv``, the saturating arm of the running column energy (``total_over``). The energy
+  of a smoothed column is at most 8 x 17,378^2, about 2.4 x 10^9, below 2^32.
+
+Every other saturation point of the compressor is reached by the saturating tones of the stalls
+run.
 
 Limits of the bench
 ~~~~~~~~~~~~~~~~~~~
@@ -262,9 +320,16 @@ Limits of the bench
 * The gap bound leaves 200 cycles for a pipeline latency that the specification does not fix.
 * The rate bounds are those of LANES = 1, so a LANES = 2 build that fell from 4 to 8 cycles a tone
   would still pass.
-* No input at the ports sets the saturated flag of an angle beat (the aligner, the smoother and
-  the compressor each leave no saturation point reachable from 12-bit inputs), so the path of
-  that flag is not tested.
+* The saturated flag is set in the cases only by the compressor's cosine and rotation clamps.
+  The aligner has no saturation point, and the smoother's clamp and the compressor's halving
+  and energy clamps cannot be reached, so their share of the flag is not tested.
+* The flush-slot check compares two delays that the compressor's four-cycle grid could each
+  lengthen by up to three cycles. The closing headers are therefore offered at the same cycle
+  count modulo 4, which keeps them at the same grid phase only while no link reset comes in
+  between, as in the short run. The measured difference at C = 4 is 7 cycles, one less than a
+  slot, so at LANES = 2 it would sit at the lower bound of 3.
+* The rule for beats after a link reset assumes the two-entry skid slice of the report section,
+  whose skid entry empties at every edge with rpt_s_ready high.
 * The cases are written from the model and committed. After a change of the model they must be
   written again, or the bench fails on a stale case. The stimulus uses floating-point channels
   before rounding to 12 bits, so another platform's math library could change a rare element.
