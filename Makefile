@@ -16,7 +16,7 @@ endif
 # RTL as design.json lists it; macro and cell models are never synthesised.
 RTL := $(filter-out tb/%,$(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))" 2>/dev/null || ls rtl/*.sv))
 SDC := constraints/cbf.sdc
-FLOW_COMMON := flow/settings.tcl flow/common.tcl flow/stamp.sh
+
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 
 .PHONY: synth floorplan place ci check clean FORCE
@@ -27,7 +27,7 @@ place: $(BUILD)/placed.odb
 
 # Synthesis
 $(BUILD)/synth.stamp: FORCE
-	@STAMP_SETTINGS="LANES=$(LANES)" flow/stamp.sh $@ $(RTL) flow/synth.tcl flow/cell_count.py $(FLOW_COMMON)
+	@STAMP_SETTINGS="LANES=$(LANES)" flow/stamp.sh $@ $(RTL) flow/synth.tcl flow/cell_count.py flow/settings.tcl
 
 $(BUILD)/synth.v: $(BUILD)/synth.stamp
 	CBF_LANES=$(LANES) CBF_NETLIST=$@ CBF_FILES="$(RTL)" yosys -c flow/synth.tcl > $(BUILD)/synth.log 2>&1 \
@@ -36,7 +36,7 @@ $(BUILD)/synth.v: $(BUILD)/synth.stamp
 
 # Floorplan, scan flops and power grid
 $(BUILD)/floorplan.stamp: $(BUILD)/synth.v FORCE
-	@flow/stamp.sh $@ $(BUILD)/synth.v flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl $(FLOW_COMMON)
+	@flow/stamp.sh $@ $(BUILD)/synth.v flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl flow/common.tcl flow/settings.tcl
 
 $(BUILD)/floorplan.odb: $(BUILD)/floorplan.stamp
 	CBF_BUILD=$(BUILD) $(OPENROAD) -log $(BUILD)/floorplan.log flow/floorplan.tcl > /dev/null \
@@ -45,7 +45,7 @@ $(BUILD)/floorplan.odb: $(BUILD)/floorplan.stamp
 
 # Placement, scan chains and placed timing
 $(BUILD)/place.stamp: $(BUILD)/floorplan.odb FORCE
-	@flow/stamp.sh $@ $(BUILD)/floorplan.odb $(SDC) flow/place.tcl flow/scan.tcl $(FLOW_COMMON)
+	@flow/stamp.sh $@ $(BUILD)/floorplan.odb $(SDC) flow/place.tcl flow/scan.tcl flow/common.tcl flow/settings.tcl
 
 $(BUILD)/placed.odb: $(BUILD)/place.stamp
 	CBF_BUILD=$(BUILD) CBF_SDC=$(SDC) $(OPENROAD) -log $(BUILD)/place.log flow/place.tcl > /dev/null \

@@ -20,15 +20,24 @@ view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 
-# Cell outlines, macro blockages and the M9 straps
+# Cells in light grey, macros in blue, M9 supply straps and the pins on top
 layout = view.cellview(0).layout()
-shown = ("OUTLINE", "M9", "M4.OBS", "M5.PIN")
+styles = {
+    "OUTLINE": (0xd8d8d8, 0xc0c0c0),
+    "M4.OBS": (0x4f7fd0, 0x2050a0),
+    "M9": (0xf0a030, 0xf0a030),
+    "PIN": (0xd02020, 0xd02020),
+}
 node = view.begin_layers()
 while not node.at_end():
     properties = node.current()
     index = properties.layer_index()
     name = layout.get_info(index).to_s() if index >= 0 else ""
-    properties.visible = any(word in name for word in shown)
+    style = next((value for key, value in styles.items() if key in name), None)
+    properties.visible = style is not None and not (name.startswith("M9") and "PIN" in name)
+    if style:
+        properties.fill_color, properties.frame_color = style
+        properties.dither_pattern = 0 if "OBS" in name else 1
     view.set_layer_properties(node, properties)
     node.next()
 

@@ -22,10 +22,13 @@ proc elapsed {step} {
 }
 
 # Global placement
-# The placer's own repair is kept virtual, so that the cell area, and with it the utilisation,
-# changes only in the explicit repair below.
-global_placement -timing_driven -keep_resize_below_overflow 0 -density $place_density \
-  -pad_left 1 -pad_right 1
+# ABC's buffers are removed first: timing-driven placement rebuffers them in every iteration,
+# which took an hour on this netlist against four minutes without them. The placer's own repair
+# is kept virtual, so that cell area changes only in the explicit repair below, and the nets are
+# reweighted once, at 20% overflow.
+remove_buffers
+global_placement -timing_driven -keep_resize_below_overflow 0 \
+  -timing_driven_net_reweight_overflow {20} -density $place_density -pad_left 1 -pad_right 1
 elapsed "global placement"
 
 # Scan chains by location
@@ -44,26 +47,27 @@ foreach net {VDD VSS} {
   check_power_grid -net $net
 }
 
+write_db $build_dir/placed.odb
+write_verilog $build_dir/placed.v
+write_def $build_dir/placed.def
+
 # Placed timing at SS
 estimate_parasitics -placement
 set report $build_dir/place_timing.rpt
-tee -file $report -quiet {
-  report_worst_slack -max -digits 1
-  report_tns -digits 1
-  report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
-    -fields {slew cap fanout} -digits 1
-}
-tee -file $build_dir/place_check.rpt -quiet {check_setup -verbose}
+report_worst_slack -digits 1 > $report
+report_tns -digits 1 >> $report
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
+  -fields {slew cap fanout} -digits 1 >> $report
+puts [format "place: worst slack %.1f ps, total negative slack %.1f ps" \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+
+# Every endpoint is constrained and every register clocked.
+check_setup -verbose > $build_dir/place_check.rpt
 set file [open $build_dir/place_check.rpt r]
 set check [read $file]
 close $file
 if {[regexp -nocase {unconstrained|no clock|not found} $check]} {
   puts $check
+  file delete $build_dir/placed.odb
   error "place: check_setup finds unconstrained or unclocked logic"
 }
-puts [format "place: worst slack %.1f ps, total negative slack %.1f ps" \
-  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
-
-write_db $build_dir/placed.odb
-write_verilog $build_dir/placed.v
-write_def $build_dir/placed.def

@@ -8,10 +8,12 @@ for file in "$@"; do
   [[ -f $file ]] || { echo "stamp.sh: $file is missing" >&2; exit 1; }
 done
 digest=$(
-  printf '%s\n' "${STAMP_SETTINGS:-}"
-  for file in "$@"; do
-    printf '%s %s\n' "$file" "$(sha256sum < "$file" | cut -d' ' -f1)"
-  done | sha256sum | cut -d' ' -f1
+  {
+    printf '%s\n' "${STAMP_SETTINGS:-}"
+    for file in "$@"; do
+      printf '%s %s\n' "$file" "$(sha256sum < "$file" | cut -d' ' -f1)"
+    done
+  } | sha256sum | cut -d' ' -f1
 )
 if [[ ! -f $stamp || $(< "$stamp") != "$digest" ]]; then
   mkdir -p "$(dirname "$stamp")"

@@ -10,20 +10,39 @@ module cbf_rsqrt (
 );
 
   // Even normalisation
-  logic [31:0] shift_16;
-  logic [31:0] shift_8;
-  logic [31:0] shift_4;
+  // e is the count of leading zero bit pairs. Its bits are found from zero flags of x itself,
+  // each one choosing among the flags of the group left by the bits above it, so the shift by 2e
+  // waits only on the flags and not on a chain of partial shifts.
+  logic [3:0]  byte_zero;
+  logic [7:0]  nibble_zero;
+  logic [15:0] pair_zero;
+  logic        shift_16;
+  logic        shift_8;
+  logic        shift_4;
+  logic        shift_2;
   logic [3:0]  pairs;
+  logic [31:0] shifted;
   logic [15:0] mantissa;
 
-  assign pairs[3] = (x[31:16] == 16'd0);
-  assign shift_16 = pairs[3] ? {x[15:0], 16'd0} : x;
-  assign pairs[2] = (shift_16[31:24] == 8'd0);
-  assign shift_8 = pairs[2] ? {shift_16[23:0], 8'd0} : shift_16;
-  assign pairs[1] = (shift_8[31:28] == 4'd0);
-  assign shift_4 = pairs[1] ? {shift_8[27:0], 4'd0} : shift_8;
-  assign pairs[0] = (shift_4[31:30] == 2'd0);
-  assign mantissa = pairs[0] ? shift_4[29:14] : shift_4[31:16];
+  for (genvar index = 0; index < 16; index++) begin : g_pair
+    assign pair_zero[index] = (x[2 * index +: 2] == 2'd0);
+  end
+
+  for (genvar index = 0; index < 8; index++) begin : g_nibble
+    assign nibble_zero[index] = (x[4 * index +: 4] == 4'd0);
+  end
+
+  for (genvar index = 0; index < 4; index++) begin : g_byte
+    assign byte_zero[index] = (x[8 * index +: 8] == 8'd0);
+  end
+
+  assign shift_16 = (x[31:16] == 16'd0);
+  assign shift_8 = byte_zero[{~shift_16, 1'b1}];
+  assign shift_4 = nibble_zero[{~shift_16, ~shift_8, 1'b1}];
+  assign shift_2 = pair_zero[{~shift_16, ~shift_8, ~shift_4, 1'b1}];
+  assign pairs = {shift_16, shift_8, shift_4, shift_2};
+  assign shifted = x << {pairs, 1'b0};
+  assign mantissa = shifted[31:16];
 
   // Segment coefficients
   logic [19:0] a0;

@@ -44,6 +44,18 @@ module cbf_smooth #(
     logic       saturated;
   } tone_tag_t;
 
+  // Assertion guard
+  // Every flop, rst_q_n included, holds a random value until the first reset, so the checks
+  // below wait until rst_q_n has been low once. The guard therefore starts from a known 0.
+  // Only assertions read it, so synthesis removes it.
+  logic checks_armed_q = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_q_n) begin
+      checks_armed_q <= 1'b1;
+    end
+  end
+
   // Slot timing that the pipeline relies on: four beats in consecutive cycles, and at
   // LANES = 1 at least 8 cycles from one slot to the next
   logic       previous_valid_q;
@@ -60,10 +72,10 @@ module cbf_smooth #(
     end else if (slot_age_q != 4'd15) begin
       slot_age_q <= slot_age_q + 4'd1;
     end
-    if (rst_q_n && previous_valid_q && previous_beat_q != 2'd3) begin
+    if (checks_armed_q && rst_q_n && previous_valid_q && previous_beat_q != 2'd3) begin
       assert (al_valid && al_beat == previous_beat_q + 2'd1);
     end
-    if (rst_q_n && al_valid && al_beat == 2'd0) begin
+    if (checks_armed_q && rst_q_n && al_valid && al_beat == 2'd0) begin
       assert (slot_age_q >= 4'(4 * (3 - LANES)));
     end
   end
@@ -158,7 +170,8 @@ module cbf_smooth #(
 
     cbf_smooth_compress #(
       .ROWS  (5),
-      .WIDTH (21)
+      .WIDTH (21),
+      .LIVE  ({21'h000004, 21'h1FFFFC, 21'h1FFFFE, 21'h1FFFFF, 21'h1FFFFF})
     ) u_compress (
       .rows  (rows),
       .sum   (sum),
@@ -326,7 +339,24 @@ module cbf_smooth #(
   // Column energy
   // The partial-product rows of the squares go straight into a carry-save accumulator that
   // starts from the rounding constant 8 of x = N / 16. All rows are reduced modulo 2^35, the
-  // width of the column energy, so the sum and carry still add up to the exact energy.
+  // width of the column energy, so the sum and carry still add up to the exact energy. The
+  // reduction spends adders only on the bits that the rows of a square can set, which
+  // square_live lists as cbf_smooth_square places them.
+  function automatic logic [9:0][34:0] square_live();
+    logic [9:0][34:0] live;
+    live = '0;
+    for (int i = 0; i < 16; i++) begin
+      live[i % 9][2 * i] = 1'b1;
+      for (int j = i + 1; j < 16; j++) begin
+        live[i % 9][i + j + 1] = 1'b1;
+      end
+    end
+    live[9][16:0] = '1;
+    return live;
+  endfunction
+
+  localparam logic [9:0][34:0] SQUARE_LIVE = square_live();
+
   logic                      energy_first;
   logic                      energy_last;
   logic [10*PARTS+1:0][34:0] energy_rows;
@@ -352,7 +382,8 @@ module cbf_smooth #(
 
   cbf_smooth_compress #(
     .ROWS  (10 * PARTS + 2),
-    .WIDTH (35)
+    .WIDTH (35),
+    .LIVE  ({{PARTS{SQUARE_LIVE}}, {70{1'b1}}})
   ) u_energy (
     .rows  (energy_rows),
     .sum   (column_sum),
@@ -455,7 +486,7 @@ module cbf_smooth #(
     assign shifted[part] = widened[18:2];
 
     always_ff @(posedge clk) begin
-      if (rst_q_n && delay_valid_q[DELAY-2]) begin
+      if (checks_armed_q && rst_q_n && delay_valid_q[DELAY-2]) begin
         assert ($signed(widened) >>> exponent_q[1] == 19'($signed(delay_scaled_q[DELAY-2][part])));
       end
     end
@@ -528,7 +559,7 @@ module cbf_smooth #(
         tag_read_q <= tag_read_q + 3'd1;
       end
     end
-    if (rst_q_n && tag_write) begin
+    if (checks_armed_q && rst_q_n && tag_write) begin
       assert (tag_write_q - tag_read_q != 3'd4);
     end
   end

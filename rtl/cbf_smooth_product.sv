@@ -13,6 +13,21 @@ module cbf_smooth_product (
   localparam int KEEP = 14;
   localparam logic [32:0] CONSTANT = 33'h1_0002_8000;
 
+  function automatic logic [17:0][32:0] product_live();
+    logic [17:0][32:0] live;
+    live = '0;
+    for (int i = 0; i < 16; i++) begin
+      for (int j = 0; j < 16; j++) begin
+        if (i + j >= KEEP) begin
+          live[i][i + j] = 1'b1;
+        end
+      end
+    end
+    live[16][31:16] = '1;
+    live[17] = CONSTANT;
+    return live;
+  endfunction
+
   logic [17:0][32:0] rows;
   logic [32:0]       full_sum;
   logic [32:0]       full_carry;
@@ -34,7 +49,8 @@ module cbf_smooth_product (
 
   cbf_smooth_compress #(
     .ROWS  (18),
-    .WIDTH (33)
+    .WIDTH (33),
+    .LIVE  (product_live())
   ) u_compress (
     .rows  (rows),
     .sum   (full_sum),

@@ -6,6 +6,7 @@ set target_utilisation 53.0
 set utilisation_tolerance 1.5
 set target_aspect 4.0
 set target_chains 8
+set slvt_limit 32.0
 set top_signal_layer M6
 
 read_db $::env(CHECK_DB)
@@ -46,6 +47,7 @@ switch $damage {
   orientation {
     set inst [first_inst fakeram7_256x32]
     set box [$inst getBBox]
+    $inst setPlacementStatus PLACED
     $inst setOrient R0
     $inst setLocation [$box xMin] [$box yMin]
   }
@@ -55,10 +57,9 @@ switch $damage {
     $cell setLocation [expr {[[$macro getBBox] xMin] - 500}] [[$macro getBBox] yMin]
   }
   utilisation {
-    set rows [lsort -integer -decreasing -index 1 [lmap row [$block getRows] {list $row [[$row getBBox] yMin]}]]
-    foreach entry [lrange $rows 0 [expr {[llength $rows] / 5}]] {
-      odb::dbRow_destroy [lindex $entry 0]
-    }
+    set core [$block getCoreArea]
+    $block setCoreArea [odb::new_Rect [$core xMin] [$core yMin] [$core xMax] \
+      [expr {[$core yMin] + 4 * [$core dy] / 5}]]
   }
   east_pin {
     set pin [lindex [[$block findBTerm v_valid] getBPins] 0]
@@ -85,10 +86,25 @@ switch $damage {
   m7_shape {
     set net [$block findNet VDD]
     set swire [odb::dbSWire_create $net ROUTED]
-    odb::dbSBox_create $swire [$tech findLayer M7] 30000 100000 30544 100288 0 STRIPE
+    odb::dbSBox_create $swire [$tech findLayer M7] 30000 100000 30544 100288 STRIPE
   }
   routing_layer {
     set max_routing_layer M7
+  }
+  slvt {
+    set swapped 0
+    foreach inst [$block getInsts] {
+      set name [[$inst getMaster] getName]
+      if {[regsub {_ASAP7_75t_[LR]$} $name _ASAP7_75t_SL twin] && ![string match TAP* $name]} {
+        set master [[ord::get_db] findMaster $twin]
+        if {$master ne "NULL" && [$inst swapMaster $master]} {
+          incr swapped
+        }
+      }
+      if {$swapped > [llength [$block getInsts]] / 3} {
+        break
+      }
+    }
   }
   default {
     error "unknown damage '$damage'"
@@ -141,6 +157,25 @@ puts [format "utilisation: %.1f%% (cells %.0f, macros %.0f, core %.0f um2), with
 if {abs($utilisation - $target_utilisation) > $utilisation_tolerance} {
   fail [format "utilisation %.1f%%, the plan's is %.0f%% within %.1f" $utilisation \
     $target_utilisation $utilisation_tolerance]
+}
+
+# Vt mix
+set slvt 0
+set standard 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
+    continue
+  }
+  incr standard
+  if {[string match *_ASAP7_75t_SL [$master getName]]} {
+    incr slvt
+  }
+}
+set slvt_share [expr {100.0 * $slvt / $standard}]
+puts [format "vt: %d of %d cells SLVT (%.1f%%)" $slvt $standard $slvt_share]
+if {$slvt_share > $slvt_limit} {
+  fail [format "vt: SLVT is %.1f%% of the cells, above %.0f%%" $slvt_share $slvt_limit]
 }
 
 # Macros

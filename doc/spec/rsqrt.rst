@@ -37,7 +37,9 @@ Normalisation
 ~~~~~~~~~~~~~
 
 The exponent e is the number of leading zero bit pairs of x, at most 15, and the shift is
-s = 2e. After the shift, bit 31 or bit 30 of (x << s) is set for every x > 0. The mantissa
+s = 2e. The datapath finds each bit of e from zero flags of x itself (its upper half, bytes,
+nibbles and bit pairs), the flag for each bit chosen by the bits above it, and then shifts x once
+by 2e. After the shift, bit 31 or bit 30 of (x << s) is set for every x > 0. The mantissa
 m = (x << s) >> 16 is 16 bits wide, lies in [2^14, 2^16) and stands for m * 2^-16 in
 [1/4, 1). The low 16 bits of (x << s) are dropped. Because 1/sqrt(x) = 1/sqrt(m * 2^-16) *
 2^(e - 16), the polynomial only has to cover 1/sqrt(M) for M in [1/4, 1), whose values lie in
@@ -126,6 +128,10 @@ changes no result:
    t1 = floor((b1 * 2^10 + 1023 - d * a2) / 2^10)
    y  = floor((a0 * 2^10 + 8191 - d * t1) / 2^14)
 
+Each product is written as ten rows, row j being a2 (or t1) shifted left by j where bit j of d
+is set, and the rows are subtracted in the same adder tree as the constant terms. Synthesis would
+otherwise build a Booth multiplier with its own carry-propagate adder ahead of the subtraction.
+
 The generator evaluates the polynomial for all 49,152 mantissas and checks that y always
 falls in [2^15, 2^16], so the datapath has no saturation and none is built. A clamp that can
 never act would only cost gates and leave branches that no test reaches.
@@ -145,7 +151,8 @@ the bias of the two truncations and of the coefficient rounding. It is the integ
 [-16, 16] that gives the smallest largest error of y over every mantissa, smaller magnitude
 first on a tie, and the generator fails when the model's K is no longer that integer.
 The table itself is given in the reciprocal square root coefficient table of this
-specification and in ``rtl/cbf_rsqrt_table.sv``, both written by ``model/gen_tables.py``.
+specification and in ``rtl/cbf_rsqrt_table.sv`` (a case statement on the segment), both written
+by ``model/gen_tables.py``.
 
 Accuracy
 ~~~~~~~~
@@ -163,6 +170,8 @@ against 1/sqrt(1000) = 0.0316228.
 Pipeline
 ~~~~~~~~
 
+The caller registers x, and each stage ends in a register.
+
 .. list-table::
    :header-rows: 1
 
@@ -170,11 +179,11 @@ Pipeline
      - Work
      - Register
    * - 1
-     - leading pair count and shift by 16, 8, 4 and 2
-     - m (16 bits), e
+     - leading pair count e, shift by 2e, coefficient ROM
+     - a0, b1, a2, d, e
    * - 2
-     - coefficient ROM, d * a2, t1 = b1 - q1
+     - inner sum, t1 = floor((b1 * 2^10 + 1023 - d * a2) / 2^10)
      - a0, t1, d, e
    * - 3
-     - d * t1, a0 - t2 + 7
+     - outer sum and rounding, y = floor((a0 * 2^10 + 8191 - d * t1) / 2^14)
      - y, e

@@ -7,6 +7,7 @@ import sys
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent.parent))
 
 from cbf_model.align import Aligner, phasor, rotate  # noqa: E402
+from cbf_model.rsqrt import rsqrt  # noqa: E402
 
 E1 = [(2047, 0), (0, 0), (0, 0), (0, 0)]
 E2 = [(0, 0), (2047, 0), (0, 0), (0, 0)]
@@ -60,3 +61,53 @@ def test_hold_limit_and_reference():
 def test_unit_phasor_rotation():
     column = [(2047, -2048), (-2048, 2047), (5, -5), (0, 1)]
     assert rotate(column, phasor((0, 0), 0)) == [(8 * i, 8 * q) for i, q in column]
+
+
+def test_held_reference_equals_previous_when_not_holding():
+    rng = random.Random(11)
+    aligner = Aligner(30000, 3)
+    for _ in range(200):
+        v = [[(rng.randrange(-2048, 2048), rng.randrange(-2048, 2048)) for _ in range(4)] for _ in range(2)]
+        aligner.tone(2, v)
+        for k in range(2):
+            if aligner.hold_count[2][k] == 0:
+                assert aligner.held_reference[2][k] == aligner.previous[2][k]
+
+
+def _leading_pairs(x):
+    e = 15
+    for pair in range(14, -1, -1):
+        if (x >> (30 - 2 * pair)) & 3:
+            e = pair
+    return e
+
+
+def test_datapath_identities():
+    """Forms the datapath uses instead of the model's: shifted phasor, three-product
+    correlation and the squarer on the one's complement."""
+    rng = random.Random(7)
+    for _ in range(20000):
+        bits = rng.randrange(1, 16)
+        c = (rng.randrange(-(1 << bits), 1 << bits), rng.randrange(-(1 << bits), 1 << bits))
+        x = c[0] ** 2 + c[1] ** 2
+        if x == 0 or x >= 1 << 31:
+            continue
+        y, _ = rsqrt(x)
+        e = _leading_pairs(x)
+        shifted = tuple(((part << e) * y + (1 << 15)) >> 16 for part in c)
+        assert all(-(1 << 16) <= part << e < 1 << 16 for part in c)
+        assert shifted == phasor(c, x)
+        for part in c:
+            sign = part < 0
+            m = (part & 0xFFFF) ^ (0xFFFF if sign else 0)
+            square = sum((((m >> (i + 1)) << 2) | 1) << (2 * i) for i in range(16) if (m >> i) & 1)
+            assert square + (2 * m + 1 if sign else 0) == part * part
+    for _ in range(20000):
+        r_re, r_im = rng.randrange(-23174, 23175), rng.randrange(-23174, 23175)
+        v_re, v_im = rng.randrange(-2048, 2048), rng.randrange(-2048, 2048)
+        k1 = v_re * (r_re - r_im)
+        k2 = r_re * (v_im - v_re)
+        k3 = r_im * (v_re + v_im)
+        assert k1 + k3 == r_re * v_re + r_im * v_im
+        assert k1 + k2 == r_re * v_im - r_im * v_re
+        assert all(abs(k) < 1 << 27 for k in (k1, k2, k3))
