@@ -3,11 +3,11 @@ SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 
-LANES ?= 2
+LANES ?= 1
 THREADS := 8
 export TMPDIR := /tmp
 
-ifeq ($(LANES),2)
+ifeq ($(LANES),1)
 BUILD := build/cbf
 else
 BUILD := build/cbf_lanes$(LANES)
@@ -27,7 +27,7 @@ place: $(BUILD)/placed.odb
 
 # Synthesis
 $(BUILD)/synth.stamp: FORCE
-	@STAMP_SETTINGS="LANES=$(LANES)" flow/stamp.sh $@ $(RTL) flow/synth.tcl flow/cell_count.py flow/settings.tcl
+	@STAMP_SETTINGS="LANES=$(LANES)" flow/stamp.sh $@ $(RTL) flow/synth.tcl flow/abc.script flow/cell_count.py flow/settings.tcl
 
 $(BUILD)/synth.v: $(BUILD)/synth.stamp
 	CBF_LANES=$(LANES) CBF_NETLIST=$@ CBF_FILES="$(RTL)" yosys -c flow/synth.tcl > $(BUILD)/synth.log 2>&1 \

@@ -20,12 +20,12 @@ second reading of the plan, each checked on the design as it stands.
      - C = 4 at full rate: beat 1 of a column is read in cycle 1, the column sum falls in cycle
        5, and the writes land in cycles 16 and 17, when the chain's next reads return r(t-2).
      - high
-     - The loop is budgeted per column: 14 cycles from the second read to the first write, with
-       the first product stage fed straight from the file's output. Writes land in cycles 15
-       and 16.
-     - assertion in ``cbf_align`` (last write at most 16 cycles after the first read, no read
-       of a word in the cycle its write lands); ``test=workload`` bit-exact at 4.0 cycles a
-       tone
+     - The loop is budgeted per column. As built, the reference comes from the held-reference
+       register (equal to r(t-1) while no hold is active), the products are split over two
+       stages, and the column's last write lands 15 cycles after its first read.
+     - the loop_depth assertion in ``cbf_align`` (last write at most 16 cycles after the first
+       read), seen to fire on a copy with the writes delayed to 17; ``test=chains`` at C = 2,
+       where a chain returns every 16 cycles, bit-exact
    * - R2
      - A header (C = 4, N = 256), 1,000 tones, then the next header: no flush, no readout, and
        the new header waits for ever with v_ready low.
@@ -130,3 +130,58 @@ second reading of the plan, each checked on the design as it stands.
        column's two beats in consecutive cycles. LANES narrows only the smoother (and, where
        it is simple, the Givens stage).
      - the aligner's assertion; the synthesis of both values of LANES
+
+Review of the implementation changes
+------------------------------------
+
+Several changes of the implementation depart from the plan: the aligner's reference comes from
+the held-reference register at every tone, the smoother's two earlier tones travel as one exact
+partial sum, LANES = 1 was chosen from the first synthesis, the port-facing skid buffers are
+ungated, the Givens stage starts tones on a four-cycle grid, and the abort beat and the resend
+after a bus reset follow rows C1 and C3. A reviewer who had no part in them worked cases through
+each, with a model comparison of the two reference rules (19,797 tones, 5,893 of them held, no
+mismatch). The faults found are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The documents gave LANES = 2 as the built value while the RTL defaults to 1, so a bench
+       written from them expects four cycles a tone and gets eight.
+     - medium
+     - The specification states once that LANES = 1 is built and verified, and LANES = 2 only
+       synthesized.
+     - ``test=workload`` (cycles_per_tone at the default parameters)
+   * - F2
+     - The close of a sounding and the gap between soundings were stated with LANES = 2 figures
+       (snd_close 19 cycles after the last tone slot). At LANES = 1 and C = 4 it is 35.
+     - medium
+     - The input section and the V stream interface give the close as max(16, C x S) + 3 with
+       the slot gap S, and the gap with that term.
+     - ``test=back_to_back`` (gap bounds)
+   * - F3
+     - A local packet whose last beat has left this instance is still partly in the slices to
+       the south when a bus reset comes. The slices are cleared, and the packet is not sent
+       again.
+     - medium
+     - Stated in the report bus interface: such a packet is lost, the receiver at the south end
+       drops it as open, and software asks for the sounding again. No resend is built.
+     - none yet; the column run with a bus reset is part of the column level
+   * - F4
+     - The documents still described the plan's loop through H0 and H1 and R1's schedule.
+     - low
+     - Reworded in the specification and in row R1.
+     - document only
+   * - F5
+     - rpt_s_ready selects about 194 data flops of the south slice behind a 470 ps input delay,
+       which the report section described as a clock gate path.
+     - low
+     - Reworded. The fanout is left to the flow's buffering and is judged by the port budget
+       check after placement.
+     - placed timing of the rpt_s_ready paths

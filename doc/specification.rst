@@ -33,9 +33,10 @@ Levels and parameters
      - three ``cbf`` instances abutted north to south, timed with the macro's Liberty views
 
 The parameter ``LANES`` is the number of matrix elements the smoother and the Givens stage
-handle per cycle. LANES = 2 gives one tone every four cycles and is the value we build and
-verify. LANES = 1 gives one tone every eight cycles. The aligner is two elements wide at both
-values because its loop cannot close at one element a cycle (see the aligner section).
+handle per cycle. LANES = 1 gives one tone every eight cycles and is the value we build and
+verify. LANES = 2 gives one tone every four cycles and is only synthesized, for its cell count.
+The aligner is two elements wide at both values because its loop cannot close at one element a
+cycle (see the aligner section).
 The choice of LANES from the cell counts of the first synthesis is recorded under sizes and
 margins.
 
@@ -160,7 +161,8 @@ The five units form one pipeline with a slot of one beat (two elements) a cycle.
    chain's previous slot. After the last tone of a sounding it issues one flush slot per chain.
 #. The aligner (``cbf_align``) correlates each column with the chain's reference, forms the unit
    phasor with the reciprocal square root and rotates the column by its conjugate. Its loop
-   runs through the register files H0 and H1.
+   runs through the held-reference register, which holds the last accepted column of each
+   chain. The register files H0 and H1 keep the last two aligned tones for the smoother.
 #. The smoother (``cbf_smooth``) forms a three-tap sum over tones and renormalizes each column.
 #. The Givens stage (``cbf_givens``) extracts the ten angles.
 #. The report stage (``cbf_report``) writes the angle words into the four banks, reads them out
@@ -169,7 +171,8 @@ The five units form one pipeline with a slot of one beat (two elements) a cycle.
 Signals between the units are registered at the producer. A slot carries the chain, the tone
 index, the beat number ({column, beat}) and the data, and is tagged as a first tone, a flush
 slot or the last flush of the sounding. A flush slot behaves as tone t = T of its chain, where
-T is the number of tones that chain received: it reads r(T-1) and r(T-2), writes nothing, and
+T is the number of tones that chain received: it reads r(T-1) and r(T-2) (only r(0) for T = 1),
+writes nothing, and
 makes the smoother emit tone T-1 with its missing right neighbour replaced by the centre tone.
 
 .. include:: spec/input.rst

@@ -48,7 +48,10 @@ set file [open $constraints w]
 puts $file "set_driving_cell BUFx2_ASAP7_75t_L"
 puts $file "set_load 3.9"
 close $file
-abc -script $::env(FLOW_HOME)/scripts/abc_speed.script {*}$lib_args {*}$dont_use_args \
+# One mapping round only. The stock speed script repeats &syn2, &if and &synch2 five times, and its
+# area recovery stretches every cone to the depth of the deepest one: each round added levels, the
+# adders became ripple chains, and the netlist was 200 ps slower and 16% larger.
+abc -script [file join [file dirname [info script]] abc.script] {*}$lib_args {*}$dont_use_args \
   -constr $constraints -D $clock_period_ps
 splitnets
 opt_clean -purge

@@ -344,6 +344,27 @@ def clamp_tones(variants: list) -> list:
     return [per_chain[chain][tone] for tone in range(5) for chain in range(len(variants))]
 
 
+def short_tones(rng: random.Random, chains: int, tones: int, largest: int) -> list:
+    """Tones whose columns are a few LSBs long, a third of their elements zero.
+
+    Below an energy of about 2^22 (x below 2^18) the reciprocal square root reads the low bits
+    of the smoother's column energy, so these columns check that sum down to its carries.
+    """
+    result = []
+    for _ in range(chains * tones):
+        columns = []
+        for _ in range(2):
+            column = []
+            for _ in range(4):
+                if rng.random() < 1 / 3:
+                    column.append((0, 0))
+                else:
+                    column.append((rng.randint(-largest, largest), rng.randint(-largest, largest)))
+            columns.append(column)
+        result.append(columns)
+    return result
+
+
 def run_stalls() -> Run:
     run = Run("stalls", "random stalls on the V stream and both report ports", 2)
     run.command(THROUGH, through(400, 12))
@@ -370,6 +391,12 @@ def run_stalls() -> Run:
     for element in (0, 1):
         run.header(4, 5)
         run.tones(clamp_tones([(element, imaginary, sign) for imaginary in (False, True) for sign in (1, -1)]))
+
+    # Short columns, whose energies reach the low bits of the smoother's energy sum
+    for weight, largest in ((1, 3), (3, 8)):
+        run.config(SMOOTH_WEIGHT=weight)
+        run.header(4, 16)
+        run.tones(short_tones(run.rng, 4, 16, largest))
     run.command(WAIT_THROUGH)
     return run
 

@@ -56,21 +56,28 @@ module cbf_givens #(
   end
 
   // Grid phase
+  // The counter itself drives no multiplexer. Every group of consumers gets its own copy of the
+  // decoded phase, registered from the next count, so that no select net fans out across the unit.
+  // The copies are identical flops with identical inputs, and synthesis would merge them back into
+  // one. The keep attribute on the always_ff block of each copy prevents that, and every copy is a
+  // slice of a packed vector written by its own block, because yosys drops the attribute when it
+  // maps an unpacked array or merges duplicate bits within one register.
   logic [1:0] phase;
+  logic [1:0] phase_next;
+  logic [3:0] phase_hot_next;
+
+  assign phase_next = rst_q_n ? phase + 2'd1 : 2'd0;
+  assign phase_hot_next = 4'b0001 << phase_next;
 
   always_ff @(posedge clk) begin
-    if (!rst_q_n) begin
-      phase <= 2'd0;
-    end else begin
-      phase <= phase + 2'd1;
-    end
+    phase <= phase_next;
   end
 
   // Input alignment to the grid
   beat_t tap [4];
-  logic [1:0] select_q;
-  logic [1:0] found;
-  logic [1:0] select;
+  logic [1:0] found_next;
+  logic [9:0][1:0] select_q;
+  logic       input_phase;
   logic       start;
   beat_t      beat_in;
 
@@ -87,30 +94,56 @@ module cbf_givens #(
     end
   end
 
+  // Tap of beat 0 in the next cycle. Tap 0 needs no look-ahead, because it wins only when no
+  // other tap holds a beat 0, and its index is the default.
   always_comb begin
-    found = 2'd0;
-    for (int k = 0; k < 4; k++) begin
-      if (tap[k].valid && tap[k].beat == 2'd0) begin
-        found = 2'(k);
+    found_next = 2'd0;
+    for (int k = 1; k < 4; k++) begin
+      if (tap[k-1].valid && tap[k-1].beat == 2'd0) begin
+        found_next = 2'(k);
       end
     end
   end
 
-  assign select = (phase == 2'd3) ? found : select_q;
-  assign beat_in = tap[select];
-  assign start = phase == 2'd3 && beat_in.valid && beat_in.beat == 2'd0;
-
-  always_ff @(posedge clk) begin
-    select_q <= select;
+  // Tap select, loaded at grid phase 3, one copy for each byte of the data, one for the tone's
+  // fields and one for the beat's own flags
+  for (genvar p = 0; p < 10; p++) begin : g_select
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (phase_hot_next[3]) begin
+        select_q[p] <= found_next;
+      end
+    end
   end
 
+  (* keep *)
+  always_ff @(posedge clk) begin
+    input_phase <= phase_hot_next[3];
+  end
+
+  always_comb begin
+    beat_in = tap[select_q[9]];
+    {beat_in.chain, beat_in.tone, beat_in.held, beat_in.last} = {tap[select_q[8]].chain, tap[select_q[8]].tone, tap[select_q[8]].held, tap[select_q[8]].last};
+    for (int p = 0; p < 8; p++) begin
+      beat_in.data[8*p +: 8] = tap[select_q[p]].data[8*p +: 8];
+    end
+  end
+
+  assign start = input_phase && beat_in.valid && beat_in.beat == 2'd0;
+
   // One clock gate for each grid phase, for the registers that load only in that phase
+  logic [3:0] gate_phase;
   logic [3:0] phase_clk;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    gate_phase <= phase_hot_next;
+  end
 
   for (genvar k = 0; k < 4; k++) begin : g_phase_gate
     cbf_clock_gate u_gate (
       .clk         (clk),
-      .enable      (phase == 2'(k)),
+      .enable      (gate_phase[k]),
       .test_enable (scan_en),
       .gated_clk   (phase_clk[k])
     );
@@ -137,14 +170,34 @@ module cbf_givens #(
   logic [31:0] hold_2;
   logic [31:0] hold_3;
   logic        element_zero;
+  logic [1:0][2:0] element_phase;
+
+  for (genvar p = 0; p < 2; p++) begin : g_element_phase
+    (* keep *)
+    always_ff @(posedge clk) begin
+      element_phase[p] <= {phase_hot_next[3], phase_hot_next[0], phase_hot_next[1]};
+    end
+  end
 
   always_ff @(posedge clk) begin
-    case (phase)
-      2'd3: {element_q, element_i} <= beat_in.data[31:0];
-      2'd0: {element_q, element_i} <= hold_1;
-      2'd1: {element_q, element_i} <= hold_2;
-      default: {element_q, element_i} <= hold_3;
-    endcase
+    if (element_phase[0][2]) begin
+      element_i <= beat_in.data[15:0];
+    end else if (element_phase[0][1]) begin
+      element_i <= hold_1[15:0];
+    end else if (element_phase[0][0]) begin
+      element_i <= hold_2[15:0];
+    end else begin
+      element_i <= hold_3[15:0];
+    end
+    if (element_phase[1][2]) begin
+      element_q <= beat_in.data[31:16];
+    end else if (element_phase[1][1]) begin
+      element_q <= hold_1[31:16];
+    end else if (element_phase[1][0]) begin
+      element_q <= hold_2[31:16];
+    end else begin
+      element_q <= hold_3[31:16];
+    end
   end
 
   always_ff @(posedge phase_clk[3]) begin
@@ -169,6 +222,7 @@ module cbf_givens #(
   logic [59:0] pair_round;
   logic [3:0]  pair_over;
   tone_t       tone_stage [8];
+  logic [3:0]  pair_phase;
 
   function automatic logic [14:0] halve(input logic [15:0] value, output logic over);
     logic signed [16:0] sum;
@@ -177,9 +231,16 @@ module cbf_givens #(
     return over ? 15'sd16383 : 15'(sum >>> 1);
   endfunction
 
+  for (genvar p = 0; p < 4; p++) begin : g_pair_phase
+    (* keep *)
+    always_ff @(posedge clk) begin
+      pair_phase[p] <= phase_hot_next[1];
+    end
+  end
+
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      pair_round[15*k +: 15] = halve((phase == 2'd1) ? pair01_1[16*k +: 16] : pair23_1[16*k +: 16], pair_over[k]);
+      pair_round[15*k +: 15] = halve(pair_phase[k] ? pair01_1[16*k +: 16] : pair23_1[16*k +: 16], pair_over[k]);
     end
   end
 
@@ -204,6 +265,7 @@ module cbf_givens #(
   logic [31:0] total;
   logic [32:0] total_sum;
   logic        total_over;
+  logic        total_phase;
 
   always_ff @(posedge clk) begin
     energy <= 32'(element_i * element_i) + 32'(element_q * element_q);
@@ -212,8 +274,13 @@ module cbf_givens #(
   assign total_sum = {1'b0, total} + {1'b0, energy};
   assign total_over = total_sum[32];
 
+  (* keep *)
   always_ff @(posedge clk) begin
-    if (phase == 2'd1) begin
+    total_phase <= phase_hot_next[1];
+  end
+
+  always_ff @(posedge clk) begin
+    if (total_phase) begin
       total <= energy;
     end else begin
       total <= total_over ? 32'hFFFF_FFFF : total_sum[31:0];
@@ -279,6 +346,7 @@ module cbf_givens #(
   logic signed [17:0] middle_x;
   logic signed [17:0] middle_y;
   logic [12:0]        middle_angle;
+  logic [3:0]         middle_phase;
 
   cbf_givens_ratio u_ratio_tilt (
     .clk        (clk),
@@ -292,8 +360,19 @@ module cbf_givens #(
     .y          (tilt_y)
   );
 
-  assign middle_x = (phase == 2'd1) ? 18'($signed(pair23_1[47:32])) : tilt_x;
-  assign middle_y = (phase == 2'd1) ? 18'($signed(pair23_1[63:48])) : tilt_y;
+  for (genvar p = 0; p < 4; p++) begin : g_middle_phase
+    (* keep *)
+    always_ff @(posedge clk) begin
+      middle_phase[p] <= phase_hot_next[1];
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < 18; b++) begin
+      middle_x[b] = middle_phase[b / 9] ? pair23_1[32 + (b < 15 ? b : 15)] : tilt_x[b];
+      middle_y[b] = middle_phase[2 + b / 9] ? pair23_1[48 + (b < 15 ? b : 15)] : tilt_y[b];
+    end
+  end
 
   cbf_atan u_atan_middle (
     .clk   (clk),
@@ -349,8 +428,15 @@ module cbf_givens #(
   end
 
   // alpha_0 is one when element 0 is zero (cycle 6)
+  logic alpha_phase;
+
+  (* keep *)
   always_ff @(posedge clk) begin
-    if (phase == 2'd2 && alpha_zero) begin
+    alpha_phase <= phase_hot_next[2];
+  end
+
+  always_ff @(posedge clk) begin
+    if (alpha_phase && alpha_zero) begin
       alpha_re <= UNIT_ONE;
       alpha_im <= 15'sd0;
     end else begin
@@ -470,36 +556,24 @@ module cbf_givens #(
   logic signed [14:0] row_0_re;
   logic signed [14:0] row_0_im;
 
+  // Operand selects: coefficients, carried row and column 2 element each have their own copy
+  logic [6:0][1:0] row_phase;
+
+  for (genvar p = 0; p < 7; p++) begin : g_row_phase
+    (* keep *)
+    always_ff @(posedge clk) begin
+      row_phase[p] <= phase_hot_next[3:2];
+    end
+  end
+
   always_comb begin
-    case (phase)
-      2'd3: begin
-        row_c = 15'sd0;
-        row_alpha_re = alpha_re;
-        row_alpha_im = alpha_im;
-        row_u_re = 15'sd0;
-        row_u_im = 15'sd0;
-        row_v_re = pair01_2[14:0];
-        row_v_im = pair01_2[29:15];
-      end
-      2'd2: begin
-        row_c = cos_value;
-        row_alpha_re = alpha_1_re;
-        row_alpha_im = alpha_1_im;
-        row_u_re = row_re;
-        row_u_im = row_im;
-        row_v_re = b1_3[14:0];
-        row_v_im = b1_3[29:15];
-      end
-      default: begin
-        row_c = cos_2;
-        row_alpha_re = alpha_2_re;
-        row_alpha_im = alpha_2_im;
-        row_u_re = row_re;
-        row_u_im = row_im;
-        row_v_re = pair23_3[14:0];
-        row_v_im = pair23_3[29:15];
-      end
-    endcase
+    row_c = row_phase[0][1] ? 15'sd0 : row_phase[0][0] ? cos_value : cos_2;
+    row_alpha_re = row_phase[1][1] ? alpha_re : row_phase[1][0] ? alpha_1_re : alpha_2_re;
+    row_alpha_im = row_phase[2][1] ? alpha_im : row_phase[2][0] ? alpha_1_im : alpha_2_im;
+    row_u_re = row_phase[3][1] ? 15'sd0 : row_re;
+    row_u_im = row_phase[4][1] ? 15'sd0 : row_im;
+    row_v_re = row_phase[5][1] ? pair01_2[14:0] : row_phase[5][0] ? b1_3[14:0] : pair23_3[14:0];
+    row_v_im = row_phase[6][1] ? pair01_2[29:15] : row_phase[6][0] ? b1_3[29:15] : pair23_3[29:15];
   end
 
   cbf_givens_rotation #(
@@ -534,36 +608,23 @@ module cbf_givens #(
   logic signed [14:0] column_im;
   logic               column_over;
 
+  logic [6:0][1:0] column_phase;
+
+  for (genvar p = 0; p < 7; p++) begin : g_column_phase
+    (* keep *)
+    always_ff @(posedge clk) begin
+      column_phase[p] <= {phase_hot_next[3], phase_hot_next[1]};
+    end
+  end
+
   always_comb begin
-    case (phase)
-      2'd3: begin
-        column_c = cos_1;
-        column_alpha_re = alpha_1_re;
-        column_alpha_im = alpha_1_im;
-        column_u_re = b1_3[14:0];
-        column_u_im = b1_3[29:15];
-        column_v_re = row_0_re;
-        column_v_im = row_0_im;
-      end
-      2'd1: begin
-        column_c = cos_2;
-        column_alpha_re = alpha_2_re;
-        column_alpha_im = alpha_2_im;
-        column_u_re = pair23_3[14:0];
-        column_u_im = pair23_3[29:15];
-        column_v_re = row_re;
-        column_v_im = row_im;
-      end
-      default: begin
-        column_c = cos_3;
-        column_alpha_re = alpha_3_late_re;
-        column_alpha_im = alpha_3_late_im;
-        column_u_re = b3_4[14:0];
-        column_u_im = b3_4[29:15];
-        column_v_re = row_re;
-        column_v_im = row_im;
-      end
-    endcase
+    column_c = column_phase[0][1] ? cos_1 : column_phase[0][0] ? cos_2 : cos_3;
+    column_alpha_re = column_phase[1][1] ? alpha_1_re : column_phase[1][0] ? alpha_2_re : alpha_3_late_re;
+    column_alpha_im = column_phase[2][1] ? alpha_1_im : column_phase[2][0] ? alpha_2_im : alpha_3_late_im;
+    column_u_re = column_phase[3][1] ? b1_3[14:0] : column_phase[3][0] ? pair23_3[14:0] : b3_4[14:0];
+    column_u_im = column_phase[4][1] ? b1_3[29:15] : column_phase[4][0] ? pair23_3[29:15] : b3_4[29:15];
+    column_v_re = column_phase[5][1] ? row_0_re : row_re;
+    column_v_im = column_phase[6][1] ? row_0_im : row_im;
   end
 
   cbf_givens_rotation #(
@@ -612,8 +673,17 @@ module cbf_givens #(
   logic [3:0]  rs_both_late_e;
   logic [16:0] rs_3_y;
   logic [3:0]  rs_3_e;
+  logic [1:0]  energy_phase;
 
-  assign column_x = (phase == 2'd2) ? 32'(both) : 32'(row_energy);
+  for (genvar p = 0; p < 2; p++) begin : g_energy_phase
+    (* keep *)
+    always_ff @(posedge clk) begin
+      energy_phase[p] <= phase_hot_next[2];
+    end
+  end
+
+  assign column_x[15:0] = energy_phase[0] ? both[15:0] : row_energy[15:0];
+  assign column_x[31:16] = energy_phase[1] ? 16'(both[29:16]) : 16'(row_energy[28:16]);
 
   cbf_rsqrt u_rsqrt_column (
     .clk (clk),
@@ -644,23 +714,22 @@ module cbf_givens #(
   logic        last_under_zero;
   logic signed [17:0] last_x;
   logic signed [17:0] last_y;
+  logic [3:0]         last_phase;
+
+  for (genvar p = 0; p < 4; p++) begin : g_last_phase
+    (* keep *)
+    always_ff @(posedge clk) begin
+      last_phase[p] <= phase_hot_next[0];
+    end
+  end
 
   always_comb begin
-    if (phase == 2'd0) begin
-      last_over_y = rs_1_y;
-      last_over_e = rs_1_e;
-      last_over_zero = row_energy_zero_d[5];
-      last_under_y = column_y;
-      last_under_e = column_e;
-      last_under_zero = row_energy_zero_d[3];
-    end else begin
-      last_over_y = rs_both_late_y;
-      last_over_e = rs_both_late_e;
-      last_over_zero = both_zero_d[8];
-      last_under_y = rs_3_y;
-      last_under_e = rs_3_e;
-      last_under_zero = row_energy_zero_d[6];
-    end
+    last_over_y = last_phase[0] ? rs_1_y : rs_both_late_y;
+    last_over_e = last_phase[1] ? rs_1_e : rs_both_late_e;
+    last_over_zero = last_phase[1] ? row_energy_zero_d[5] : both_zero_d[8];
+    last_under_y = last_phase[2] ? column_y : rs_3_y;
+    last_under_e = last_phase[3] ? column_e : rs_3_e;
+    last_under_zero = last_phase[3] ? row_energy_zero_d[3] : row_energy_zero_d[6];
   end
 
   cbf_givens_ratio u_ratio_last (
@@ -679,9 +748,21 @@ module cbf_givens #(
   logic signed [17:0] late_x;
   logic signed [17:0] late_y;
   logic [12:0]        late_angle;
+  logic [3:0]         late_phase;
 
-  assign late_x = (phase == 2'd2 || phase == 2'd0) ? 18'(column_re) : last_x;
-  assign late_y = (phase == 2'd2 || phase == 2'd0) ? 18'(column_im) : last_y;
+  for (genvar p = 0; p < 4; p++) begin : g_late_phase
+    (* keep *)
+    always_ff @(posedge clk) begin
+      late_phase[p] <= phase_hot_next[2] | phase_hot_next[0];
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < 18; b++) begin
+      late_x[b] = late_phase[b / 9] ? column_re[b < 14 ? b : 14] : last_x[b];
+      late_y[b] = late_phase[2 + b / 9] ? column_im[b < 14 ? b : 14] : last_y[b];
+    end
+  end
 
   cbf_atan u_atan_late (
     .clk   (clk),
@@ -764,6 +845,13 @@ module cbf_givens #(
   end
 
   // Saturation events, each in the cycle of its tone
+  logic [3:0] event_phase;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    event_phase <= phase_hot_next;
+  end
+
   always_comb begin
     event_at = '0;
     event_at[0] = beat_in.sat;
@@ -783,7 +871,7 @@ module cbf_givens #(
     event_at[16] = row_over | column_over;
     event_at[19] = column_over;
     for (int t = 0; t <= LAST; t++) begin
-      if (2'(t) != phase) begin
+      if (!event_phase[t % 4]) begin
         event_at[t] = 1'b0;
       end
     end

@@ -134,8 +134,11 @@ Event                        Seen at the report ports
 ``bus_rst_n`` during the     The beats already sent form an open packet that the receiver drops
 local packet                 (it sees the same bus reset). After the reset the instance sends
                              its local packet again, whole, from the header. A local packet whose
-                             last beat was taken at ``rpt_s`` before e2 is complete and is not
-                             repeated.
+                             last beat was taken at ``rpt_s`` before e2 is complete here and is
+                             not repeated, even when some of its beats are still in the slices
+                             of the instances to the south. Those beats are lost with the rest,
+                             and the receiver at the south end of the column drops the packet as
+                             open. Software must then ask for the sounding again.
 ``rst_n`` low, no local      No effect on the report ports. Through beats flow on.
 packet open
 ``rst_n`` during the local   No local beat enters the south slice at e2 or later. The abort beat

@@ -137,19 +137,19 @@ loss of cycles.
 The gap between the last tone of one sounding and the first tone of the next, counted at the
 slot stream from the first beat of one slot to the first beat of the other, is therefore
 
-  G = 19 + T_pipe + T_readout + 7 cycles.
+  G = D + T_pipe + T_readout + 7 cycles, with D = max(16, C x S) + 3.
 
-The 19 cycles take the last tone slot and the flush slots to the close of the sounding at any C.
-T_pipe is the latency from the close to the last angle word in its bank, and T_readout the time
-from there until the report stage is idle again. T_readout is at least C x N + 1 beats plus the
-three report slices, and longer while other instances use the bus. The last 7 cycles take the
-held header and the next tone through the decoder when the source has them waiting.
+D takes the last tone slot and the flush slots to the close of the sounding, S being the slot gap
+(8 cycles at LANES = 1, 4 at LANES = 2), so D is 35 cycles at C = 4 and LANES = 1. T_pipe is the
+latency from the close to the last angle word in its bank, and T_readout the time from there until
+the report stage is idle again. T_readout is at least C x N + 1 beats plus the three report
+slices, and longer while other instances use the bus. The last 7 cycles take the held header and
+the next tone through the decoder when the source has them waiting.
 
-For example, two back-to-back soundings with C = 4 and N = 256 and no other traffic on the bus
-give G = 1,106 cycles in simulation of the whole macro, with T_pipe = 49 and T_readout = 1,031.
-The first tone slot of a sounding is followed by its last 4,092 cycles later, so a sounding of
-1,024 tones repeats every 5,198 cycles, about five cycles a tone. The rate of four cycles a tone
-holds within a sounding, from its first tone to its last.
+For example, two back-to-back soundings with C = 4 and N = 256 under a busy through stream give a
+gap of 1,151 cycles in the testbench's back-to-back run (its own measure, defined in the
+verification section). The rate of eight cycles a tone at LANES = 1 holds within a sounding, from
+its first tone to its last.
 
 Malformed input
 ~~~~~~~~~~~~~~~

@@ -107,7 +107,16 @@ r, column 2 and the rotated rows R and w) are 15-bit two's complement in units o
 elements set the precision of the rotation. Energies are exact unsigned integers. Every rounding
 is round half up (add half an LSB, then floor), written ``rnd(v, s) = floor((v + 2^(s-1)) / 2^s)``
 with ``rnd(v, 0) = v``, and every value that leaves its range is saturated and sets the tone's
-saturated flag. On unit-norm input no saturation occurs.
+saturated flag.
+
+Unit-norm input can still saturate. When the first partial energies of column 1 are only a few
+LSB^2, the rounded root no longer matches the next partial norm. For example, a column 1 of
+(1, 0, B, B) in LSBs gives N_0 = N_1 = 1. Then r_0 rounds up to 1 LSB of 2^-13 while the exact
+r_1 is half of that, so c_1 comes out as 2 and is clamped to 16383. The rotations that use this cosine can then
+clamp as well, on either output and with either sign, and the tone's angles are computed from the
+clamped values. The halving of column 2 and the running energy sum cannot saturate on the
+smoother's output, whose largest component is 17,378 (1.0607), because a column's energy then
+stays below 2^32.
 
 The reciprocal square root ``rsqrt(x)`` returns (y, e) with 1/sqrt(x) close to y 2^(e-31),
 y in [2^15, 2^16]. Products use the short mantissa ``h = floor((y + 2) / 4)``, in [2^13, 2^14],
@@ -255,6 +264,12 @@ units.
    * - rotation engine (five multipliers, three cycles)
      - 2
      - R_0, R_1, R_2; w_1, w_2, w_3
+
+The grid phase counter drives no operand select itself. The next phase is decoded one cycle
+ahead and registered in many copies, one for each group of about 15 to 30 multiplexed bits (a
+byte of the input tap select, one operand of a rotation engine, one half of an arctangent
+operand), so no select flop fans out to more than about 50 gates after synthesis. The copies
+carry the keep attribute, which stops synthesis from merging them back into one flop.
 
 Each multiplier has a pipeline stage to itself. Only a mantissa increment or a pre-addition of
 the rotation engine comes before it in the same stage, and only the sum of the two squares of

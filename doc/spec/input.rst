@@ -54,9 +54,9 @@ C      LANES = 2   LANES = 1   Limited by
 ====== =========== =========== ======================================
 
 The figures are cycles per tone within a sounding. When the aligner is behind, the double buffer
-fills and the skid buffer holds the stream with v_ready low. At C = 4 and full rate the double
-buffer never fills, and a sounding of 1,024 tones takes 4,093 cycles from the first tone's v_last
-to the last one's.
+fills and the skid buffer holds the stream with v_ready low. At LANES = 1 a tone slot starts every
+8 cycles at most, so a source that sends at full rate is held back by the double buffer, and a
+sounding of 1,024 tones takes about 8,184 cycles from its first tone slot to its last.
 
 Slot stream
 ~~~~~~~~~~~
@@ -108,9 +108,9 @@ of that chain, and the last one carries slot_end. When that slot's fourth beat i
 is pulsed. A sounding with no tone at all gets no flush slot and is closed at once with
 snd_flushed = 0.
 
-The flush slots follow the last tone slot at the chain spacing, so the last flush slot starts 16
-cycles after the last tone slot at every C, and snd_close comes 19 cycles after the last tone
-slot started.
+The flush slots follow the last tone slot at the slot spacing, so the last flush slot starts
+max(16, C x S) cycles after the last tone slot, where S is the slot gap (8 cycles at LANES = 1, 4 at
+LANES = 2), and snd_close comes 3 cycles after that. At LANES = 1 and C = 4 this is 35 cycles.
 
 Interface to the report stage
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

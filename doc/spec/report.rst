@@ -237,8 +237,13 @@ through and local packet waiting together      The source that did not send the 
                                                follows. Nothing is sent if the header was not taken.
 ``bus_rst_n`` during the local packet          Beats in the slices are lost. The local packet is sent
                                                again whole after the reset.
-``bus_rst_n`` during a through packet          Beats in the slices are lost. The upstream instance
-                                               resends its own local packet by the same rule.
+``bus_rst_n`` during a through packet          Beats in the slices are lost. An upstream instance
+                                               resends its own local packet only if that
+                                               packet's last beat had not yet left its rpt_s.
+                                               A packet that had left it whole is lost with the
+                                               beats of it still in the slices downstream, and
+                                               the receiver at the south end of the column sees
+                                               it open at the reset and must drop it.
 both resets together                           Bus cleared, sounding lost, no abort beat.
 ``snd_close`` while not idle                   Cannot happen, the decoder waits for ``rpt_idle``.
                                                The reader ignores it.
@@ -252,8 +257,8 @@ the ASAP7 RVT SS library, the macros apart (budget 5,000). Most flops are the si
 (578), the reader's buffer (192) and the write stage (94).
 
 The slowest paths are the bank read path given above, the chain of ``rpt_s_ready`` (470 ps input
-delay) through the south slice's load enables into the clock gates and the reader's completion
-logic, and the read request, which depends on the merge taking a local beat in the same cycle and
+delay) through the south slice's load enables, which select about 194 data flops, and into the
+reader's completion logic, and the read request, which depends on the merge taking a local beat in the same cycle and
 drives the bank enable pins at the far end of the bank channel.
 
 Model

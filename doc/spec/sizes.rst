@@ -30,10 +30,9 @@ Throughput and latency
 Quantity                                Value         Source
 ======================================= ============= ==========================================
 tone interval at LANES = 1              8 cycles      decoder spacing; bench figure 7.988
-tone interval at LANES = 2              4 cycles      bench figure 4.000 (earlier build)
+tone interval at LANES = 2              4 cycles      decoder spacing; not verified on this RTL
 report bus, north pin to south pin      3 cycles      three slices; limit 4
-gap between soundings, C = 4, N = 256   about 1,106   close, pipeline, readout of 1,025 beats
-                                        cycles        and restart, with no other traffic
+gap between soundings, C = 4, N = 256   1,151 cycles  test=back_to_back, busy through stream
 ======================================= ============= ==========================================
 
 Floorplan

@@ -2,7 +2,7 @@ Top level
 ---------
 
 The macro ``cbf`` holds the five units in one pipeline and little else: the two registered
-resets, the wiring between the units and the scan outputs. It has one parameter, LANES (2 by
+resets, the wiring between the units and the scan outputs. It has one parameter, LANES (1 by
 default), which it passes to ``cbf_input``, ``cbf_smooth`` and ``cbf_givens``. The aligner and
 the report stage are the same at both values.
 

@@ -36,7 +36,8 @@ test=stalls              soundings under random gaps in v_valid, in rpt_n_valid 
                          rpt_s_ready, with gaps of 1 to 9 cycles inside tone packets; later
                          ones turn fast from tone to tone, shrink to zero and carry zero
                          columns, or drive the compressor's rotations out of range, so that
-                         their reports carry the saturated flag
+                         their reports carry the saturated flag, and the last two have
+                         columns only a few LSBs long
 test=stalls,seed=2       the same case with another stall pattern
 test=chains              C = 1 and C = 2 at 16 and 8 cycles a tone, and soundings at C = 1, 2   C2, C4
                          and 4 with v_valid gaps of 2 to 15 cycles between the beats of a tone
@@ -141,6 +142,16 @@ smoother scales to 1.06, so the rotation values that this cosine multiplies leav
 Eight variants place the short element on element 0 or 1, real or imaginary, with either sign,
 which reaches both clamps of both rotation outputs.
 
+The last two soundings of the stalls run (C = 4, N = 16) have columns only a few LSBs long. Every
+I and Q component is drawn from -3 to 3 at SMOOTH_WEIGHT = 1, and from -8 to 8 at
+SMOOTH_WEIGHT = 3, and a third of the elements are zero. These tones check the low bits of the
+smoother's column energy. The reciprocal square root reads its argument x (the energy over 16) to
+16 significant bits, so an error of a few units in x reaches it mostly for x below 2^18, and the
+other runs have few such columns. Here x stays below 2^12. The angles do not depend on the length
+of a column, so a wrong scale shows only where it moves a rounding across an angle step. For
+example, a wrong carry out of column 5 of the energy sum moves x by 4 or 8 in 114 of these 256
+columns, and that changes 11 of their 128 angle beats.
+
 All bench inputs change at the falling edge of clk, so nothing races the rising edge or a gated
 clock. A source keeps valid and its data until the beat is taken, and changes the data to random
 values in every cycle in which valid is low. Random stalls come from a xorshift generator seeded
@@ -219,36 +230,37 @@ the last beat of the first local packet leaves rpt_s.
 Results
 ~~~~~~~
 
-At the default parameters (LANES = 1) every run passes. All twelve take about 1.0 s of simulation
+At the default parameters (LANES = 1) every run passes. All twelve take about 15 s of wall time
 together, and 19,157 cycles is the longest run. With these runs the signoff mutant check catches
-27 of 30 drawn mutants over all modules and 18 of 20 in control logic, and coverage reaches 99.7%
-of lines and 99.2% of branches. The points left uncovered are those of the Coverage section,
-and with them excluded both figures reach 100%.
+27 of 30 drawn mutants over all modules and 18 of 20 in control logic. Coverage reaches 100% of
+lines and of branches once the points of the Coverage section are excluded, and those are the
+only points left uncovered.
 
 =================== ====== ======== ========= =========== =============================================
 Run                 Result Cycles   Local     Through     Figures and timing checks
                                     beats     beats
 =================== ====== ======== ========= =========== =============================================
 test=workload       pass   9,531    1,025     0           cycles_per_tone 7.988
-test=stalls         pass   8,122    759       2,574       eight tones with the saturated flag
-test=stalls,seed=2  pass   8,114    759       2,607
+test=stalls         pass   9,566    889       2,574       eight tones with the saturated flag
+test=stalls,seed=2  pass   9,535    889       2,607
 test=chains         pass   5,031    341       0           15.438 cycles a tone at C = 1, 7.906 at C = 2
-test=hold           pass   4,803    380       0
+test=hold           pass   4,807    380       0
 test=config         pass   2,523    227       0
 test=malformed      pass   1,614    72        0
-test=short          pass   12,592   1,092     0           one more flush slot: 7 cycles at C = 4, 8 at
+test=short          pass   12,608   1,092     0           one more flush slot: 7 cycles at C = 4, 8 at
                                                           C = 2
 test=back_to_back   pass   19,157   2,050     16,895      7.988 cycles a tone, gap 1,151, resume after 3
-test=merge          pass   3,906    159       2,445       rpt_latency 3
+test=merge          pass   3,863    159       2,412       rpt_latency 3
 test=reset          pass   9,776    368       7,646       three aborts (after 152, 22 and 8 beats), two
                                                           packets removed before their readout
-test=bus_reset      pass   13,847   1,608     12,007      local packet sent again whole twice
+test=bus_reset      pass   13,842   1,608     12,002      local packet sent again whole twice
 =================== ====== ======== ========= =========== =============================================
 
-The same runs also pass from all-ones initial state and from random initial state with seeds 1
-to 3 (Verilator ``+verilator+rand+reset+1``, and ``+2`` with ``+verilator+seed+N``). From random
-state with seed 10 or 12 an assertion of the smoother (the shift check in ``g_shift``) fires at
-the first rising edge, before the registered reset has acted, so every run fails there.
+The same runs also pass from all-ones initial state and from random initial state with every
+seed from 1 to 12, on a build with ``--x-assign unique --x-initial unique`` (Verilator
+``+verilator+rand+reset+1``, and ``+2`` with ``+verilator+seed+N``). No assertion fires from the
+random state, because those of the aligner and the smoother wait until their registered reset has
+been low once.
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
@@ -257,34 +269,39 @@ Five drawn mutants survive the runs. None of them can change an output, so no te
 them. The signoff check leaves them as survivors because its proof does not finish within its
 time on the whole macro.
 
-* ``cbf_align.sv``, the reset value of ``flush_q`` inverted, and the reset of ``first_q`` lost
-  (``rst_q_n`` stuck at 1 in ``first_q[stage] <= 1'b0``). Both bits move through the stages
-  together with ``valid_q``, which the same reset clears, so a value that comes from the reset
-  only ever sits in a stage whose valid bit is 0. Every use is qualified by the valid bit of its
-  own beat: the hold decision and hold count (``column_valid``), the H reads and writes, and the
-  phasor, which loads only on a valid beat 1. The side sum, ``al_first`` and ``al_flush`` carry
-  the bits unqualified, but the smoother reads ``al_first`` only together with ``al_valid`` (its
-  front valid bit and tag write), ``al_flush`` only together with ``al_valid`` (the flag latch)
-  or in the data path (the weight), and at LANES = 1 the scaled values reach the products only
-  through slot buffer entries that load on a valid beat.
-* ``cbf_smooth.sv``, the condition ``in_valid_q && !in_flush_q`` of the held and saturated flag
-  latch stuck at 1. The latch then also loads on invalid and flush beats. An invalid beat has
-  ``al_held`` = 0 (the aligner sets it only for a valid beat that is not a flush) and ``al_sat``
-  is constant 0. Between slots the decoder holds slot_beat at 3, so an invalid beat only ORs 0
-  into the flags, and only after a reset, before the first slot, is slot_beat 0, where the
-  latch of chain 0 is cleared. A flush beat clears the flags of its chain, but its beat 0 reads
-  them for its own output tone in the same cycle, before the write. After a flush slot or a
-  reset, the next slot of every chain is tone 0 of a new sounding, whose four beats set the
-  flags again before tone 1 reads them. So no output tone reads a flag that the mutant changes.
-* ``cbf_recip.sv``, bit 4 of a constant inverted in ``sum + rows[j]`` (the 15-bit row 7). Row 7
-  is the slope shifted left by 7, and every other row and the starting sum are zero below bit 7
-  as well. The inverted bit puts 16 into bits 6 to 0 of the sum, which never carries into bit 7,
-  and the reciprocal is bits 19 to 7. A copy of the module with the change gives the same result
-  for all 8,192 divisors.
-* ``cbf_givens_ratio.sv``, ``under_e[0]`` stuck at 0 in ``under_e >= over_e``. The comparison
-  changes only when ``under_e`` is odd and equal to ``over_e``, and then the other arm gives the
-  shift ``over_e - under_e`` = 0, the same as the first. A copy gives the same result for every
-  pair of exponents.
+* ``cbf_align.sv`` line 55, the reset value of ``flush_q`` inverted, and line 54, the reset of
+  ``first_q`` lost (``rst_q_n`` stuck at 1 in ``first_q[stage] <= 1'b0``). Both bits move through
+  the stages together with ``valid_q``, which the same reset clears, so a value that the mutant
+  leaves in them only ever sits in a stage whose valid bit is 0. Every use of the bits inside the
+  aligner is qualified by the valid bit of its own beat. These uses are the hold decision and hold
+  count (``column_valid`` and ``held``, lines 264 and 267), the H reads (``read_centre``, line
+  414) and writes (``write_enable``, line 463), and the unit flag ``unit_q`` (line 295), which
+  reaches the phasor only on a valid beat 1 (line 358). The side sum (lines 436 to 440),
+  ``al_first`` and ``al_flush`` carry the bits unqualified. The smoother reads ``al_first`` only
+  together with ``al_valid`` (its front valid bit and tag write, ``cbf_smooth.sv`` lines 207 and
+  228), and ``al_flush`` only together with ``al_valid`` (the flag latch, line 135) or in the data
+  path (the weight, line 116). At LANES = 1 the scaled values reach the products only through slot
+  buffer entries that load on a valid beat (line 277).
+* ``cbf_smooth.sv`` line 135, the condition ``in_valid_q && !in_flush_q`` of the held and
+  saturated flag latch stuck at 1 (reported at the ``if`` of line 136). The latch then also loads
+  on invalid and flush beats. An invalid beat has ``al_held`` = 0 (the aligner sets it only for a
+  valid beat that is not a flush) and ``al_sat`` is constant 0. Between slots the input stage holds
+  slot_beat at 3, so an invalid beat only ORs 0 into the flags. Only from a reset to the first
+  slot can an invalid beat carry beat 0, and it then clears the latch of its chain. A flush beat 0
+  clears the flags of its chain, but it reads them for its own output tone in the same cycle,
+  before the write (``previous_held``, line 129), and beats 1 to 3 use the copy taken at beat 0.
+  After a flush slot or a reset, the next slot of every chain is tone 0 of a new sounding. Tone 0
+  has no output tone, and its four beats set the flags again before tone 1 reads them. So no
+  output tone reads a flag that the mutant changes.
+* ``cbf_recip.sv`` line 36, bit 4 of a constant inverted in ``sum + rows[j]`` (the 15-bit row 7).
+  Row 7 is the slope shifted left by 7 or zero (line 28), every other row is also zero below bit
+  7, and so is the starting sum (line 34). The inverted bit puts 16 into bits 6 to 0 of the sum,
+  which never carries into bit 7, and the reciprocal is bits 19 to 7 (line 42). A copy of the
+  module with the change gives the same result for all 8,192 divisors.
+* ``cbf_givens_ratio.sv`` line 21, ``under_e[0]`` stuck at 0 in ``under_e >= over_e``. The
+  comparison changes only when ``under_e`` is odd and equal to ``over_e``, and then the other arm
+  gives the shift ``over_e - under_e`` = 0, the same as the first. Both shifts are the same for
+  every pair of exponents.
 
 Coverage
 ~~~~~~~~
@@ -312,6 +329,10 @@ Limits of the bench
 * The bench sees the ports only. Whether the alignment loop keeps its 16-cycle budget is checked
   by the aligner's own assertion and, indirectly, by bit-exact reports at full rate.
 * The expected report comes from the model, so a fault shared by the model and the RTL passes.
+* The angles do not depend on the length of a column, so a fault that only rescales a smoothed
+  column shows at the ports only where it moves a rounding across an angle step. The short
+  columns of the stalls run catch an error of a few units in the smoother's x this way, in a
+  small share of their tones, but a small scale error in a long column can pass.
 * A link reset is placed at a beat of the stream, not at an exact cycle of the readout, so the
   abort beat is checked at whatever cut point the design gives, not at a chosen one.
 * The merge rule is checked in one direction only: that a waiting through packet follows a local
