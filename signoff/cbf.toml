@@ -21,6 +21,43 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain flops before placement and the eight chains are stitched after global placement"
 
+# Port budgets that the specification leaves to the implementation. The resets come from the
+# link logic beside the V stream, so they take its budget. The scan ports keep that budget in
+# the functional mode, where the chains stay wired. In the shift mode at 100 MHz the tester
+# takes 30% of the period each way on the scan ports, and the functional ports keep the budgets
+# of their interfaces.
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.420]
+
+[[timing.port]]
+name = "bus_rst_n"
+input_ns = [0.0, 0.420]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.420]
+output_ns = [0.0, 0.420]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "v_*"
+modes = ["shift"]
+input_ns = [0.0, 0.420]
+output_ns = [0.0, 0.420]
+
+[[timing.port]]
+name = "rpt_*"
+modes = ["shift"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+
 # Own behavioural models with the LEF's pins: the kit's register file model has other ports,
 # and its RAM models OR a write into the old word.
 [[macro]]
