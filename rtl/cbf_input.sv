@@ -71,7 +71,6 @@ module cbf_input #(
   ) u_skid (
     .clk      (clk),
     .rst_q_n  (rst_q_n),
-    .scan_en  (scan_en),
     .in_valid (v_valid),
     .in_ready (v_ready),
     .in_data  ({v_type, v_last, v_data}),

@@ -1,10 +1,11 @@
-// Two-entry skid buffer at the V stream pins with a registered ready
+// Two-entry buffer at the V stream pins with a registered ready. Beats are written into the entry
+// that the write pointer names and read from the entry that the read pointer names, so v_valid
+// and the pop move only the pointers and the two flags, never the data enables.
 module cbf_input_skid #(
   parameter int WIDTH = 51
 ) (
   input  logic             clk,
   input  logic             rst_q_n,
-  input  logic             scan_en,
 
   input  logic             in_valid,
   output logic             in_ready,
@@ -15,57 +16,57 @@ module cbf_input_skid #(
   input  logic             out_pop
 );
 
-  logic             ready_q;
-  logic             main_valid;
-  logic             skid_valid;
-  logic [WIDTH-1:0] main_data;
-  logic [WIDTH-1:0] skid_data;
+  logic             filled;
+  logic             full;
+  logic             write_entry;
+  logic             read_entry;
+  logic [WIDTH-1:0] entry [2];
   logic             take;
-  logic             main_load;
-  logic             skid_load;
+  logic             give;
 
-  // The ready flop is masked by the registered reset so that no beat is taken while in reset
-  assign in_ready = ready_q & rst_q_n;
+  // The full flop is masked by the registered reset so that no beat is taken while in reset
+  assign in_ready = !full & rst_q_n;
   assign take = in_valid & in_ready;
+  assign give = filled & out_pop;
 
-  assign main_load = (take & (!main_valid | out_pop)) | (skid_valid & out_pop);
-  assign skid_load = take & main_valid & !out_pop;
+  assign out_valid = filled;
+  assign out_data = entry[read_entry];
 
-  // Occupancy
+  // Occupancy and pointers
   always_ff @(posedge clk) begin
     if (!rst_q_n) begin
-      main_valid <= 1'b0;
-      skid_valid <= 1'b0;
-      ready_q <= 1'b1;
+      filled <= 1'b0;
+      full <= 1'b0;
+      write_entry <= 1'b0;
+      read_entry <= 1'b0;
     end else begin
-      if (main_load) begin
-        main_valid <= 1'b1;
-      end else if (out_pop) begin
-        main_valid <= 1'b0;
+      if (take) begin
+        write_entry <= !write_entry;
       end
-      if (skid_load) begin
-        skid_valid <= 1'b1;
-        ready_q <= 1'b0;
-      end else if (out_pop) begin
-        skid_valid <= 1'b0;
-        ready_q <= 1'b1;
+      if (give) begin
+        read_entry <= !read_entry;
+      end
+      if (take && !give) begin
+        filled <= 1'b1;
+        full <= filled;
+      end else if (give && !take) begin
+        filled <= full;
+        full <= 1'b0;
       end
     end
   end
 
   // Data registers
-  // These flops take the pins, so they stay on the ungated clock tree, which keeps them at the
-  // mean clock arrival that the port budgets count from.
+  // These flops take the pins, so they stay on the ungated clock tree at the mean clock arrival
+  // that the port budgets count from. The free entry takes the pins in every cycle whether a beat
+  // is offered or not, so the 420 ps input valid reaches no data enable.
   always_ff @(posedge clk) begin
-    if (main_load) begin
-      main_data <= skid_valid ? skid_data : in_data;
+    if (!full && !write_entry) begin
+      entry[0] <= in_data;
     end
-    if (skid_load) begin
-      skid_data <= in_data;
+    if (!full && write_entry) begin
+      entry[1] <= in_data;
     end
   end
-
-  assign out_valid = main_valid;
-  assign out_data = main_data;
 
 endmodule

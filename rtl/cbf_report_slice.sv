@@ -1,9 +1,9 @@
-// Report bus register slice, a two-entry skid buffer with registered ready.
-// A beat moves from the input into the main entry, which drives the output, or into the skid
-// entry when the output stalls. Ready is the skid entry's empty flag, so no path runs from
-// out_ready to in_ready. Inside the macro both entries run on gated clocks that pulse only when
-// they load. A slice at the pins keeps its entries on the ungated tree instead, so its flops sit
-// at the mean clock arrival that the port budgets and the abutment hold margin count from.
+// Report bus register slice: a two-entry buffer with registered ready and valid.
+// Beats are written into the entry that the write pointer names and read from the entry that
+// the read pointer names, so out_ready and in_valid move only the pointers and the two flags,
+// never the data enables. Inside the macro the entries run on gated clocks that pulse only when
+// a beat is taken. A slice at the pins keeps its entries on the ungated tree instead, so its flops
+// sit at the mean clock arrival that the port budgets and the abutment hold margin count from.
 module cbf_report_slice #(
   parameter int WIDTH = 96,
   parameter bit GATED = 1'b1
@@ -19,76 +19,67 @@ module cbf_report_slice #(
   input  logic             out_ready
 );
 
-  logic             main_valid;
-  logic             skid_valid;
-  logic [WIDTH-1:0] main_data;
-  logic [WIDTH-1:0] skid_data;
+  logic             filled;
+  logic             full;
+  logic             write_entry;
+  logic             read_entry;
+  logic [WIDTH-1:0] entry [2];
   logic             take;
-  logic             advance;
-  logic             main_load;
-  logic             skid_load;
+  logic             give;
 
-  assign in_ready = !skid_valid;
-  assign out_valid = main_valid;
-  assign out_data = main_data;
+  assign in_ready = !full;
+  assign out_valid = filled;
+  assign out_data = entry[read_entry];
 
-  // Entry moves
-  assign take = in_valid && !skid_valid;
-  assign advance = out_ready || !main_valid;
-  assign main_load = advance && (skid_valid || take);
-  assign skid_load = !advance && take;
+  assign take = in_valid && !full;
+  assign give = filled && out_ready;
 
+  // Occupancy and pointers
   always_ff @(posedge clk) begin
     if (!rst_q_n) begin
-      main_valid <= 1'b0;
-      skid_valid <= 1'b0;
-    end else if (advance) begin
-      main_valid <= skid_valid || take;
-      skid_valid <= 1'b0;
-    end else if (take) begin
-      skid_valid <= 1'b1;
+      filled <= 1'b0;
+      full <= 1'b0;
+      write_entry <= 1'b0;
+      read_entry <= 1'b0;
+    end else begin
+      if (take) begin
+        write_entry <= !write_entry;
+      end
+      if (give) begin
+        read_entry <= !read_entry;
+      end
+      if (take && !give) begin
+        filled <= 1'b1;
+        full <= filled;
+      end else if (give && !take) begin
+        filled <= full;
+        full <= 1'b0;
+      end
     end
   end
 
   // Entry data
-  if (GATED) begin : g_gated
-    logic main_clk;
-    logic skid_clk;
+  for (genvar index = 0; index < 2; index++) begin : g_entry
+    if (GATED) begin : g_gated
+      logic entry_clk;
 
-    cbf_clock_gate u_main_gate (
-      .clk         (clk),
-      .enable      (main_load),
-      .test_enable (scan_en),
-      .gated_clk   (main_clk)
-    );
+      cbf_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (take && write_entry == 1'(index)),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
 
-    cbf_clock_gate u_skid_gate (
-      .clk         (clk),
-      .enable      (skid_load),
-      .test_enable (scan_en),
-      .gated_clk   (skid_clk)
-    );
-
-    always_ff @(posedge main_clk) begin
-      if (skid_valid)
-        main_data <= skid_data;
-      else
-        main_data <= in_data;
-    end
-
-    always_ff @(posedge skid_clk) begin
-      skid_data <= in_data;
-    end
-  end else begin : g_plain
-    always_ff @(posedge clk) begin
-      if (main_load) begin
-        if (skid_valid)
-          main_data <= skid_data;
-        else
-          main_data <= in_data;
+      always_ff @(posedge entry_clk) begin
+        entry[index] <= in_data;
       end
-      if (skid_load) begin
-        skid_data <= in_data;
+    end else begin : g_plain
+      // The free entry takes the pins in every cycle whether a beat is offered or not, so the
+      // 470 ps input valid reaches no data enable. A free entry holds nothing that is read.
+      always_ff @(posedge clk) begin
+        if (!full && write_entry == 1'(index)) begin
+          entry[index] <= in_data;
+        end
       end
     end
   end

@@ -93,6 +93,7 @@ switch $damage {
   }
   slvt {
     set swapped 0
+    set enough [expr {[llength [$block getInsts]] / 3}]
     foreach inst [$block getInsts] {
       set name [[$inst getMaster] getName]
       if {[regsub {_ASAP7_75t_[LR]$} $name _ASAP7_75t_SL twin] && ![string match TAP* $name]} {
@@ -101,7 +102,7 @@ switch $damage {
           incr swapped
         }
       }
-      if {$swapped > [llength [$block getInsts]] / 3} {
+      if {$swapped > $enough} {
         break
       }
     }

@@ -14,9 +14,11 @@ Structure
 
 Beats pass through four stages.
 
-1. A two-entry skid buffer (``cbf_input_skid``) at the pins. Its ready is a flop, ANDed with the
-   registered link reset after the flop, and v_data goes into the first entry with no logic in
-   front of it other than the load enable.
+1. A two-entry buffer (``cbf_input_skid``) at the pins. Its ready is the inverted full flag, a
+   flop, ANDed with the registered link reset after the flop. The entry that the write pointer
+   names takes the pins in every cycle in which the buffer is not full, so v_valid moves only the
+   pointers and flags and reaches no data enable. The oldest beat is the entry that the read
+   pointer names.
 2. The decoder looks at the oldest beat in the skid buffer and takes at most one beat a cycle.
    It tracks the packet framing, writes config beats into the registers and tone beats into the
    tone double buffer, and runs the sounding state.

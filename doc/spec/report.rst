@@ -166,9 +166,11 @@ Register slices
 ---------------
 
 The bus has three slices, ``u_north`` at the north pins, ``u_mid`` at mid-height and ``u_south``
-(inside the merge) at the south pins. Each is a two-entry skid buffer. The main entry drives the
-output. A beat arriving while the output is stalled goes to the skid entry, and the slice's ready
-is the registered empty flag of that entry, so no path runs from a ready input to a ready output.
+(inside the merge) at the south pins. Each is a two-entry buffer with a write and a read pointer.
+A beat is written into the entry that the write pointer names, the output is the entry that the
+read pointer names, and the slice's ready is the inverted full flag, a flop, so no path runs from
+a ready input to a ready output. A valid or ready input moves only the pointers and the two
+flags, so the 470 ps port delays reach no data enable.
 The ports of the macro are thus registered on both sides and the long wires between the slices
 each get a full cycle.
 
@@ -176,9 +178,10 @@ A beat taken at ``rpt_n`` at edge e is in ``u_north`` after e, in ``u_mid`` afte
 ``u_south`` after e+2, and ``rpt_s`` takes it at e+3 when ``rpt_s_ready`` is high. The latency
 north pin to south pin is 3 cycles against the allowed 4, and each slice passes one beat a cycle.
 
-The entries of ``u_mid`` load through clock gates (one for the main and one for the skid entry),
-since they hold for many cycles between beats. The entries of ``u_north`` and ``u_south`` face the
-pins, so they load through enables on the ungated clock instead. That keeps the port flops on the
+The entries of ``u_mid`` load through clock gates, one for each entry, that open when a beat is
+written, since they hold for many cycles between beats. The entries of ``u_north`` and ``u_south``
+face the pins, so they load through enables on the ungated clock instead. Their free entry takes
+its input in every cycle, offered or not. That keeps the port flops on the
 balanced register tree, at the mean clock arrival from which the port budgets and the hold margin
 across the abutment are counted.
 
