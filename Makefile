@@ -59,9 +59,13 @@ check: $(BUILD)/placed.odb
 
 # Continuous integration
 ci:
-	signoff run signoff/cbf.toml --only lock,design,bench --out build/signoff/cbf.function
+	python3 -m pytest -q model/tests
+	rm -rf build/ci/cases
+	python3 model/gen_cases.py --out build/ci/cases
+	diff -r -q tests/cases build/ci/cases
+	signoff run signoff/cbf.toml --only lock,design,bench,mutants,coverage --out build/signoff/cbf.function
 	$(MAKE) place
-	signoff run signoff/cbf.toml --early $(BUILD)/placed.odb
+	signoff run signoff/cbf.toml --early $(BUILD)/placed.odb --out build/signoff/cbf.early
 	scripts/check_floorplan $(BUILD)/placed.odb
 	scripts/check_floorplan --selftest $(BUILD)/placed.odb
 

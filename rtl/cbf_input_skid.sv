@@ -20,7 +20,7 @@ module cbf_input_skid #(
   logic             full;
   logic             write_entry;
   logic             read_entry;
-  logic [WIDTH-1:0] entry [2];
+  logic [1:0][WIDTH-1:0] entry;
   logic             take;
   logic             give;
 

@@ -23,7 +23,7 @@ module cbf_report_slice #(
   logic             full;
   logic             write_entry;
   logic             read_entry;
-  logic [WIDTH-1:0] entry [2];
+  logic [1:0][WIDTH-1:0] entry;
   logic             take;
   logic             give;
 

@@ -91,6 +91,18 @@ switch $damage {
   routing_layer {
     set max_routing_layer M7
   }
+  m8_strap {
+    set moved 0
+    foreach swire [[$block findNet VSS] getSWires] {
+      foreach box [$swire getWires] {
+        if {!$moved && ![$box isVia] && [[$box getTechLayer] getName] eq "M8"} {
+          set coordinates [list [$box xMin] [expr {[$box yMin] + 1000}] [$box xMax] [expr {[$box yMax] + 1000}]]
+          odb::dbSBox_create $swire [$box getTechLayer] {*}$coordinates STRIPE
+          set moved 1
+        }
+      }
+    }
+  }
   slvt {
     set swapped 0
     set enough [expr {[llength [$block getInsts]] / 3}]
@@ -471,10 +483,40 @@ foreach net [$block getNets] {
     continue
   }
   set columns {}
+  set m6_straps {}
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
-      if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
-        lappend columns [list [$box xMin] [$box xMax]]
+      if {[$box isVia]} {
+        continue
+      }
+      switch [[$box getTechLayer] getName] {
+        M9 {
+          lappend columns [list [$box xMin] [$box xMax]]
+        }
+        M6 {
+          lappend m6_straps $box
+        }
+      }
+    }
+  }
+
+  # Each M8 strap lies over an M6 strap of its net.
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M8"} {
+        continue
+      }
+      set covered 0
+      foreach strap $m6_straps {
+        if {[$strap yMin] <= [$box yMin] && [$strap yMax] >= [$box yMax]
+            && [$strap xMin] <= [$box xMin] && [$strap xMax] >= [$box xMax]} {
+          set covered 1
+          break
+        }
+      }
+      if {!$covered} {
+        fail [format "layers: M8 strap of [$net getName] at y %.3f um lies over no M6 strap of its net" \
+          [um [$box yMin]]]
       }
     }
   }
