@@ -19,11 +19,12 @@ SDC := constraints/cbf.sdc
 
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 
-.PHONY: synth floorplan place ci check clean FORCE
+.PHONY: synth floorplan place repair ci check clean FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
 place: $(BUILD)/placed.odb
+repair: $(BUILD)/repaired.odb
 
 # Synthesis
 $(BUILD)/synth.stamp: FORCE
@@ -52,6 +53,16 @@ $(BUILD)/placed.odb: $(BUILD)/place.stamp
 	  || { tail -20 $(BUILD)/place.log; exit 1; }
 	grep '^place:\|^scan_stitch:' $(BUILD)/place.log
 	klayout -zz -r flow/picture.py -rd def_file=$(BUILD)/placed.def -rd out=$(BUILD)/placed.png -rd width=160
+
+# Timing repair of the placed netlist, the placed timing figure
+$(BUILD)/repair.stamp: $(BUILD)/placed.odb FORCE
+	@flow/stamp.sh $@ $(BUILD)/placed.odb $(SDC) flow/repair.tcl flow/common.tcl flow/settings.tcl
+
+$(BUILD)/repaired.odb: $(BUILD)/repair.stamp
+	CBF_BUILD=$(BUILD) CBF_SDC=$(SDC) $(OPENROAD) -log $(BUILD)/repair.log flow/repair.tcl > /dev/null \
+	  || { tail -20 $(BUILD)/repair.log; exit 1; }
+	grep '^repair:' $(BUILD)/repair.log
+	klayout -zz -r flow/picture.py -rd def_file=$(BUILD)/repaired.def -rd out=$(BUILD)/repaired.png -rd width=160
 
 # Own floorplan and scan checks
 check: $(BUILD)/placed.odb

@@ -82,10 +82,17 @@ Checks
 ------
 
 ``scripts/check_floorplan build/cbf/placed.odb`` passes on both runs, and its self-test catches
-all nine damaged copies (macro orientation, a cell in a halo, utilisation, a pin on the east
-edge, a moved rpt_s pin, a broken chain, a stray M7 shape, signals allowed on M7, SLVT above
-32%). ``signoff run --early`` on the first placed database passed lock, taps, constrained and
-exceptions, and failed sdc only because the configuration had no port budget for the resets, the
-scan ports and the shift mode; the configuration now has them.
+all ten damaged copies (macro orientation, a cell in a halo, utilisation, a pin on the east
+edge, a moved rpt_s pin, a broken chain, a stray M7 shape, an M8 strap off its M6 strap, signals
+allowed on M7, SLVT above 32%).
+
+``signoff run --early`` on the first placed database failed sdc only, because the configuration
+had no port budget for the resets, the scan ports and the shift mode. With those entries added it
+passes on the second one::
+
+  PASS  placement    2 of 2 items passed, 10 s
+  PASS  exceptions   3 of 3 items passed, 65 s
+  PASS  constrained  19 of 19 items passed, 66 s
+  PASS  sdc          20 of 20 items passed, 66 s
 
 Not done here: timing repair, the clock tree, hold, and the fast corner.
