@@ -107,14 +107,14 @@ the distinct bit products only (m_i m_j for i < j, doubled, plus m_i on the diag
 of the low and the high eight bits of m are summed apart, and the four partial squares are added
 in the next stage.
 
-ALIGN_THRESHOLD T stands for T * 2^-16 in units of |c|^2, so the column is below the threshold
+ALIGN_THRESHOLD T stands for T * 2^-16 in units of \|c\|^2, so the column is below the threshold
 when x < T * 2^8. For example, T = 32,768 holds a column whose correlation magnitude is below
 0.707.
 
 Phasor
 ~~~~~~
 
-With (y, e) = rsqrt(x), 1/|c| is y * 2^(e - 19) and the phasor in units of 2^-15 is
+With (y, e) = rsqrt(x), 1/\|c\| is y * 2^(e - 19) and the phasor in units of 2^-15 is
 
 .. code-block:: text
 
@@ -254,7 +254,7 @@ Ranges
 ~~~~~~
 
 No saturation can occur in the aligner, so none is built and al_sat is always 0. Every element
-of a 12-bit input has |v_i| <= 2^11 * sqrt(2). The phasor has |p| <= 2^15 * (1 + 1.2 * 10^-4),
+of a 12-bit input has \|v_i\| <= 2^11 * sqrt(2). The phasor has \|p\| <= 2^15 * (1 + 1.2 * 10^-4),
 which covers the reciprocal square root's error and the rounding of p. The reference is always an
 aligned column. Hence:
 

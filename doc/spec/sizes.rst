@@ -12,8 +12,10 @@ LANES Logic cells Flops   Note
 ===== =========== ======= ============================================
 
 LANES = 1 is nearer the estimate of 50,000 cells, so the macro is built with LANES = 1 and
-handles one tone every eight cycles, which the statement of work accepts. Both counts are more
-than twice the estimate. The aligner (about 27,000 cells with its 1,024 held-reference flops) and
+handles one tone every eight cycles, which the statement of work accepts. Both counts were more
+than twice the estimate. After the arithmetic was restructured for the clock and synthesis moved
+to a single ABC mapping round, the same comparison gives 85,700 logic cells at LANES = 1 and
+88,151 at LANES = 2, so the choice stands. The aligner (about 27,000 cells with its 1,024 held-reference flops) and
 the Givens stage (about 36,000 cells with three arctangents, three reciprocal square roots and two
 rotation engines) are the largest units. Nothing was added or removed to reach a number. At
 LANES = 1 the Givens stage could share its units over eight cycles instead of four, which would
@@ -39,7 +41,8 @@ Floorplan
 ~~~~~~~~~
 
 The core is sized from the synthesized cell area so that cells, taps and macros fill 53% of it,
-in a 4:1 outline with the long side north to south. The first floorplan from the LANES = 2
-netlist (15,583 um2 of cells) gave a die of 99.09 x 396.36 um, against the plan's starting point
-of 78 x 311 um for 50,000 cells. The width goes to the chip team once the LANES = 1 netlist has
-been placed and timed.
+in a 4:1 outline with the long side north to south. The LANES = 1 netlist with its scan flops has
+12,680 um2 of cells, which with the 4,681.6 um2 of macros gives a die of 91.80 x 367.20 um at
+53.1%, against the plan's starting point of 78 x 311 um for 50,000 cells. This width is the one
+placed and timed so far. It is not yet final, because the clock tree, hold buffers and routing
+still add area.
