@@ -30,12 +30,11 @@ puts "repair: done after [expr {[clock seconds] - $start}] s"
 
 # Placed timing at SS
 estimate_parasitics -placement
-tee -file $build_dir/repair_timing.rpt -quiet {
-  report_worst_slack -max -digits 1
-  report_tns -digits 1
-  report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
-    -fields {slew cap fanout} -digits 1
-}
+set report $build_dir/repair_timing.rpt
+report_worst_slack -digits 1 > $report
+report_tns -digits 1 >> $report
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
+  -fields {slew cap fanout} -digits 1 >> $report
 puts [format "repair: worst slack %.1f ps, total negative slack %.1f ps" \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
 

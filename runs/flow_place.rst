@@ -95,4 +95,8 @@ passes on the second one::
   PASS  constrained  19 of 19 items passed, 66 s
   PASS  sdc          20 of 20 items passed, 66 s
 
+A whole ``.ci/run`` on a fresh copy with an empty home (model tests, bench, coverage, mutants,
+synthesis to placement, the early run and this check with its self-test) took 12 minutes 21
+seconds. On the RTL it saw, placement gave -639.2 ps of worst slack and -138,054 ps in total.
+
 Not done here: timing repair, the clock tree, hold, and the fast corner.
