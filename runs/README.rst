@@ -16,6 +16,7 @@ one ABC round (synth_abc)        a82c831     synthesis        +146 ps [1]  0    
 one round, placed (place)        a82c831     repaired place   -105.9 ps    -10.9 ns    --    --        --   53.0%
 select copies, placed (place)    d6824fe     repaired place   -88.5 ps     -3.9 ns     --    --        --   85,873, 53.1%
 port buffers, placed (place)     be637a9     repaired place   -0.6 ps      -0.6 ns     --    --        --   85,700, 53.1%
+make repair, clean (place)       649b42b     repaired place   -0.6 ps      -0.6 ns     --    --        --   85,700, 53.6% placed
 LANES 2 count (sizes)            be637a9     synthesis        --           --          --    --        --   88,151 (LANES 2)
 ===============================  ==========  ===============  ===========  ==========  ====  ========  ===  ===================================
 

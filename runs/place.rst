@@ -52,8 +52,11 @@ select copies                d6824fe     -498.1 ps     -186.0 ns    -88.5 ps    
 pointer port buffers         be637a9     -639.2 ps     -138.1 ns    -0.6 ps        -0.6 ns
 ===========================  ==========  ============  ===========  =============  ============
 
-The last run was made at 4 threads for placement and 6 for repair; the flow pins 8 and
-``make repair`` gives the figure of the README. Its worst path is inside the Givens stage
+The last run was made at 4 threads for placement and 6 for repair. A clean ``make repair`` of
+commit 649b42b with the flow's 8 threads gave the same figures (-639.2 ps placed, -0.6 ps
+repaired, 99 s of repair), and that run is the figure of the README and the picture
+``cbf_placed.png``. SLVT cells are 18.8% of the placed netlist before repair, the eight chains
+hold 1,325 flops each, and the placed utilization is 53.6%. Its worst path is inside the Givens stage
 (``u_givens.alpha_e[0]`` to ``u_givens.alpha_re[1]``, -0.6 ps), with the next ones at +0.2 to
 +0.7 ps in the Givens arctangent and rotation and the aligner's rotation.
 

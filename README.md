@@ -20,24 +20,25 @@ column level are not built yet, so `signoff` has not run past its function and e
 
 ## Targets and results
 
-Figures are from commit FIGCOMMIT unless the row says otherwise. Placed timing is at SS with
+Figures are from commit 649b42b (a clean `make repair` at 8 threads, and `signoff` on the same RTL)
+unless the row says otherwise. Placed timing is at SS with
 placement parasitics, an ideal clock, scan flops, clock gates, 5% derates (10% on the SRAMs) and
 30 ps of uncertainty.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core clock at SS, placed setup slack | -52 ps or better at this stage | PLACEDWNS ps (TNS PLACEDTNS ns) | `make repair`, runs/place.rst |
+| core clock at SS, placed setup slack | -52 ps or better at this stage (960 MHz) | -0.6 ps (TNS -0.6 ps), from -639.2 ps before repair | `make repair`, runs/place.rst |
 | throughput, `bench_cycles_per_tone` | 8 at most (4 planned at LANES = 2) | 7.988 at LANES = 1 | `signoff --only bench` |
 | report bus north pin to south pin, `bench_rpt_latency` | 4 cycles at most | 3 | `signoff --only bench` |
 | testbench, twelve runs, bit-exact against the model | all pass | all pass | `signoff --only bench` |
 | mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 18 of 20 | `signoff --only mutants` |
 | coverage of lines and branches | 90% | 100% and 100%, with two reasoned exclusions | `signoff --only coverage` |
 | constraints, taps and exceptions before routing | pass | pass | `signoff --early` on the placed database |
-| cells (buffers and ties apart) | 50,000 estimated, 150,000 size check | SYNTHCELLS at LANES = 1 | `make synth`, runs/flow_synth.rst, runs/synth_abc.rst |
-| outline and utilization | 4:1, 53% | 91.80 x 367.20 um, 53.1% | `make floorplan` |
+| cells (buffers and ties apart) | 50,000 estimated, 150,000 size check | 85,700 at LANES = 1 (88,151 at LANES = 2) | `make synth`, runs/flow_synth.rst, runs/synth_abc.rst |
+| outline and utilization | 4:1, 53% | 91.80 x 367.20 um (4.0:1), 53.1% at floorplan, 53.6% placed | `make floorplan`, scripts/check_floorplan |
 | pins | none on the east edge, rpt_s matching rpt_n | pass | scripts/check_floorplan |
-| SLVT share of cells | 32% at most | SLVTPCT | scripts/check_floorplan |
-| scan | eight chains of equal length | 8 chains of CHAINLEN flops | `make place`, scripts/check_floorplan |
+| SLVT share of cells | 32% at most | 18.8% after placement, before timing repair | scripts/check_floorplan |
+| scan | eight chains of equal length | 8 chains of 1,325 flops | `make place`, scripts/check_floorplan |
 | alignment loop | 16 cycles at most | 15 cycles | assertion in `cbf_align` |
 | hold at FF, clock insertion 350 ps, static IR 1.5%, signals on M1 to M6, DRC and LVS, Liberty within 5 ps, three abutted instances | as the specification | not measured yet | next milestone |
 
@@ -62,7 +63,6 @@ placement parasitics, an ideal clock, scan flops, clock gates, 5% derates (10% o
   trial placement (runs/pd2_*.rst).
 - A bus reset loses a local packet that has left this instance whole but is still in the slices
   to the south (review finding F3). The interface states it; no resend is built.
-- The report bus merge and resend rules are tested by the bench only, not model-checked.
 
 ## Building and testing
 
