@@ -1,7 +1,7 @@
 # Holds the placed cbf and the flow's settings to the floorplan and scan targets (openroad)
 source $::env(CHECK_SETTINGS)
 
-# Targets of the specification and the plan
+# Targets of the specification
 set target_utilisation 53.0
 set utilisation_tolerance 1.5
 set target_aspect 4.0
@@ -126,13 +126,13 @@ switch $damage {
 
 # Settings
 if {abs($core_utilisation * 100 - $target_utilisation) > 0.01} {
-  fail "settings: utilisation $core_utilisation, the plan's is [expr {$target_utilisation / 100}]"
+  fail "settings: utilisation $core_utilisation, the specification's is [expr {$target_utilisation / 100}]"
 }
 if {$aspect_ratio != $target_aspect} {
-  fail "settings: aspect ratio $aspect_ratio, the plan's is $target_aspect"
+  fail "settings: aspect ratio $aspect_ratio, the specification's is $target_aspect"
 }
 if {$scan_chains != $target_chains} {
-  fail "settings: $scan_chains scan chains, the plan has $target_chains"
+  fail "settings: $scan_chains scan chains, the specification has $target_chains"
 }
 if {[layer_index $max_routing_layer] > [layer_index $top_signal_layer]} {
   fail "settings: signals routed up to $max_routing_layer, above $top_signal_layer"
@@ -168,7 +168,7 @@ puts [format "utilisation: %.1f%% (cells %.0f, macros %.0f, core %.0f um2), with
   $utilisation $cell_area $macro_area $core_area \
   [expr {100 * ($cell_area + $tap_area + $macro_area) / $core_area}]]
 if {abs($utilisation - $target_utilisation) > $utilisation_tolerance} {
-  fail [format "utilisation %.1f%%, the plan's is %.0f%% within %.1f" $utilisation \
+  fail [format "utilisation %.1f%%, the specification's is %.0f%% within %.1f" $utilisation \
     $target_utilisation $utilisation_tolerance]
 }
 

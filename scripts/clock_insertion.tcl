@@ -3,7 +3,7 @@
 source $::env(CHECK_SETTINGS)
 source [file dirname $::env(CHECK_SETTINGS)]/common.tcl
 
-# Limits of the specification and the plan
+# Limits of the specification
 set insertion_limit 350.0
 set port_window 10.0
 

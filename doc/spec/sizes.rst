@@ -43,6 +43,6 @@ Floorplan
 The core is sized from the synthesized cell area so that cells, taps and macros fill 53% of it,
 in a 4:1 outline with the long side north to south. The LANES = 1 netlist with its scan flops has
 12,680 um2 of cells, which with the 4,681.6 um2 of macros gives a die of 91.80 x 367.20 um at
-53.1%, against the plan's starting point of 78 x 311 um for 50,000 cells. This width is the one
+53.1%, against the architecture's starting point of 78 x 311 um for 50,000 cells. This width is the one
 placed and timed so far. It is not yet final, because the clock tree, hold buffers and routing
 still add area.
