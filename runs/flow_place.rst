@@ -100,3 +100,27 @@ synthesis to placement, the early run and this check with its self-test) took 12
 seconds. On the RTL it saw, placement gave -639.2 ps of worst slack and -138,054 ps in total.
 
 Not done here: timing repair, the clock tree, hold, and the fast corner.
+
+Failure checks on bad inputs
+----------------------------
+
+Each stop of the placement stage was seen to fail once, on the placed database of the clean run
+of commit 649b42b, with one fault put in by hand in a scratch session (nothing of it is
+committed):
+
+==============================================  ================================================
+Fault                                           What the flow printed
+==============================================  ================================================
+a port name misspelled in a copy of the SDC     ``Error: typo.sdc, 51 stoi`` in read_constraints
+both output delays of v_ready removed           ``Warning: There is 1 unconstrained endpoint.``,
+                                                then ``place: check_setup finds unconstrained or
+                                                unclocked logic``
+the VDD pin of one cell disconnected            ``check_supplies: 1 supply pins are not
+                                                connected``
+a bank SRAM moved off its site by 7 nm          ``[ERROR DPL-0033] detailed placement checks
+                                                failed.``
+==============================================  ================================================
+
+One gap showed: with only the -max output delay of v_ready removed, the -min delay left the port
+constrained for check_setup, and nothing stopped. The signoff sdc check, which CI runs through
+``signoff run --early``, holds every port's -max to its budget and would fail there.
