@@ -123,4 +123,5 @@ a bank SRAM moved off its site by 7 nm          ``[ERROR DPL-0033] detailed plac
 
 One gap showed: with only the -max output delay of v_ready removed, the -min delay left the port
 constrained for check_setup, and nothing stopped. The signoff sdc check, which CI runs through
-``signoff run --early``, holds every port's -max to its budget and would fail there.
+``signoff run --early``, holds every port's -max to its budget, but that fault was not tried
+against it.
