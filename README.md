@@ -34,7 +34,7 @@ placement parasitics, an ideal clock, scan flops, clock gates, 5% derates (10% o
 | mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 18 of 20 | `signoff --only mutants` |
 | coverage of lines and branches | 90% | 100% and 100%, with two reasoned exclusions | `signoff --only coverage` |
 | constraints, taps and exceptions before routing | pass | pass | `signoff --early` on the placed database |
-| cells (buffers and ties apart) | 50,000 estimated, 150,000 size check | 85,700 at LANES = 1 (88,151 at LANES = 2) | `make synth`, runs/flow_synth.rst, runs/synth_abc.rst |
+| cells (buffers and ties apart) | 50,000 estimated, 150,000 size check | 85,690 at LANES = 1 by the size check (88,151 at LANES = 2 by the flow's count) | `signoff --only size`, runs/synth_abc.rst |
 | outline and utilization | 4:1, 53% | 91.80 x 367.20 um (4.0:1), 53.1% at floorplan, 53.6% placed | `make floorplan`, scripts/check_floorplan |
 | pins | none on the east edge, rpt_s matching rpt_n | pass | scripts/check_floorplan |
 | SLVT share of cells | 32% at most | 18.8% after placement, before timing repair | scripts/check_floorplan |
