@@ -65,5 +65,12 @@ Floorplan of that run::
   floorplan: die 91.80 x 367.20 um, cells 12680 um2, macros 4682 um2, utilisation 53.1%
   scan: eight chains stitched by location
 
-Not judged here: hold, the fast corner, the clock tree and anything after it. The placed slack
+A first look at hold on that database, at FF with the same ideal clock and 8 ps of
+uncertainty, reads -9.9 ps worst and -226.9 ps in all, every miss on the write data pins of the
+bank SRAMs, whose views ask for 50 ps of hold::
+
+  u_report.u_bank3_low.u_ram/wd_in[54] (fakeram_256x64)   58.0   48.1   -9.9 (VIOLATED)
+
+Hold is repaired after the clock tree, with the real clock, so this figure decides nothing yet.
+Not judged here: the clock tree and anything after it. The placed slack
 has no clock skew in it, and routing will add wire delay that placement estimates only.
