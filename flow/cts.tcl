@@ -41,11 +41,11 @@ foreach inst [$block getInsts] {
 puts "cts: [llength $sram_pins] SRAM clock pins taken off the tree"
 
 # Register tree
-# BUFx12 throughout keeps the levels few. Clusters of 24 sinks within 40 um suit a core about
-# 80 um wide.
-set tree_buffer BUFx12_ASAP7_75t_L
+# BUFx12 throughout keeps the levels few, and SLVT takes about 45 ps off the LVT tree's 406 ps
+# mean arrival. Clusters of 40 sinks within 50 um.
+set tree_buffer BUFx12_ASAP7_75t_SL
 clock_tree_synthesis -root_buf $tree_buffer -buf_list [list $tree_buffer] \
-  -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 40 \
+  -sink_clustering_enable -sink_clustering_size 40 -sink_clustering_max_diameter 50 \
   -repair_clock_nets -dont_use_dummy_load
 
 # Tree nets and arrivals
@@ -154,6 +154,26 @@ dict for {macro entries} $by_macro {
   lappend sram_buffers [insert_clock_buffer $pins $feed $tree_buffer $name]
 }
 puts "cts: [llength $sram_buffers] SRAM clock buffers"
+
+# Clock port buffer
+# The tree builder leaves the port's driving cell (BUFx2 in the SDC) to drive the wire to both tree
+# roots, which cost 60 ps and a 136 ps slew. A buffer beside the port takes that wire over.
+set clock_port [$block findBTerm clk]
+set clock_net [$clock_port getNet]
+set port_loads [lmap iterm [$clock_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $tree_buffer] clkbuf_port]
+lassign [centre [$clock_port getBBox]] x y
+$port_buffer setLocation [expr {$x + [dbu 2.0]}] $y
+$port_buffer setPlacementStatus PLACED
+set port_buffer_net [odb::dbNet_create $block clkbuf_port_net]
+$port_buffer_net setSigType CLOCK
+foreach iterm $port_loads {
+  $iterm disconnect
+  $iterm connect $port_buffer_net
+}
+[$port_buffer findITerm A] connect $clock_net
+[$port_buffer findITerm Y] connect $port_buffer_net
+puts "cts: port buffer drives [llength $port_loads] tree roots"
 
 # Legalise the tree buffers
 detailed_placement
@@ -329,17 +349,17 @@ global_connect
 check_placement -verbose
 check_supplies
 
+write_db $build_dir/cts.odb
+
 # Timing after repair
 estimate_parasitics -placement
 set report $build_dir/cts_timing.rpt
-tee -file $report -quiet {
-  report_clock_skew -digits 1
-  report_tns -digits 1
-  report_checks -path_delay max -group_path_count 5 -digits 1 -corner SS
-  report_checks -path_delay min -group_path_count 5 -digits 1 -corner FF
+report_clock_skew -digits 1 > $report
+report_tns -digits 1 >> $report
+report_checks -path_delay max -group_path_count 5 -digits 1 -corner SS >> $report
+report_checks -path_delay min -group_path_count 5 -digits 1 -corner FF >> $report
+foreach corner {SS FF} {
+  puts [format "cts: %s, worst setup slack %.1f ps, total %.1f ps, worst hold slack %.1f ps, total %.1f ps" \
+    $corner [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
+    [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -min]]
 }
-puts [format "cts: worst setup slack %.1f ps, total %.1f ps, worst hold slack %.1f ps" \
-  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
-  [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-
-write_db $build_dir/cts.odb

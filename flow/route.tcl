@@ -42,8 +42,17 @@ global_route -congestion_report_file $build_dir/route_congestion.rpt -verbose
 repair_antennas -ratio_margin 20
 check_antennas
 
+proc report_corners {stage} {
+  foreach corner {SS FF} {
+    puts [format "route: %s, %s, worst setup slack %.1f ps, total %.1f ps, worst hold slack %.1f ps, total %.1f ps" \
+      $stage $corner [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
+      [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -min]]
+  }
+}
+
 # Repair on global-route parasitics
 estimate_parasitics -global_routing
+report_corners "global route, before repair"
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100
 repair_timing -hold -hold_margin 10
@@ -55,10 +64,8 @@ global_connect
 check_placement -verbose
 check_supplies
 estimate_parasitics -global_routing
-puts [format "route: at global route, worst setup slack %.1f ps, total %.1f ps, worst hold slack %.1f ps" \
-  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
-  [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 write_db $build_dir/global_route.odb
+report_corners "global route, after repair"
 
 # Detailed route
 detailed_route -output_drc $build_dir/route_drc.rpt -verbose 1

@@ -16,13 +16,12 @@ changes [doc/design_review.rst](doc/design_review.rst). Run records and the tabl
 
 **Status: not signed off.** The RTL, the bit-exact model and the testbench are complete at full
 size, and the macro is placed at 960 MHz. The clock tree, routing, GDS, the hand-off views and the
-column level are not built yet, so `signoff` has not run past its function and early checks.
+column level are not built yet, so `signoff` has run only its function, size and early checks.
 
 ## Targets and results
 
 Figures are from commit 649b42b (a clean `make repair` at 8 threads, and `signoff` on the same RTL)
-unless the row says otherwise. Placed timing is at SS with
-placement parasitics, an ideal clock, scan flops, clock gates, 5% derates (10% on the SRAMs) and
+unless the row says otherwise. Placed timing is at SS with placement parasitics, an ideal clock, scan flops, clock gates, 5% derates (10% on the SRAMs) and
 30 ps of uncertainty.
 
 | Target | Limit | Measured | Run |
