@@ -37,10 +37,19 @@ pin_access
 global_route -congestion_report_file $build_dir/route_congestion.rpt -verbose
 
 # Antennas
-# The kit's technology LEF gives no antenna rules, so this finds nothing on ASAP7; it stays so that
-# a rule added to the kit is repaired here.
-repair_antennas -ratio_margin 20
-check_antennas
+# The kit's technology LEF gives no antenna rules, and the checker then ran over 16 minutes to find
+# nothing on the placed macro. Both steps run only where a layer has a rule.
+set antenna_layers 0
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer hasDefaultAntennaRule] || [$layer hasOxide2AntennaRule]} {
+    incr antenna_layers
+  }
+}
+puts "route: $antenna_layers layers with antenna rules"
+if {$antenna_layers} {
+  repair_antennas -ratio_margin 20
+  check_antennas
+}
 
 proc report_corners {stage} {
   foreach corner {SS FF} {

@@ -2,25 +2,30 @@ Runs
 ====
 
 One row for each run that decided something. Timing is setup at SS (1041.6 ps, 30 ps
-uncertainty, 5% derates and 10% on the SRAMs) with an ideal clock; hold, overflow and DRC come
-with the clock tree and routing, which have not run on the design yet. Area is logic cells with
+uncertainty, 5% derates and 10% on the SRAMs), with an ideal clock before the clock tree. Hold is
+at FF. Detailed routing, and so a DRC count, has not run on the design yet. Area is logic cells with
 buffers and ties apart, as the size check counts them, and the core utilization where a
 floorplan exists.
 
-===============================  ==========  ===============  ===========  ==========  ====  ========  ===  ===================================
-Run (record)                     Commit      Stage reached    WNS          TNS         Hold  Overflow  DRC  Area
-===============================  ==========  ===============  ===========  ==========  ====  ========  ===  ===================================
-first synthesis (flow_synth)     c6c97a1     synthesis        -233 ps [1]  -57.3 ns    --    --        --   115,847 (LANES 2), 111,221 (LANES 1)
-first placement (flow_place)     6525eb2     placement        -1345.0 ps   -644.4 ns   --    --        --   101,482, 53.7% after repair
-one ABC round (synth_abc)        a82c831     synthesis        +146 ps [1]  0           --    --        --   85,290
-one round, placed (place)        a82c831     repaired place   -105.9 ps    -10.9 ns    --    --        --   53.0%
-select copies, placed (place)    d6824fe     repaired place   -88.5 ps     -3.9 ns     --    --        --   85,873, 53.1%
-port buffers, placed (place)     be637a9     repaired place   -0.6 ps      -0.6 ns     --    --        --   85,700, 53.1%
-make repair, clean (place)       649b42b     repaired place   -0.6 ps      -0.6 ns     --    --        --   85,700, 53.6% placed
-LANES 2 count (sizes)            be637a9     synthesis        --           --          --    --        --   88,151 (LANES 2)
-===============================  ==========  ===============  ===========  ==========  ====  ========  ===  ===================================
+=============================  =======  ==============  ============  =========  =====  ========  ===  ============================================
+Run (record)                   Commit   Stage reached   WNS           TNS        Hold   Overflow  DRC  Area
+=============================  =======  ==============  ============  =========  =====  ========  ===  ============================================
+first synthesis (flow_synth)   c6c97a1  synthesis       -233 ps [1]   -57.3 ns   --     --        --   115,847 (LANES 2), 111,221 (LANES 1)
+first placement (flow_place)   6525eb2  placement       -1345.0 ps    -644.4 ns  --     --        --   101,482, 53.7% after repair
+one ABC round (synth_abc)      a82c831  synthesis       +146 ps [1]   0          --     --        --   85,290
+one round, placed (place)      a82c831  repaired place  -105.9 ps     -10.9 ns   --     --        --   53.0%
+select copies, placed (place)  d6824fe  repaired place  -88.5 ps      -3.9 ns    --     --        --   85,873, 53.1%
+port buffers, placed (place)   be637a9  repaired place  -0.6 ps       -0.6 ns    --     --        --   85,700, 53.1%
+make repair, clean (place)     649b42b  repaired place  -0.6 ps       -0.6 ns    --     --        --   85,700, 53.6% placed
+clock tree (pd3_cts_route)     34fe9ef  clock tree      -0.7 ps       -1.3 ps    +9.4   --        --   insertion 329.9-362.6 ps, 3,172 hold buffers
+global route (pd3_cts_route)   34fe9ef  global route    -70.9 ps [2]  -10.7 ns   -46.4  0         --   735,855 um of wire
+LANES 2 count (sizes)          be637a9  synthesis       --            --         --     --        --   88,151 (LANES 2)
+=============================  =======  ==============  ============  =========  =====  ========  ===  ============================================
 
 [1] Synthesized netlist, no wire parasitics.
+
+[2] On global-route parasitics before the stage's repair, which was stopped unfinished; hold at
+FF. Hold in the clock tree row is the FF figure after the stage's repair.
 
 Trial runs of the later stages on a placement made only to bring their scripts up (not the
 design's timing) are recorded in pd2_cts.rst, pd2_route.rst, pd2_finish.rst and pd2_views.rst.

@@ -55,11 +55,14 @@ unless the row says otherwise. Placed timing is at SS with placement parasitics,
 - The cell count is about 1.7 times the estimate of 50,000. Nothing was added or removed to reach
   a number. At LANES = 1 the Givens stage could share its units over eight cycles and save about
   10,000 cells; that schedule is not built.
-- Placed timing is judged before the clock tree. Hold, the fast corner, the clock tree (insertion
-  delay, the report port flops within 10 ps of the mean), routing, fill, GDS, the hand-off views
-  and the column level `cbf_column` are the next milestone. Their scripts exist (flow/cts.tcl,
-  route.tcl, finish.tcl, eco.tcl, views.tcl and the checks in scripts/) and have run only on a
-  trial placement (runs/pd2_*.rst).
+- Placed timing is judged before the clock tree. A first clock tree on the repaired placement
+  (runs/pd3_cts_route.rst) closes setup to -0.7 ps at SS and hold at both corners, but misses the
+  350 ps insertion limit by 12.6 ps (2,089 clock pins over) and leaves 13 report port flops outside
+  10 ps of the mean. Global route has no overflow but costs 70 ps of setup before repair, so the
+  placed margin is too thin. Detailed routing, fill, GDS, the hand-off views, static IR and the
+  column level `cbf_column` are not built. Their scripts exist (flow/route.tcl, finish.tcl,
+  eco.tcl, views.tcl and the checks in scripts/) and ran only on a trial placement
+  (runs/pd2_*.rst).
 - A bus reset loses a local packet that has left this instance whole but is still in the slices
   to the south (review finding F3). The interface states it; no resend is built.
 
