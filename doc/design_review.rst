@@ -127,8 +127,8 @@ second reading of the plan, each checked on the design as it stands.
        land in cycles 17 and 19, past the limit of 16.
      - medium
      - The aligner is two elements wide at both values of LANES, and the decoder issues a
-       column's two beats in consecutive cycles. LANES narrows only the smoother (and, where
-       it is simple, the Givens stage).
+       column's two beats in consecutive cycles. LANES narrows only the smoother, and the
+       Givens hardware is the same at both values.
      - the aligner's assertion; the synthesis of both values of LANES
 
 Review of the implementation changes
