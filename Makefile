@@ -126,11 +126,13 @@ signoff: finish
 	$(MAKE) checks flat-timing || status=1; \
 	exit $$status
 
-# Own checks of the final macro, each with the self-test that shows it failing on damage
+# Own checks of the final macro, each with the self-test that shows it failing on damage. The
+# starting utilisation is judged on the placed database.
 checks: $(BUILD)/final.gds
 	status=0; \
+	scripts/check_floorplan $(BUILD)/placed.odb || status=1; \
 	for mode in "" --selftest; do \
-	  scripts/check_floorplan $$mode $(BUILD)/final.odb || status=1; \
+	  scripts/check_floorplan $$mode --final $(BUILD)/final.odb || status=1; \
 	  scripts/vt_mix $$mode $(BUILD)/final.odb || status=1; \
 	  scripts/m7_shapes $$mode $(BUILD)/final.odb $(BUILD)/final.gds || status=1; \
 	  scripts/clock_insertion $$mode $(BUILD)/final.odb || status=1; \

@@ -13,8 +13,8 @@ set block [ord::get_db_block]
 scan_swap
 
 # Outline
-# The die is 4:1, north-south. Its width follows from the cell and macro area at the planned
-# utilisation, in steps of five sites so that rows and sites fit exactly.
+# The outline was frozen with the RTL at 4:1, north-south, sized then for 53% starting
+# utilisation. It no longer follows the netlist's area, so a new netlist cannot move a pin or strap.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -26,11 +26,8 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_needed [expr {($cell_area + $macro_area) / $core_utilisation}]
 set m $core_margin
-set b [expr {2 * $m * (1 + $aspect_ratio)}]
-set width [expr {($b + sqrt($b * $b - 4 * $aspect_ratio * (4 * $m * $m - $core_needed))) / (2 * $aspect_ratio)}]
-set width [expr {round($width / $width_step) * $width_step}]
+set width $die_width
 set height [expr {$aspect_ratio * $width}]
 initialize_floorplan -die_area [list 0 0 $width $height] \
   -core_area [list $m $m [expr {$width - $m}] [expr {$height - $m}]] -site asap7sc7p5t

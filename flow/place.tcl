@@ -35,6 +35,15 @@ elapsed "global placement"
 # Scan chains by location
 scan_stitch
 
+# Tie cells
+# Synthesis leaves one tie cell for each constant, and the low one drove 60 SRAM inputs across the
+# die (2.4 ns of slew on the extracted net). Each load now gets its own tie cell beside it.
+foreach tie {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
+  lassign [split $tie /] cell pin
+  set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
+  repair_tie_fanout -separation 0.5 $library/$cell/$pin
+}
+
 # Port buffers
 # Every switching port gets a buffer of its own beside its pin, the chains' ports too, so the
 # buffers go in once the chains are stitched.

@@ -55,6 +55,7 @@ set scan_twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 
 # Floorplan
 set core_utilisation 0.53
+set die_width 91.80
 set aspect_ratio 4.0
 set core_margin 1.08
 set row_height 0.27

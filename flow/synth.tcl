@@ -16,6 +16,13 @@ foreach lib $libs {
 read_slang --top $top -G LANES=$lanes --keep-hierarchy --ignore-assertions {*}$::env(CBF_FILES)
 hierarchy -check -top $top
 
+# Arrays as word registers
+# Unpacked arrays are mapped to flops before synth can widen their ports or fold output flops into
+# read ports, so that every flop keeps its RTL name (half_q[4], not bit 23 of half_q[0]).
+yosys proc
+memory_collect
+memory_map
+
 # Generic synthesis
 # The full-adder cells are left out and ABC maps the whole netlist for delay, because the kit's
 # FAx1 and HAxp5 chains miss the clock on the 16-bit multipliers.

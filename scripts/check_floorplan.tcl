@@ -169,7 +169,12 @@ set utilisation [expr {100 * ($cell_area + $macro_area) / $core_area}]
 puts [format "utilisation: %.1f%% (cells %.0f, macros %.0f, core %.0f um2), with taps %.1f%%" \
   $utilisation $cell_area $macro_area $core_area \
   [expr {100 * ($cell_area + $tap_area + $macro_area) / $core_area}]]
-if {abs($utilisation - $target_utilisation) > $utilisation_tolerance} {
+# The specification sets the starting utilisation. The final database carries the clock tree and
+# the hold and repair buffers on top, so there the figure is printed and not judged.
+set final [expr {[info exists ::env(CHECK_FINAL)] && $::env(CHECK_FINAL)}]
+if {$final} {
+  puts "utilisation: final database, the starting figure is judged on the placed one"
+} elseif {abs($utilisation - $target_utilisation) > $utilisation_tolerance} {
   fail [format "utilisation %.1f%%, the specification's is %.0f%% within %.1f" $utilisation \
     $target_utilisation $utilisation_tolerance]
 }

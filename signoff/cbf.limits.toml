@@ -64,3 +64,8 @@ max = 8.0
 [[goal]]
 figure = "bench_rpt_latency"
 max = 4
+
+# Outline at RTL freeze: 4:1, sized for 53% starting utilization (91.80 x 367.20 um).
+[[goal]]
+figure = "die_area_um2"
+max = 33709.0
