@@ -76,7 +76,8 @@
       "+test=link_reset",
       "+test=bus_reset",
       "+test=backpressure",
-      "+test=units"
+      "+test=units",
+      "+test=close"
     ]
   },
   "spec": "doc/specification.rst",

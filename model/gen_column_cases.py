@@ -2,6 +2,7 @@
 """Write the column testbench cases in tests/column/ from the bit-exact model."""
 
 import argparse
+import random
 import sys
 from pathlib import Path
 
@@ -10,9 +11,9 @@ sys.path.insert(0, str(ROOT / "model"))
 
 import gen_cases  # noqa: E402
 from cbf_model import decoder, report  # noqa: E402
-from gen_cases import (BUS_RESET, END, FIGURE_RATE, LAST_ENTRY, LATENCY, N_STALL,  # noqa: E402
-                       RATE_FOUR_CHAINS, RESET, S_STALL, THRESHOLD_LOW, THROUGH, V_STALL,
-                       WAIT, WAIT_LOCAL, WAIT_THROUGH, Run, through)
+from gen_cases import (ALIGN, BUS_RESET, END, FIGURE_RATE, GRID, LAST_ENTRY, LATENCY,  # noqa: E402
+                       N_STALL, RATE_FOUR_CHAINS, RESET, S_STALL, THRESHOLD_LOW, THROUGH,
+                       V_STALL, WAIT, WAIT_LOCAL, WAIT_THROUGH, Run, through)
 
 LINKS = 3
 
@@ -318,15 +319,60 @@ def run_backpressure() -> Column:
     return column
 
 
+# Soundings (C = 4, N = 4) from these seeds each hold a tone whose column 1 tilt rounds the
+# mantissa of the smaller exponent up across an angle step, which truncation would miss
+ROUNDING_SEEDS = (311, 315)
+
+
 def run_units() -> Column:
-    column = Column("units", "the malformed, hold and stalls cases of the macro on every link", 6)
+    column = Column("units", "the malformed, hold and stalls macro cases on every link, then tilt rounding",
+                    6)
     cases = [gen_cases.run_malformed(), gen_cases.run_hold(), gen_cases.run_stalls()]
     for link in column.links:
         link.replay(cases[link.link:] + cases[:link.link], bus=link.link == 0)
+
+        # Tilt rounding
+        link.setup()
+        for seed in ROUNDING_SEEDS:
+            link.header(4, 4)
+            link.tones(gen_cases.sounding_tones(random.Random(seed), 4, 4))
     return column
 
 
-RUNS = [run_workload, run_interleave, run_link_reset, run_bus_reset, run_backpressure, run_units]
+def run_close() -> Column:
+    column = Column("close", "soundings after one closed before any tone, against the same after an idle link",
+                    7)
+    previous = 0
+    for link in column.links:
+        link.setup()
+        if link.link:
+            link.wait_report(link.link - 1, previous)
+
+        # A sounding closed before any tone issues no flush slot, so the next one's report must
+        # come as soon after its close as after an idle link. Four phases of the grid are tried,
+        # because a slot held back by up to three cycles can land on the same grid step.
+        pairs = []
+        for offset in range(GRID):
+            numbers = []
+            for empty in (False, True):
+                link.wait_all_reports()
+                link.command(ALIGN, GRID)
+                if offset:
+                    link.command(WAIT, offset)
+                if empty:
+                    link.header(1, 2)
+                numbers.append(link.header(1, 2))
+                link.tones(gen_cases.sounding_tones(link.rng, 1, 2)[:1])
+                link.command(ALIGN, GRID)
+                link.sounding(1, 1)
+            pairs.append(numbers)
+        for reference, number in pairs:
+            link.case.check_flush(number, reference, 0, 0)
+        previous = link.case.position
+    return column
+
+
+RUNS = [run_workload, run_interleave, run_link_reset, run_bus_reset, run_backpressure, run_units, run_close]
 
 
 def main() -> None:

@@ -30,6 +30,8 @@ module cbf_column_tb;
   localparam int CMD_WAIT = 11;
   localparam int CMD_N_STALL = 12;
   localparam int CMD_FIGURE_RATE = 13;
+  localparam int CMD_FLUSH = 15;
+  localparam int CMD_ALIGN = 16;
   localparam int CMD_SYNC = 17;
   localparam int CMD_S_TOGGLE = 18;
   localparam int CMD_HELD = 19;
@@ -139,6 +141,7 @@ module cbf_column_tb;
   int v_wait_local [LINKS];
   int v_wait_link [LINKS];
   longint v_wait_until [LINKS];
+  int v_wait_align [LINKS];
   bit v_wait_through [LINKS];
   int v_wait_sync [LINKS];
   int sync_reached [LINKS];
@@ -172,6 +175,9 @@ module cbf_column_tb;
   longint first_tone_cycle [LINKS][SOUNDING_DEPTH];
   longint last_tone_cycle [LINKS][SOUNDING_DEPTH];
   int tone_count [LINKS][SOUNDING_DEPTH];
+  longint header_cycle [LINKS][SOUNDING_DEPTH];
+  logic [7:0] header_token [LINKS][SOUNDING_DEPTH];
+  longint report_cycle [LINKS][256];
   int beat_in_packet [LINKS];
 
   // Deferred checks and figures (code, link, sounding, bound)
@@ -180,6 +186,8 @@ module cbf_column_tb;
   int check_link [CHECK_DEPTH];
   int check_sounding [CHECK_DEPTH];
   longint check_high [CHECK_DEPTH];
+  int check_reference [CHECK_DEPTH];
+  longint check_low [CHECK_DEPTH];
 
   // Through traffic from the north
   int through_left;
@@ -491,6 +499,8 @@ module cbf_column_tb;
         fail($sformatf("link %0d: beat %0d of the cut packet after the link reset, at most %0d were south of its merge",
                        k, victim_beats_after[k], victim_beats_limit[k]));
     end
+    if (rpt_index[k] == rpt_packet_start[k] && data[95])
+      report_cycle[k][data[7:0]] = cycle + 1;
     rpt_index[k]++;
     local_seen[k]++;
     if (data[94] || expected[94]) begin
@@ -639,6 +649,12 @@ module cbf_column_tb;
           vin_index[k]++;
           return;
         end
+        CMD_ALIGN: begin
+          v_wait_align[k] = int'(argument);
+          v_waiting[k] = 1'b1;
+          vin_index[k]++;
+          return;
+        end
         CMD_SYNC: begin
           v_wait_sync[k] = int'(argument);
           sync_reached[k] = int'(argument);
@@ -688,6 +704,17 @@ module cbf_column_tb;
             check_count++;
           end
         end
+        CMD_FLUSH: begin
+          if (check_count < CHECK_DEPTH) begin
+            check_code[check_count] = code;
+            check_link[check_count] = k;
+            check_sounding[check_count] = int'(argument[7:0]);
+            check_reference[check_count] = int'(argument[15:8]);
+            check_low[check_count] = longint'(argument[31:16]);
+            check_high[check_count] = longint'(argument[47:32]);
+            check_count++;
+          end
+        end
         default: fail($sformatf("link %0d: unknown command %h in the case", k, word));
       endcase
       vin_index[k]++;
@@ -704,6 +731,8 @@ module cbf_column_tb;
     if (v_wait_local[k] > 0 && skip_abort(link, rpt_index[link]) < v_wait_local[k])
       return 1'b0;
     if (v_wait_until[k] > 0 && cycle < v_wait_until[k])
+      return 1'b0;
+    if (v_wait_align[k] > 0 && cycle % v_wait_align[k] != 0)
       return 1'b0;
     if (v_wait_through[k] && through_busy())
       return 1'b0;
@@ -729,6 +758,8 @@ module cbf_column_tb;
         first_tone_cycle[k][s] = -1;
         last_tone_cycle[k][s] = -1;
         tone_count[k][s] = 0;
+        header_cycle[k][s] = at;
+        header_token[k][s] = v_data[k][7:0];
       end
       sounding_count[k]++;
     end
@@ -758,6 +789,7 @@ module cbf_column_tb;
         v_wait_until[k] = 0;
         v_wait_through[k] = 1'b0;
         v_wait_sync[k] = 0;
+        v_wait_align[k] = 0;
       end
       if (!v_waiting[k])
         v_next_command(k);
@@ -1017,6 +1049,29 @@ module cbf_column_tb;
       int s;
       k = check_link[i];
       s = check_sounding[i];
+
+      // From the header that closes a sounding to its report header at rpt_s
+      if (check_code[i] == CMD_FLUSH) begin
+        int r;
+        longint latency;
+        longint reference;
+        r = check_reference[i];
+        if (s + 1 >= sounding_count[k] || r + 1 >= sounding_count[k] || s + 1 >= SOUNDING_DEPTH
+            || r + 1 >= SOUNDING_DEPTH || report_cycle[k][header_token[k][s]] < 0
+            || report_cycle[k][header_token[k][r]] < 0) begin
+          fail($sformatf("link %0d: close of soundings %0d and %0d cannot be measured", k, s, r));
+          continue;
+        end
+        latency = report_cycle[k][header_token[k][s]] - header_cycle[k][s + 1];
+        reference = report_cycle[k][header_token[k][r]] - header_cycle[k][r + 1];
+        $display("link %0d soundings %0d and %0d: report header %0d and %0d cycles after the closing header, difference %0d (allowed %0d to %0d)",
+                 k, s, r, latency, reference, latency - reference, check_low[i], check_high[i]);
+        if (latency - reference < check_low[i] || latency - reference > check_high[i])
+          fail($sformatf("link %0d sounding %0d reports %0d cycles after sounding %0d from its close, allowed %0d to %0d",
+                         k, s, latency - reference, r, check_low[i], check_high[i]));
+        continue;
+      end
+
       if (s >= sounding_count[k] || s >= SOUNDING_DEPTH || tone_count[k][s] == 0) begin
         fail($sformatf("link %0d sounding %0d has no tones to measure", k, s));
         continue;
@@ -1086,6 +1141,7 @@ module cbf_column_tb;
       v_wait_until[k] = 0;
       v_wait_through[k] = 1'b0;
       v_wait_sync[k] = 0;
+      v_wait_align[k] = 0;
       sync_reached[k] = 0;
       v_ended[k] = 1'b0;
       v_accepted[k] = 0;
@@ -1100,6 +1156,8 @@ module cbf_column_tb;
       beat_in_packet[k] = 0;
       rpt_index[k] = 0;
       rpt_packet_start[k] = 0;
+      for (int token = 0; token < 256; token++)
+        report_cycle[k][token] = -1;
       local_seen[k] = 0;
       packet_number[k] = 0;
       link_reset_pending[k] = 1'b0;
