@@ -15,12 +15,14 @@ proc read_kit {{corners {SS}}} {
 }
 
 # The platform gives M8 and M9 no resistance, which stops the drop analysis (PSM-0021), so they
-# take the extraction rules' values here.
+# take the extraction rules' values here. The cut resistances go into the technology, where
+# extract_parasitics reads them, and equal sign-off's, V9 included.
 proc set_parasitics {} {
   global platform_dir
   source $platform_dir/setRC.tcl
   set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.4e-1
   set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.4e-1
+  set_layer_rc -via V9 -resistance 6.3e-3
 }
 
 # Reads the SDC of one mode and fails on any object that matches nothing.
@@ -124,4 +126,55 @@ proc repair_hold_leftovers {corner margin stage parasitics} {
     }
   }
   puts "$stage: $count delay buffers on scan inputs"
+}
+
+# Slew, capacitance and fanout limits
+# The Liberty limit (320 ps) binds at SS, sign-off's slow corner. Moves made after repair_design,
+# such as gate clones, can add loads to a net already near it, so a repairing stage counts again.
+proc report_electrical {stage} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1
+  set text [sta::redirect_string_end]
+  set counts {slew 0 capacitance 0 fanout 0}
+  set kind ""
+  set worst {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^max (slew|capacitance|fanout)} $line match kind]} {
+      continue
+    }
+    if {$kind ne "" && [string match *VIOLATED* $line]} {
+      dict incr counts $kind
+      if {$kind eq "slew" && [llength $worst] < 5} {
+        set fields [regexp -all -inline {\S+} $line]
+        lappend worst [lindex $fields 0]:[lindex $fields 2]
+      }
+    }
+  }
+  puts "$stage: [dict get $counts slew] slew, [dict get $counts capacitance] capacitance and\
+    [dict get $counts fanout] fanout violations [join $worst {, }]"
+  return [expr {[dict get $counts slew] + [dict get $counts capacitance] + [dict get $counts fanout]}]
+}
+
+proc destroy_wires {nets} {
+  set count 0
+  foreach net $nets {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr count
+    }
+  }
+  return $count
+}
+
+# Global-route capacity kept back on each layer, as the route stage found it for cbf
+proc set_route_adjustments {} {
+  set_global_routing_layer_adjustment M2 0.50
+  set_global_routing_layer_adjustment M3 0.35
+  set_global_routing_layer_adjustment M4 0.25
+  set_global_routing_layer_adjustment M5 0.20
+  set_global_routing_layer_adjustment M6 0.20
 }

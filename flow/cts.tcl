@@ -94,6 +94,124 @@ proc centre {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Load pins split in two along the longer side of their spread, and halved again until each
+# group has at most size pins
+proc split_pins {pins size} {
+  if {[llength $pins] <= $size} {
+    return [list $pins]
+  }
+  set points [lmap pin $pins {concat [list $pin] [centre [$pin getBBox]]}]
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set points [lsort -integer -index $index $points]
+  set half [expr {[llength $points] / 2}]
+  set first [lmap point [lrange $points 0 [expr {$half - 1}]] {lindex $point 0}]
+  set second [lmap point [lrange $points $half end] {lindex $point 0}]
+  return [concat [split_pins $first $size] [split_pins $second $size]]
+}
+
+proc pin_slew {iterm} {
+  set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  return [get_property $pin slew_max]
+}
+
+proc load_pins {net} {
+  return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+}
+
+# Worst clock pin slew at SS over the tree's buffer outputs, as {slew net}
+proc worst_tree_slew {} {
+  sta::worst_slack_cmd max
+  set worst 0.0
+  set worst_net ""
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![clock_buffer $inst] || ![string match clk* [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    foreach iterm [load_pins $net] {
+      set slew [pin_slew $iterm]
+      if {$slew > $worst} {
+        set worst $slew
+        set worst_net [$net getName]
+      }
+    }
+  }
+  return [list $worst $worst_net]
+}
+
+# Clock slew
+# Routed leaf nets ran on M2 and M3 with a via at every sink, about 57 ohm/um against M5's 19,
+# and the worst flop clock slew at TT went from 71 ps by estimate to 164 ps extracted. The nets
+# above the leaves are judged here at 57 ohm/um. The leaves kept the signal figure of 32 ohm/um
+# in this estimate whatever the clock figure was set to, so the signal figure is raised to 57
+# ohm/um too while the nets are judged. A net over the target is split by
+# position: the far half gets a copy of its driver, fed from the same net, so no level is added.
+proc split_slow_clock_nets {target rounds} {
+  set block [ord::get_db_block]
+  set_wire_rc -clock -resistance 0.057 -capacitance 0.17
+  set_wire_rc -signal -resistance 0.057 -capacitance 0.17
+  set split 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set nets {}
+    foreach inst [$block getInsts] {
+      if {![clock_buffer $inst] || ![string match clk* [$inst getName]]} {
+        continue
+      }
+      set net [[$inst findITerm Y] getNet]
+      set loads [load_pins $net]
+      if {[llength $loads] < 2} {
+        continue
+      }
+      foreach iterm $loads {
+        if {[pin_slew $iterm] > $target} {
+          lappend nets $inst
+          break
+        }
+      }
+    }
+    puts "cts: clock slew round $round, [llength $nets] nets over $target ps at SS on routed wire figures"
+    if {![llength $nets]} {
+      break
+    }
+    foreach driver $nets {
+      set net [[$driver findITerm Y] getNet]
+      set halves [split_pins [load_pins $net] [expr {([llength [load_pins $net]] + 1) / 2}]]
+      lassign [centre [$driver getBBox]] dx dy
+      set far ""
+      foreach half $halves {
+        set x 0
+        set y 0
+        foreach pin $half {
+          lassign [centre [$pin getBBox]] px py
+          incr x $px
+          incr y $py
+        }
+        set x [expr {$x / [llength $half]}]
+        set y [expr {$y / [llength $half]}]
+        set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+        if {$far eq "" || $distance > $far_distance} {
+          set far $half
+          set far_distance $distance
+        }
+      }
+      set name "clkbuf_split_$split"
+      set feed [[$driver findITerm A] getNet]
+      set copy [insert_clock_buffer $far $feed [[$driver getMaster] getName] $name]
+      incr split
+    }
+    detailed_placement
+  }
+  set_parasitics
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  puts "cts: $split clock nets split for slew"
+}
+
 # Arrival of the rising clock at a pin at SS in ps, midway between early and late, as the port
 # budgets count it
 proc clock_arrival {iterm} {
@@ -199,6 +317,8 @@ foreach iterm $port_loads {
 [$port_buffer findITerm Y] connect $port_buffer_net
 puts "cts: port buffer drives [llength $port_loads] tree roots"
 
+split_slow_clock_nets 60.0 4
+
 # Legalise the tree buffers
 detailed_placement
 estimate_parasitics -placement
@@ -233,8 +353,9 @@ puts "cts: [dict size $report_flops] report port flops"
 
 # Report port leaves
 # The report port flops on the ungated tree leave their shared leaves for buffers of their own,
-# 16 flops a buffer in order along the edge, each buffer beside the leaf it leaves. On the shared
-# leaves they spread over 40 ps.
+# fed from the net above the leaf they leave. On the shared leaves they spread over 40 ps. The
+# flops of a leaf are halved by position down to 10 a buffer: taken in order along x, one
+# buffer got flops 90 um apart in y, and its routed wire made it 23 ps later than estimated.
 set report_buffers {}
 set by_leaf {}
 foreach inst [$block getInsts] {
@@ -249,9 +370,7 @@ foreach inst [$block getInsts] {
 }
 dict for {net pins} $by_leaf {
   set feed [[[[$net getFirstOutput] getInst] findITerm A] getNet]
-  set pins [lsort -integer -index 1 [lmap pin $pins {list $pin [lindex [centre [$pin getBBox]] 0]}]]
-  for {set first 0} {$first < [llength $pins]} {incr first 16} {
-    set group [lmap entry [lrange $pins $first [expr {$first + 15}]] {lindex $entry 0}]
+  foreach group [split_pins $pins 10] {
     lappend report_buffers [insert_clock_buffer $group $feed $tree_buffer "clkbuf_report_[llength $report_buffers]"]
   }
 }
@@ -385,12 +504,14 @@ puts "cts: $added delay buffers added and $removed taken out again"
 # enough. Each leaf keeps the choice that brings its flops nearest the mean. BUFx2 and BUFx3 are
 # left out: on 16 flops they broke the clock slew limit, and repair then rebuffered the leaf.
 # The tuning runs on legal placement, once before repair and once after it, since repair and
-# legalisation moved every report flop 1 to 43 ps late of the mean. The placement estimate is
-# renewed after each delay buffer: a net made in the database carries no parasitics until then,
-# and the tuning that judged such nets left the report flops up to 41 ps late.
+# legalisation moved every report flop 1 to 43 ps late of the mean.
+# Every edit by odb, a swapMaster too, leaves the nets of the cell without estimated parasitics,
+# which put the flops 25 to 31 ps early: a tuning that judged them so printed 13 ps while the
+# database held 41. Each size is therefore tried on all leaves at once under a fresh estimate,
+# and delay buffers change between passes, one a leaf a pass.
 set sizes {}
 foreach flavour {SL L R} {
-  foreach drive {4 6f 8 12 16f} {
+  foreach drive {4 8 16f} {
     lappend sizes [[ord::get_db] findMaster BUFx${drive}_ASAP7_75t_$flavour]
   }
 }
@@ -411,10 +532,16 @@ proc flop_mean {} {
   return [expr {$sum / $count}]
 }
 
-proc leaf_miss {loads mean} {
+# Earliest and latest flop of a leaf about the mean
+proc leaf_offsets {loads mean} {
   sta::worst_slack_cmd max
   set arrivals [lmap iterm $loads {clock_arrival $iterm}]
-  return [expr {max(abs([tcl::mathfunc::min {*}$arrivals] - $mean), abs([tcl::mathfunc::max {*}$arrivals] - $mean))}]
+  return [list [expr {[tcl::mathfunc::min {*}$arrivals] - $mean}] [expr {[tcl::mathfunc::max {*}$arrivals] - $mean}]]
+}
+
+proc leaf_miss {offsets} {
+  lassign $offsets early late
+  return [expr {max(abs($early), abs($late))}]
 }
 
 # Delay buffers in front of a leaf buffer, nearest first
@@ -438,53 +565,98 @@ proc remove_leaf_delay {buffer} {
   odb::dbNet_destroy $output
 }
 
-proc tune_report_leaves {label} {
-  global report_buffers sizes delay_buffer
-  detailed_placement
-  estimate_parasitics -placement
+# Spread of the report port flops about the mean, as {mean early late outside}
+proc report_spread {window} {
+  global report_buffers report_flops
   set mean [flop_mean]
-  set spread 0.0
-  foreach buffer $report_buffers {
-    set loads [lmap iterm [[[$buffer findITerm Y] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-    while {[llength [leaf_delays $buffer]]} {
-      remove_leaf_delay $buffer
+  set early 0.0
+  set late 0.0
+  set outside 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $report_flops [$inst getName]]} {
+      set arrival [clock_arrival [$inst findITerm CLK]]
+      if {$arrival eq ""} {
+        continue
+      }
+      set offset [expr {$arrival - $mean}]
+      set early [expr {min($early, $offset)}]
+      set late [expr {max($late, $offset)}]
+      if {abs($offset) > $window} {
+        incr outside
+      }
     }
-    set best ""
-    for {set delays 0} {$delays <= 2} {incr delays} {
-      if {$delays} {
-        if {$best_miss <= 5.0} {
-          break
+  }
+  return [list $mean $early $late $outside]
+}
+
+proc tune_report_leaves {label passes} {
+  global report_buffers sizes delay_buffer
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    detailed_placement
+    set table {}
+    foreach master $sizes {
+      foreach buffer $report_buffers {
+        $buffer swapMaster $master
+      }
+      estimate_parasitics -placement
+      set mean [flop_mean]
+      foreach buffer $report_buffers {
+        dict set table $buffer $master [leaf_offsets [load_pins [[$buffer findITerm Y] getNet]] $mean]
+      }
+    }
+    set spread 0.0
+    set changes {}
+    foreach buffer $report_buffers {
+      set best ""
+      dict for {master offsets} [dict get $table $buffer] {
+        set miss [leaf_miss $offsets]
+        if {$best eq "" || $miss < $best_miss} {
+          set best $master
+          set best_miss $miss
+          set best_offsets $offsets
         }
+      }
+      $buffer swapMaster $best
+      set spread [expr {max($spread, $best_miss)}]
+      if {$pass == $passes || $best_miss <= 5.0} {
+        continue
+      }
+      set centre [expr {([lindex $best_offsets 0] + [lindex $best_offsets 1]) / 2}]
+      set delays [llength [leaf_delays $buffer]]
+      if {$centre < 0 && $delays < 2} {
+        lappend changes [list add $buffer]
+      } elseif {$centre > 0 && $delays > 0} {
+        lappend changes [list remove $buffer]
+      }
+    }
+    set delays 0
+    foreach buffer $report_buffers {
+      incr delays [llength [leaf_delays $buffer]]
+    }
+    puts [format "cts: %s, pass %d, report port flops within %.1f ps of the mean %.1f ps, %d delay buffers, %d to change" \
+      $label $pass $spread $mean $delays [llength $changes]]
+    if {![llength $changes]} {
+      break
+    }
+    foreach change $changes {
+      lassign $change action buffer
+      if {$action eq "add"} {
         insert_clock_buffer [list [$buffer findITerm A]] [[$buffer findITerm A] getNet] \
           $delay_buffer "clkdelay_report_[incr ::report_delay_count]"
-        estimate_parasitics -placement
-      }
-      foreach master $::sizes {
-        $buffer swapMaster $master
-        set miss [leaf_miss $loads $mean]
-        if {$best eq "" || $miss < $best_miss} {
-          set best [list $master $delays]
-          set best_miss $miss
-        }
+      } else {
+        remove_leaf_delay $buffer
       }
     }
-    while {[llength [leaf_delays $buffer]] > [lindex $best 1]} {
-      remove_leaf_delay $buffer
-    }
-    $buffer swapMaster [lindex $best 0]
-    set spread [expr {max($spread, $best_miss)}]
   }
-  set delays 0
-  foreach buffer $report_buffers {
-    incr delays [llength [leaf_delays $buffer]]
-  }
-  puts [format "cts: %s, report port flops within %.1f ps of the mean %.1f ps, %d delay buffers" \
-    $label $spread $mean $delays]
   detailed_placement
+  estimate_parasitics -placement
+  lassign [report_spread 10.0] mean early late outside
+  puts [format "cts: %s, on a fresh estimate report port flops %+.1f to %+.1f ps about the mean %.1f ps, %d outside 10 ps" \
+    $label $early $late $mean $outside]
 }
 
 set report_delay_count 0
-tune_report_leaves "before repair"
+tune_report_leaves "before repair" 2
 
 # Constraints with the tree
 # The SDC is read again once the tree is final, so that the port budgets count from the mean
@@ -497,11 +669,11 @@ estimate_parasitics -placement
 
 # Repair
 repair_design
-repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 10 -verbose
-tune_report_leaves "after repair"
+repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 12 -verbose
+tune_report_leaves "after repair" 2
 estimate_parasitics -placement
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 12
 repair_hold_leftovers FF 5.0 cts -placement
 detailed_placement
 global_connect
@@ -523,3 +695,14 @@ foreach corner {SS FF} {
     $corner [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
     [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -min]]
 }
+
+# Clock figures
+lassign [report_spread 10.0] mean early late outside
+puts [format "cts: SS, report port flops %+.1f to %+.1f ps about the mean %.1f ps, %d outside 10 ps" \
+  $early $late $mean $outside]
+lassign [worst_tree_slew] slew net
+puts [format "cts: SS, worst clock pin slew %.1f ps on %s by estimate" $slew $net]
+set_wire_rc -clock -resistance 0.057 -capacitance 0.17
+estimate_parasitics -placement
+lassign [worst_tree_slew] slew net
+puts [format "cts: SS, worst clock pin slew %.1f ps on %s on routed wire figures" $slew $net]

@@ -28,11 +28,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_
 # while M4 (cut by the SRAMs' pins and obstructions), M5 and M6 stayed at 5 to 26%. Holding half
 # of M2 and a third of M3 back pushes the longer hops up to where the room is and leaves the
 # detailed router space for pin access.
-set_global_routing_layer_adjustment M2 0.50
-set_global_routing_layer_adjustment M3 0.35
-set_global_routing_layer_adjustment M4 0.25
-set_global_routing_layer_adjustment M5 0.20
-set_global_routing_layer_adjustment M6 0.20
+set_route_adjustments
 pin_access
 global_route -congestion_report_file $build_dir/route_congestion.rpt -verbose
 
@@ -63,11 +59,19 @@ proc report_corners {stage} {
 estimate_parasitics -global_routing
 report_corners "global route, before repair"
 repair_design
-repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -setup -setup_margin 5 -repair_tns 100
 # Each hold move on global-route parasitics reroutes its nets, and an unbounded round ran for
 # more than 16 minutes. The round is cut at 1,500 moves: the scan inputs that remain get delay
 # buffers below, and the rest waits for the ECO round on extracted parasitics.
-repair_timing -hold -hold_margin 10 -max_iterations 1500
+repair_timing -hold -hold_margin 12 -max_iterations 1500
+
+# Slew after the timing moves
+# Setup repair clones gates onto nets that repair_design had already fixed, and the global-route
+# estimate reads the far loads of a wide net about 17% fast against the extraction (450.7 ps for
+# 542.9 ps on one 134-load net). Slew is repaired once more here, with a 20% margin.
+estimate_parasitics -global_routing
+repair_design -slew_margin 20 -cap_margin 10
+report_electrical "route"
 global_route -start_incremental
 repair_hold_leftovers FF 5.0 route ""
 detailed_placement

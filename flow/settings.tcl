@@ -71,11 +71,15 @@ set report_pin_pitch 0.384
 set pin_length 0.192
 
 # Power grid
+# M9 straps alternate VSS and VDD every 4.86 um from a VSS strap 1.04 um into the core, so both
+# nets have straps over the SRAM column.
 set m9_strap_width 1.6
-set m9_strap_pitch 19.44
-set m9_strap_offset 4.86
-set m6_strap_pitch 5.4
+set m9_strap_pitch 9.72
+set m9_strap_offset 1.04
+set m6_strap_pitch 2.7
 set stack_pad_width 0.544
+# Macro M5 pitch and pdngen offset, which put a pair over each macro's centre
+set macro_m5_straps {fakeregfile_64x64 {1.35 0.01} fakeram_256x64 {2.7 0.164} fakeram7_256x32 {2.7 1.384}}
 
 # Routing
 set min_routing_layer M2

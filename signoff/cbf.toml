@@ -63,17 +63,27 @@ output_ns = [0.0, 0.470]
 # that abutted macros keep the same spacing across the joint. The x values are the strap centres.
 [power]
 sources.VDD = [
-  ["M9", 15.66, 22.95], ["M9", 15.66, 68.85], ["M9", 15.66, 114.75], ["M9", 15.66, 160.65], ["M9", 15.66, 206.55], ["M9", 15.66, 252.45], ["M9", 15.66, 298.35], ["M9", 15.66, 344.25],
-  ["M9", 35.1, 22.95], ["M9", 35.1, 68.85], ["M9", 35.1, 114.75], ["M9", 35.1, 160.65], ["M9", 35.1, 206.55], ["M9", 35.1, 252.45], ["M9", 35.1, 298.35], ["M9", 35.1, 344.25],
-  ["M9", 54.54, 22.95], ["M9", 54.54, 68.85], ["M9", 54.54, 114.75], ["M9", 54.54, 160.65], ["M9", 54.54, 206.55], ["M9", 54.54, 252.45], ["M9", 54.54, 298.35], ["M9", 54.54, 344.25],
-  ["M9", 73.98, 22.95], ["M9", 73.98, 68.85], ["M9", 73.98, 114.75], ["M9", 73.98, 160.65], ["M9", 73.98, 206.55], ["M9", 73.98, 252.45], ["M9", 73.98, 298.35], ["M9", 73.98, 344.25],
+  ["M9", 6.98, 22.95], ["M9", 6.98, 68.85], ["M9", 6.98, 114.75], ["M9", 6.98, 160.65], ["M9", 6.98, 206.55], ["M9", 6.98, 252.45], ["M9", 6.98, 298.35], ["M9", 6.98, 344.25],
+  ["M9", 16.7, 22.95], ["M9", 16.7, 68.85], ["M9", 16.7, 114.75], ["M9", 16.7, 160.65], ["M9", 16.7, 206.55], ["M9", 16.7, 252.45], ["M9", 16.7, 298.35], ["M9", 16.7, 344.25],
+  ["M9", 26.42, 22.95], ["M9", 26.42, 68.85], ["M9", 26.42, 114.75], ["M9", 26.42, 160.65], ["M9", 26.42, 206.55], ["M9", 26.42, 252.45], ["M9", 26.42, 298.35], ["M9", 26.42, 344.25],
+  ["M9", 36.14, 22.95], ["M9", 36.14, 68.85], ["M9", 36.14, 114.75], ["M9", 36.14, 160.65], ["M9", 36.14, 206.55], ["M9", 36.14, 252.45], ["M9", 36.14, 298.35], ["M9", 36.14, 344.25],
+  ["M9", 45.86, 22.95], ["M9", 45.86, 68.85], ["M9", 45.86, 114.75], ["M9", 45.86, 160.65], ["M9", 45.86, 206.55], ["M9", 45.86, 252.45], ["M9", 45.86, 298.35], ["M9", 45.86, 344.25],
+  ["M9", 55.58, 22.95], ["M9", 55.58, 68.85], ["M9", 55.58, 114.75], ["M9", 55.58, 160.65], ["M9", 55.58, 206.55], ["M9", 55.58, 252.45], ["M9", 55.58, 298.35], ["M9", 55.58, 344.25],
+  ["M9", 65.3, 22.95], ["M9", 65.3, 68.85], ["M9", 65.3, 114.75], ["M9", 65.3, 160.65], ["M9", 65.3, 206.55], ["M9", 65.3, 252.45], ["M9", 65.3, 298.35], ["M9", 65.3, 344.25],
+  ["M9", 75.02, 22.95], ["M9", 75.02, 68.85], ["M9", 75.02, 114.75], ["M9", 75.02, 160.65], ["M9", 75.02, 206.55], ["M9", 75.02, 252.45], ["M9", 75.02, 298.35], ["M9", 75.02, 344.25],
+  ["M9", 84.74, 22.95], ["M9", 84.74, 68.85], ["M9", 84.74, 114.75], ["M9", 84.74, 160.65], ["M9", 84.74, 206.55], ["M9", 84.74, 252.45], ["M9", 84.74, 298.35], ["M9", 84.74, 344.25],
 ]
 sources.VSS = [
-  ["M9", 5.94, 22.95], ["M9", 5.94, 68.85], ["M9", 5.94, 114.75], ["M9", 5.94, 160.65], ["M9", 5.94, 206.55], ["M9", 5.94, 252.45], ["M9", 5.94, 298.35], ["M9", 5.94, 344.25],
-  ["M9", 25.38, 22.95], ["M9", 25.38, 68.85], ["M9", 25.38, 114.75], ["M9", 25.38, 160.65], ["M9", 25.38, 206.55], ["M9", 25.38, 252.45], ["M9", 25.38, 298.35], ["M9", 25.38, 344.25],
-  ["M9", 44.82, 22.95], ["M9", 44.82, 68.85], ["M9", 44.82, 114.75], ["M9", 44.82, 160.65], ["M9", 44.82, 206.55], ["M9", 44.82, 252.45], ["M9", 44.82, 298.35], ["M9", 44.82, 344.25],
-  ["M9", 64.26, 22.95], ["M9", 64.26, 68.85], ["M9", 64.26, 114.75], ["M9", 64.26, 160.65], ["M9", 64.26, 206.55], ["M9", 64.26, 252.45], ["M9", 64.26, 298.35], ["M9", 64.26, 344.25],
-  ["M9", 83.7, 22.95], ["M9", 83.7, 68.85], ["M9", 83.7, 114.75], ["M9", 83.7, 160.65], ["M9", 83.7, 206.55], ["M9", 83.7, 252.45], ["M9", 83.7, 298.35], ["M9", 83.7, 344.25],
+  ["M9", 2.12, 22.95], ["M9", 2.12, 68.85], ["M9", 2.12, 114.75], ["M9", 2.12, 160.65], ["M9", 2.12, 206.55], ["M9", 2.12, 252.45], ["M9", 2.12, 298.35], ["M9", 2.12, 344.25],
+  ["M9", 11.84, 22.95], ["M9", 11.84, 68.85], ["M9", 11.84, 114.75], ["M9", 11.84, 160.65], ["M9", 11.84, 206.55], ["M9", 11.84, 252.45], ["M9", 11.84, 298.35], ["M9", 11.84, 344.25],
+  ["M9", 21.56, 22.95], ["M9", 21.56, 68.85], ["M9", 21.56, 114.75], ["M9", 21.56, 160.65], ["M9", 21.56, 206.55], ["M9", 21.56, 252.45], ["M9", 21.56, 298.35], ["M9", 21.56, 344.25],
+  ["M9", 31.28, 22.95], ["M9", 31.28, 68.85], ["M9", 31.28, 114.75], ["M9", 31.28, 160.65], ["M9", 31.28, 206.55], ["M9", 31.28, 252.45], ["M9", 31.28, 298.35], ["M9", 31.28, 344.25],
+  ["M9", 41, 22.95], ["M9", 41, 68.85], ["M9", 41, 114.75], ["M9", 41, 160.65], ["M9", 41, 206.55], ["M9", 41, 252.45], ["M9", 41, 298.35], ["M9", 41, 344.25],
+  ["M9", 50.72, 22.95], ["M9", 50.72, 68.85], ["M9", 50.72, 114.75], ["M9", 50.72, 160.65], ["M9", 50.72, 206.55], ["M9", 50.72, 252.45], ["M9", 50.72, 298.35], ["M9", 50.72, 344.25],
+  ["M9", 60.44, 22.95], ["M9", 60.44, 68.85], ["M9", 60.44, 114.75], ["M9", 60.44, 160.65], ["M9", 60.44, 206.55], ["M9", 60.44, 252.45], ["M9", 60.44, 298.35], ["M9", 60.44, 344.25],
+  ["M9", 70.16, 22.95], ["M9", 70.16, 68.85], ["M9", 70.16, 114.75], ["M9", 70.16, 160.65], ["M9", 70.16, 206.55], ["M9", 70.16, 252.45], ["M9", 70.16, 298.35], ["M9", 70.16, 344.25],
+  ["M9", 79.88, 22.95], ["M9", 79.88, 68.85], ["M9", 79.88, 114.75], ["M9", 79.88, 160.65], ["M9", 79.88, 206.55], ["M9", 79.88, 252.45], ["M9", 79.88, 298.35], ["M9", 79.88, 344.25],
+  ["M9", 89.6, 22.95], ["M9", 89.6, 68.85], ["M9", 89.6, 114.75], ["M9", 89.6, 160.65], ["M9", 89.6, 206.55], ["M9", 89.6, 252.45], ["M9", 89.6, 298.35], ["M9", 89.6, 344.25],
 ]
 
 # Own behavioural models with the LEF's pins: the kit's register file model has other ports,
