@@ -52,14 +52,24 @@ test=backpressure       through traffic alone (the latency figure, then 18 beats
                         cycles while every link has a packet waiting
 test=units              the malformed, hold and stalls cases of the macro testbench played one   R1, R2, R6,
                         after another on every link, each link in another order, with only       R7
-                        link 0's commands for through traffic and rpt_s_ready kept
+                        link 0's commands for through traffic and rpt_s_ready kept, then two
+                        soundings (C = 4, N = 4) whose tilt ratio must round up
+test=close              on each link in turn, a one-tone sounding closed right after a sounding  R2
+                        with no tone, against the same sounding after an idle link, at all
+                        four phases of the compressor's four-cycle grid
 ======================= ======================================================================== ==========
 
 R1 to R11, C1 to C4 and F3 are the rows of the design review table. The macro testbench covers
 the unit behaviour of a single link. The column runs keep to what only the column shows, three
-links on one bus, except the units run. That run gives every instance the malformed input, held
-tones, short soundings and saturating tones of the macro cases, because the mutants of the
-column level are drawn in each instance separately.
+links on one bus, except the units and close runs. The mutants of the column level are drawn in
+each instance separately, so these two runs repeat unit checks in every instance.
+
+The units run gives every instance the malformed input, held tones, short soundings and
+saturating tones of the macro cases. After them each link is configured again and receives two
+soundings (C = 4, N = 4) drawn from seeds 311 and 315. Each of them holds a tone whose column 1
+tilt must round the mantissa with the smaller exponent up across an angle step
+(``cbf_givens_ratio.sv`` line 28). A tilt ratio that truncated this operand instead changes
+about one angle word in a thousand tones, and none of the replayed macro cases shows it.
 
 Cases
 ~~~~~
@@ -72,7 +82,8 @@ the bus. The units run takes its streams from the macro cases' generator and fee
 stream of each link to one model again, with every LINK_ID write changed to the link's number,
 so that no two links send the same header.
 
-The stream commands are those of the macro cases, with these differences.
+The stream commands are those of the macro cases, with these differences. GAP and RESUME are
+not taken by the column bench.
 
 ============ ==============================================================================
 Command      Meaning in a column case
@@ -90,6 +101,13 @@ RESET        bit 16 asks that at least one beat of another source leaves rpt_s w
 BUS_RESET    bits 17:16 place it while both column report ports transfer (0), while rpt_s
              transfers a beat inside a packet of the link in bits 19:18 (1), or at once (2).
              With bit 20 set it clears the packets marked as lost.
+ALIGN        hold this stream alone until the cycle count is a multiple of the argument
+             (code 16)
+FLUSH        at the end, compare two soundings of this link, numbered in its own stream, by
+             the cycles from the header that closes each one (taken at the link's V port)
+             to its report header at rpt_s. Bits 7:0 give the sounding, bits 15:8 the
+             reference, and bits 31:16 and 47:32 the lowest and highest difference allowed
+             (code 15).
 ============ ==============================================================================
 
 Bits 96 (cut by a link reset), 97 (the abort beat) and 103 (end) of an expected entry mean the
@@ -131,8 +149,8 @@ Checks
   cycles must pass without an unexpected beat. A watchdog ends the run with BENCH FAIL after
   20,000 cycles without any transfer, or after 200,000 cycles in all.
 
-Figures
-~~~~~~~
+Figures and timing checks
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The workload run prints ``FIGURE cycles_per_tone``, the slowest of the three links. For each
 link it is the cycles from the edge that takes the first beat of the sounding's first tone to
@@ -142,13 +160,29 @@ tones. The bound is 8.0 cycles a tone, as at the macro level. The backpressure r
 takes from rpt_n to rpt_s. Three instances of three slices give 9, and the bench fails above
 12, the macro's limit of 4 cycles three times.
 
+The close run checks that a sounding closed before any tone issues no flush slot. The bench
+records the cycle and token of every header that a link takes and the cycle at which every
+report header leaves rpt_s. On each link in turn, a sounding of one tone (C = 1, N = 2) is
+closed by the next header, once after an idle link and once right after a sounding whose header
+was followed at once by another header. The cycles from the closing header to the report header
+must be exactly the same in both cases (FLUSH with bounds 0 and 0). A stray flush slot would
+restart chain 0's 16-cycle slot spacing, so the next sounding's first slot would start late.
+Its angle word goes to a bank row that is written again before it is read, so the reports do
+not change and only their timing shows the fault. Each closing header is offered at a multiple
+of 4 cycles (ALIGN). Both trials of a pair offer their first header 0, 1, 2 or 3 cycles after
+such a count, because a slot held back by up to three cycles can land on the same grid step and
+hide the delay. On the RTL the delay is 94, 91 and 88 cycles on links 0, 1 and 2, 3 cycles less
+for each instance nearer rpt_s.
+
 Results
 ~~~~~~~
 
-Every run passes on the RTL at its default parameters (LANES = 1). The seven runs take about
-26 s of wall time together, one after another, and the longest is units at 16,211 cycles. They
-also pass from all-ones and from random initial state, on a build with ``--x-assign unique
---x-initial unique`` (``+verilator+rand+reset+1``, and ``+2`` with ``+verilator+seed+7``).
+Every run passes on the RTL at its default parameters (LANES = 1). The eight runs take 65,910
+cycles together, and the longest is units at 16,752 cycles. On a build with ``--x-assign unique
+--x-initial unique`` the first six runs also pass from all-ones and from random initial state
+(``+verilator+rand+reset+1``, and ``+2`` with ``+verilator+seed+7``). The units run in its
+present form and the close run have been run from zero and from all-ones initial state, but not
+yet from random state.
 
 ======================= ======= ==================== ======= ===========================================
 Run                     Cycles  Local beats checked  Through Figures and events
@@ -164,16 +198,56 @@ test=link_reset         14,150  1,101, 669, 1,095    6,980   aborts after 305 be
 test=bus_reset          5,864   218, 196, 238        3,140   packets of u_link2 and u_link0 sent again
                                                              whole, the 2-beat packet of u_link0 lost
 test=backpressure       5,017   157, 157, 157        2,612   column_rpt_latency 9, 18 beats held
-test=units              16,211  1,342, 1,342, 1,341  2,731   28, 28 and 27 packets
+test=units              16,752  1,376, 1,376, 1,376  2,731   30 packets on every link
+test=close              5,156   36, 36, 36           0       report headers 94, 91 and 88 cycles after
+                                                             the closing header, difference 0 at all
+                                                             four phases
 ======================= ======= ==================== ======= ===========================================
 
-With these runs the signoff checks of the column level pass for the bench, for coverage (99.8%
-of lines and 99.3% of branches over all the RTL, with no exclusion) and for mutants (28 of 30
-drawn over all modules and 17 of 20 in control logic). Without the units run the mutants reached
-25 of 30, below the bar of 26. The points left uncovered are three of the four of the macro's
-coverage section, which no input reaches, and one branch of the merge that the macro runs reach. The survivors are a constant bit of the Givens ratio, a bank
-enable stuck at 1, the flush start of a short sounding in u_link1, the link reset gate of
-u_link2's merge and a valid bit of the aligner's phasor stage.
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+The last signoff run of the column level used the first seven runs, before the rounding
+soundings and the close run were added. With them the column checks passed for the bench, for
+coverage (99.8% of lines and 99.3% of branches over all the RTL, with no exclusion) and for
+mutants (28 of 30 drawn over all modules and 17 of 20 in control logic). Without the units run
+the mutants reached 25 of 30, below the bar of 26. The points left uncovered are three of the
+four of the macro's coverage section, which no input reaches, and one branch of the merge that
+the macro runs reach. The mutant check has not yet been run with the present bench, so no
+figure for it is given here.
+
+Five mutants survived that run. Two of them can change the column's ports, and the present runs
+catch both:
+
+* ``cbf_givens_ratio.sv`` line 28, bit 0 of the constant inverted in
+  ``{1'b0, value >> (shift - 4'd1)} + 18'd1`` (``under_aligned`` of u_link1's tilt ratio),
+  which truncates the under operand instead of rounding it. With the signoff's netlist of this
+  mutant the units run fails on link 1 at entry 1355 (``...4947078c`` expected, ``...5147078c``
+  seen). The same change made by hand to the under operand of the tilt ratio in every instance
+  fails at entries 1355 and 1363 on all three links.
+* ``cbf_input.sv`` line 241, ``snd_flushed`` (the ``any_tones`` net) stuck at 1 in
+  ``!slot_busy & (state == CLOSING) & any_tones`` (u_link1's ``flush_start``). A sounding
+  closed before any tone then issues a flush slot, and the next report comes 4 cycles late at
+  three of the four grid phases. With the signoff's netlist of this mutant the close run fails
+  with "link 1 sounding 3 reports 4 cycles after sounding 0 from its close, allowed 0 to 0". This
+  is a check of port timing, because the data of every report stays the same.
+
+By the following arguments the other three cannot change an output. They were checked by
+simulation, not by a formal proof. Each change, made by hand to a copy of the RTL, passes all
+twelve runs of the macro testbench, and the signoff's netlists of the three mutants pass the
+units and close runs.
+
+* ``cbf_bank_ram32.sv`` line 11, the enable of u_link1's ``u_bank3_high`` stuck at 1. The bank
+  then also takes the writes of chains 0 to 2. Chain 3 always writes a row after chains 0 to 2
+  have written it, and only the complete rows (the first R) are read.
+* ``cbf_report_merge.sv`` line 58, ``rst_q_n`` stuck at 1 in ``pick_local && rst_q_n`` (u_link2's
+  ``local_ready``). Its only effect is a pop in the first cycle of the reset. Everything that
+  pop touches is cleared by the reset or hidden until the next push loads it again, and a bank
+  read does not change the bank.
+* ``cbf_align.sv`` line 358, ``valid_q[10]`` stuck at 1 in the load of ``phasor_im_q`` (u_link1).
+  The invalid beats after a slot's beat 3 still hold beat 3's data and squares, so the extra
+  load writes the same phasor. The other beats that can follow are beat 0 or 2, which do not
+  load, and a reset clears every beat in flight.
 
 Limits of the bench
 ~~~~~~~~~~~~~~~~~~~

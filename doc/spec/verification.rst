@@ -232,7 +232,7 @@ Results
 
 At the default parameters (LANES = 1) every run passes. All twelve take about 15 s of wall time
 together, and 19,157 cycles is the longest run. With these runs the signoff mutant check catches
-27 of 30 drawn mutants over all modules and 18 of 20 in control logic. Coverage reaches 100% of
+27 of 30 drawn mutants over all modules and 19 of 20 in control logic. Coverage reaches 100% of
 lines and of branches once the points of the Coverage section are excluded, and those are the
 only points left uncovered.
 
@@ -265,43 +265,38 @@ been low once.
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
-Five drawn mutants survive the runs. None of them can change an output, so no test can catch
-them. The signoff check leaves them as survivors because its proof does not finish within its
-time on the whole macro.
+Four drawn mutants survive the runs of the last signoff run, three of the 30 over all modules
+and one of the 20 in control logic. The signoff check leaves them as survivors because its proof
+does not finish within its time on the whole macro. By the arguments below none of them can
+change an output, so no test can catch them. These arguments were checked by simulation, not by
+a formal proof. The signoff's own netlists of the four mutants pass all twelve runs from zero
+and from all-ones initial state, and so do the two aligner changes made by hand in a copy of the
+RTL.
 
 * ``cbf_align.sv`` line 55, the reset value of ``flush_q`` inverted, and line 54, the reset of
   ``first_q`` lost (``rst_q_n`` stuck at 1 in ``first_q[stage] <= 1'b0``). Both bits move through
   the stages together with ``valid_q``, which the same reset clears, so a value that the mutant
-  leaves in them only ever sits in a stage whose valid bit is 0. Every use of the bits inside the
-  aligner is qualified by the valid bit of its own beat. These uses are the hold decision and hold
-  count (``column_valid`` and ``held``, lines 264 and 267), the H reads (``read_centre``, line
-  414) and writes (``write_enable``, line 463), and the unit flag ``unit_q`` (line 295), which
-  reaches the phasor only on a valid beat 1 (line 358). The side sum (lines 436 to 440),
-  ``al_first`` and ``al_flush`` carry the bits unqualified. The smoother reads ``al_first`` only
-  together with ``al_valid`` (its front valid bit and tag write, ``cbf_smooth.sv`` lines 207 and
-  228), and ``al_flush`` only together with ``al_valid`` (the flag latch, line 135) or in the data
-  path (the weight, line 116). At LANES = 1 the scaled values reach the products only through slot
-  buffer entries that load on a valid beat (line 277).
-* ``cbf_smooth.sv`` line 135, the condition ``in_valid_q && !in_flush_q`` of the held and
-  saturated flag latch stuck at 1 (reported at the ``if`` of line 136). The latch then also loads
-  on invalid and flush beats. An invalid beat has ``al_held`` = 0 (the aligner sets it only for a
-  valid beat that is not a flush) and ``al_sat`` is constant 0. Between slots the input stage holds
-  slot_beat at 3, so an invalid beat only ORs 0 into the flags. Only from a reset to the first
-  slot can an invalid beat carry beat 0, and it then clears the latch of its chain. A flush beat 0
-  clears the flags of its chain, but it reads them for its own output tone in the same cycle,
-  before the write (``previous_held``, line 129), and beats 1 to 3 use the copy taken at beat 0.
-  After a flush slot or a reset, the next slot of every chain is tone 0 of a new sounding. Tone 0
-  has no output tone, and its four beats set the flags again before tone 1 reads them. So no
-  output tone reads a flag that the mutant changes.
+  leaves in them only ever sits in a stage whose valid bit is 0. Every use of the bits that
+  changes state is qualified by the valid bit of its own beat. Inside the aligner these uses are
+  the hold decision and hold count (``column_valid`` and ``held``, lines 264 and 267), the H
+  reads (``read_centre``, line 414) and writes (``write_enable``, line 463), and the unit flag
+  ``unit_q`` (line 295), which reaches the phasor only on a valid beat 1 (line 358). The side sum
+  (lines 436 to 440), ``al_first`` and ``al_flush`` carry the bits unqualified. The smoother
+  reads ``al_first`` only together with ``al_valid`` (its front valid bit ``front_valid_q`` and
+  tag write, ``cbf_smooth.sv`` lines 207 and 228), and ``al_flush`` only together with
+  ``al_valid`` (the flag latch on ``in_valid_q``, line 135) or in the data path (the weight,
+  line 116). At LANES = 1 the scaled values reach the products only through slot buffer
+  entries whose clock gates open on a valid beat (``cbf_smooth.sv`` line 277).
 * ``cbf_recip.sv`` line 36, bit 4 of a constant inverted in ``sum + rows[j]`` (the 15-bit row 7).
   Row 7 is the slope shifted left by 7 or zero (line 28), every other row is also zero below bit
   7, and so is the starting sum (line 34). The inverted bit puts 16 into bits 6 to 0 of the sum,
-  which never carries into bit 7, and the reciprocal is bits 19 to 7 (line 42). A copy of the
-  module with the change gives the same result for all 8,192 divisors.
+  which never carries into bit 7, and the reciprocal is bits 19 to 7 (line 42). A simulation of
+  the module and of its mutant gives the same result for all 8,192 divisors.
 * ``cbf_givens_ratio.sv`` line 21, ``under_e[0]`` stuck at 0 in ``under_e >= over_e``. The
   comparison changes only when ``under_e`` is odd and equal to ``over_e``, and then the other arm
-  gives the shift ``over_e - under_e`` = 0, the same as the first. Both shifts are the same for
-  every pair of exponents.
+  gives the shift ``over_e - under_e`` = 0, the same as the first. A simulation of the module
+  and of its mutant gives the same shift for all 256 pairs of exponents, and the same x and y in
+  16,384 cases (64 pairs of mantissas for each pair of exponents).
 
 Coverage
 ~~~~~~~~
