@@ -127,15 +127,15 @@ signoff: finish
 	exit $$status
 
 # Own checks of the final macro, each with the self-test that shows it failing on damage. The
-# starting utilisation is judged on the placed database.
-checks: $(BUILD)/final.gds
+# starting utilisation is judged on the placed database, the clock on the extracted SS view.
+checks: $(BUILD)/final.gds $(BUILD)/views/cbf_SS.spef
 	status=0; \
 	scripts/check_floorplan $(BUILD)/placed.odb || status=1; \
 	for mode in "" --selftest; do \
 	  scripts/check_floorplan $$mode --final $(BUILD)/final.odb || status=1; \
 	  scripts/vt_mix $$mode $(BUILD)/final.odb || status=1; \
 	  scripts/m7_shapes $$mode $(BUILD)/final.odb $(BUILD)/final.gds || status=1; \
-	  scripts/clock_insertion $$mode $(BUILD)/final.odb || status=1; \
+	  scripts/clock_insertion $$mode $(BUILD)/final.odb $(BUILD)/views/cbf_SS.spef || status=1; \
 	  scripts/scan_shift $$mode $(BUILD)/final.v || status=1; \
 	  scripts/reset_four_state $$mode || status=1; \
 	done; \
