@@ -149,6 +149,7 @@ proc worst_tree_slew {} {
 # in this estimate whatever the clock figure was set to, so the signal figure is raised to 57
 # ohm/um too while the nets are judged. A net over the target is split by
 # position: the far half gets a copy of its driver, fed from the same net, so no level is added.
+set split_count 0
 proc split_slow_clock_nets {target rounds} {
   set block [ord::get_db_block]
   set_wire_rc -clock -resistance 0.057 -capacitance 0.17
@@ -199,7 +200,7 @@ proc split_slow_clock_nets {target rounds} {
           set far_distance $distance
         }
       }
-      set name "clkbuf_split_$split"
+      set name "clkbuf_split_[incr ::split_count]"
       set feed [[$driver findITerm A] getNet]
       set copy [insert_clock_buffer $far $feed [[$driver getMaster] getName] $name]
       incr split
@@ -657,6 +658,12 @@ proc tune_report_leaves {label passes} {
 
 set report_delay_count 0
 tune_report_leaves "before repair" 2
+
+# Slew after the balance
+# Balancing hangs moved gates and SRAM buffers on the nets above the leaves: one net took 16
+# gates and two SRAM buffers over 100 um and read 311 ps of slew on routed wire figures. Such nets
+# are split again once the branches stand.
+split_slow_clock_nets 60.0 4
 
 # Constraints with the tree
 # The SDC is read again once the tree is final, so that the port budgets count from the mean
