@@ -149,7 +149,21 @@ proc worst_tree_slew {} {
 # in this estimate whatever the clock figure was set to, so the signal figure is raised to 57
 # ohm/um too while the nets are judged. A net over the target is split by
 # position: the far half gets a copy of its driver, fed from the same net, so no level is added.
+# Sign-off judges clock slew at the sinks, so nets between tree buffers may take twice the target,
+# and the buffer at the clk port is never copied: a copy on the port's own net took the driving
+# cell's load from 9 to 31 fF and put 60 ps on every arrival.
 set split_count 0
+
+# A leaf net reaches a register, gate or SRAM clock pin.
+proc leaf_net {net} {
+  foreach iterm [load_pins $net] {
+    if {![clock_buffer [$iterm getInst]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc split_slow_clock_nets {target rounds} {
   set block [ord::get_db_block]
   set_wire_rc -clock -resistance 0.057 -capacitance 0.17
@@ -160,7 +174,8 @@ proc split_slow_clock_nets {target rounds} {
     sta::worst_slack_cmd max
     set nets {}
     foreach inst [$block getInsts] {
-      if {![clock_buffer $inst] || ![string match clk* [$inst getName]]} {
+      if {![clock_buffer $inst] || ![string match clk* [$inst getName]]
+          || [llength [[[$inst findITerm A] getNet] getBTerms]]} {
         continue
       }
       set net [[$inst findITerm Y] getNet]
@@ -168,14 +183,15 @@ proc split_slow_clock_nets {target rounds} {
       if {[llength $loads] < 2} {
         continue
       }
+      set limit [expr {[leaf_net $net] ? $target : 2 * $target}]
       foreach iterm $loads {
-        if {[pin_slew $iterm] > $target} {
+        if {[pin_slew $iterm] > $limit} {
           lappend nets $inst
           break
         }
       }
     }
-    puts "cts: clock slew round $round, [llength $nets] nets over $target ps at SS on routed wire figures"
+    puts "cts: clock slew round $round, [llength $nets] nets over $target ps (leaves) at SS on routed wire figures"
     if {![llength $nets]} {
       break
     }
