@@ -75,8 +75,8 @@ proc design_is_routed {args} {
   return 0
 }
 repair_design -slew_margin 20 -cap_margin 10
-repair_timing -setup -setup_margin 8 -repair_tns 100 -max_passes 20
-repair_timing -hold -hold_margin 8 -setup_margin 5
+repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 20
+repair_timing -hold -hold_margin 12 -setup_margin 5
 rename design_is_routed {}
 rename design_is_routed_db design_is_routed
 report_corners "repaired, estimated"
@@ -182,46 +182,12 @@ foreach corner {SS FF} {
 }
 report_corners "rerouted, extracted"
 
-# Threshold swaps
-# An ASAP7 cell has the same outline and pins in every flavour, so the last misses on the
-# extraction are mended by swaps that need no new wiring. Setup misses at SS take SLVT on the data
-# cells of their worst paths, hold misses at FF take LVT where setup holds, both against the
-# 5 ps margin that flat timing inside a column takes from a block.
-proc flavour_master {inst flavour} {
-  set name [[$inst getMaster] getName]
-  if {![regsub {_ASAP7_75t_(L|R|SL)$} $name "_ASAP7_75t_$flavour" swapped] || $swapped eq $name} {
-    return ""
-  }
-  return [[ord::get_db] findMaster $swapped]
-}
-
-# Data cells of a path: the clock tree, registers, gates and macros are left alone.
-proc path_insts {end} {
-  set insts {}
-  foreach pin [[$end path] pins] {
-    if {[get_property $pin direction] ne "output" || [catch {$pin instance} sta_inst] || $sta_inst eq "NULL"} {
-      continue
-    }
-    set inst [sta::sta_to_db_inst $sta_inst]
-    if {$inst eq "NULL"} {
-      continue
-    }
-    set master [[$inst getMaster] getName]
-    set output [$inst findITerm Y]
-    set net [expr {$output eq "NULL" ? "NULL" : [$output getNet]}]
-    if {[[$inst getMaster] isBlock] || [string match SDF* $master] || [string match ICG* $master]
-        || [string match clk* [$inst getName]] || ($net ne "NULL" && [$net getSigType] eq "CLOCK")} {
-      continue
-    }
-    lappend insts $inst
-  }
-  return $insts
-}
-
 # Report port leaves
 # Routing moves the report leaves' arrivals by up to 24 ps against the placement estimate, so each
 # leaf buffer and its delay buffers take the flavour that brings its flops nearest the mean flop
-# arrival at SS on the extraction.
+# arrival at SS on the extraction. The database is written at once after it: threshold swaps of
+# data cells on this session's extraction stopped the timer twice in a later path search (an
+# assertion in its edge table, then a lost instance), so the repair above keeps the margins.
 proc eco_clock_arrival {pin corner} {
   set times {}
   foreach side {min max} {
@@ -321,64 +287,7 @@ puts [format "eco: report leaves, %d flavour swaps, worst leaf %.1f ps from the 
   $leaf_swaps $worst $mean]
 
 
-set margin 5.0
-set swaps 0
-for {set round 1} {$round <= 8} {incr round} {
-  set ends [find_timing_paths -path_delay max -corner SS -group_path_count 500 -endpoint_path_count 1 \
-    -slack_max $margin]
-  if {![llength $ends]} {
-    break
-  }
-  set count 0
-  foreach end $ends {
-    foreach inst [path_insts $end] {
-      set master [flavour_master $inst SL]
-      if {$master ne "" && ![string match *_SL [[$inst getMaster] getName]]} {
-        $inst swapMaster $master
-        incr count
-      }
-    }
-  }
-  incr swaps $count
-  puts "eco: setup round $round, [llength $ends] endpoints below $margin ps at SS, $count cells to SLVT"
-  if {!$count} {
-    break
-  }
-}
-set slowed 0
-for {set round 1} {$round <= 4} {incr round} {
-  set ends [find_timing_paths -path_delay min -corner FF -group_path_count 500 -endpoint_path_count 1 \
-    -slack_max $margin]
-  if {![llength $ends]} {
-    break
-  }
-  set count 0
-  foreach end $ends {
-    foreach inst [path_insts $end] {
-      set old [$inst getMaster]
-      set master [flavour_master $inst L]
-      if {$master eq "" || [string match *_L [$old getName]]} {
-        continue
-      }
-      set setup_before [sta::worst_slack -corner SS -max]
-      $inst swapMaster $master
-      if {[sta::worst_slack -corner SS -max] < min($margin, $setup_before)} {
-        $inst swapMaster $old
-      } else {
-        incr count
-      }
-    }
-  }
-  incr slowed $count
-  puts "eco: hold round $round, [llength $ends] endpoints below $margin ps at FF, $count cells to LVT"
-  if {!$count} {
-    break
-  }
-}
-puts "eco: $swaps cells to SLVT, $slowed cells to LVT"
-
 # The swaps go onto the rerouted database of this session, which was never extracted, so the
 # router's patch wires are intact.
 write_db $build_dir/eco.odb
-report_corners "after the ECO"
 puts "eco: done after [expr {[clock seconds] - $start}] s"
