@@ -97,11 +97,17 @@ $(BUILD)/route.odb: $(BUILD)/detail.stamp
 	grep '^detail:' $(BUILD)/detail.log
 
 # ECO round on extracted parasitics
+# ECO=reroute repairs and reroutes (flow/eco.tcl); ECO=swaps only swaps thresholds on the routed
+# wiring (flow/eco_swaps.tcl). The rerouting round left 481 router violations on the build of
+# d49063f (runs/pd5_build.rst), so the swaps serve the sign-off build.
+ECO ?= swaps
+ECO_SCRIPTS := $(if $(filter reroute,$(ECO)),flow/eco.tcl flow/eco_apply.tcl,flow/eco_swaps.tcl flow/eco_swaps_apply.tcl)
+
 $(BUILD)/eco.stamp: $(BUILD)/route.odb FORCE
-	@flow/stamp.sh $@ $(BUILD)/route.odb $(SDC) flow/eco.tcl flow/eco_apply.tcl flow/common.tcl flow/settings.tcl
+	@STAMP_SETTINGS="ECO=$(ECO)" flow/stamp.sh $@ $(BUILD)/route.odb $(SDC) $(ECO_SCRIPTS) flow/common.tcl flow/settings.tcl
 
 $(BUILD)/eco.odb: $(BUILD)/eco.stamp
-	CBF_BUILD=$(BUILD) CBF_SDC=$(SDC) $(OPENROAD) -log $(BUILD)/eco.log flow/eco.tcl > /dev/null \
+	CBF_BUILD=$(BUILD) CBF_SDC=$(SDC) $(OPENROAD) -log $(BUILD)/eco.log $(firstword $(ECO_SCRIPTS)) > /dev/null \
 	  || { tail -20 $(BUILD)/eco.log; exit 1; }
 	grep '^eco:' $(BUILD)/eco.log
 

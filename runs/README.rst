@@ -26,6 +26,11 @@ global route (pd4_route)       1dc69e6  global route    -3.7 ps       -8.7 ps   
 detailed route (pd4_route)     e3666eb  detailed route  -17.1 ps [4]  -55.8 ps   -4.9   0         0    before the ECO round
 ECO swaps (pd4_eco)            5380966  ECO             +3.1 ps [4]   0          -12.3  --        0    29 cells to SLVT, 2 to LVT
 sign-off (pd4_signoff)         65d0202  GDS, signoff    +3.13 ps [5]  0          +0.09  --        0    13,671 um2 of cells, 56.1% final
+rtl names (pd5_causes)         d691ab8  floorplan       --            --         --     --        --   89,994 cells; signoff rtl passes on the probe
+rerouting ECO trial (pd5_eco)  --       ECO             +7.5 ps [4]   0          +4.2   --        0    446 cells added, 843 nets rerouted
+clock tree (pd5_build)         57bb09b  clock tree      +0.8 ps       0          +12.0  --        --   mean flop arrival 291.6 ps, 70 clock nets split
+global route (pd5_build)       57bb09b  global route    -8.0 ps       -28.1 ps   -22.6  0         --   737,464 um of wire
+detailed route (pd5_build)     57bb09b  detailed route  -5.9 ps [4]   -9.1 ps    -20.9  0         0    before the ECO round, 1 slew violation
 =============================  =======  ==============  ============  =========  =====  ========  ===  ============================================
 
 [1] Synthesized netlist, no wire parasitics.
