@@ -68,3 +68,35 @@ what the first, stopped attempt left behind; it was not traced further in this s
 stage fails on any router violation, so no database was written. The sign-off build instead
 took the threshold-swap round of the first build (``ECO=swaps``, the make default now), which
 needs no rerouting and leaves the hold misses of the routed database to its LVT swaps.
+
+With SS alone loaded, the swap round read the extraction of the routed database as::
+
+    eco: routed, worst setup slack 90.2 ps, total 0.0 ps, worst hold slack -6.1 ps, total -10.3 ps
+    eco: 0 cells to SLVT
+
+so it swapped nothing, and the final database is the routed one with fill. The SS-only figure
+disagrees with the two-corner session's -5.9 ps on the same extraction; the cause was not traced
+in this session, and sign-off's own timing below is the figure that counts.
+
+Sign-off
+--------
+
+``signoff run signoff/cbf.toml --record`` on the final database of this build (commit 0a75183's
+flow) ended SIGNOFF FAIL with 23 checks passing. Of the first build's open items:
+
+=======================  ==============================  ===================================
+check                    first build                     this build
+=======================  ==============================  ===================================
+rtl                      491 registers differ            pass (908 points on random runs)
+ir                       5.18% VDD, 4.08% VSS            1.40% VDD, 1.29% VSS
+port skew at SS          63.6 ps                         47.8 ps (limit 52.1)
+clock slew at TT         163.5 ps, 91 pins               78.0 ps, 13 pins
+signal slew at SS        2,416 ps, 140 pins              320.9 ps, 1 pin
+setup at SS              +3.1 ps                         -11.8 ps (report output), +0.1 ps inside
+hold at FF               +0.1 ps                         -20.9 ps, 4 endpoints
+=======================  ==============================  ===================================
+
+The pending rows of rtl, ir and port skew failed as stale ("nothing fails under the pending row")
+and were removed; slack got pending rows with these figures. The setup and hold misses are the
+ones the ECO round would have repaired had its detailed route ended clean. DRC ran on 74 of the
+die's 370 windows, as sign-off draws them.

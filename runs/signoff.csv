@@ -1,18 +1,18 @@
 name,figure,value
 cbf,bench_cycles_per_tone,7.988
 cbf,bench_rpt_latency,3
-cbf,cell_area_um2,13671.2
+cbf,cell_area_um2,13750.1
 cbf,core_area_um2,32722.2
 cbf,die_area_um2,33709
 cbf,excepted_endpoints,0
 cbf,exceptions,1
-cbf,hold_slack_ns,8.9e-05
+cbf,hold_slack_ns,-0.020911
 cbf,period_ns,1.0416
-cbf,power_mw,97.4087
-cbf,setup_slack_ns,0.00313
-cbf,synth_cells,89896
-cbf,timed_endpoints,43830
-cbf,wire_length_um,581012
+cbf,power_mw,98.2705
+cbf,setup_slack_ns,-0.011816
+cbf,synth_cells,89984
+cbf,timed_endpoints,43818
+cbf,wire_length_um,584904
 cbf_column,bench_column_rpt_latency,9
 cbf_column,bench_cycles_per_tone,7.988
 cbf_column,cell_area_um2,36.8874
