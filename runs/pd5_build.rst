@@ -97,6 +97,7 @@ hold at FF               +0.1 ps                         -20.9 ps, 4 endpoints
 =======================  ==============================  ===================================
 
 The pending rows of rtl, ir and port skew failed as stale ("nothing fails under the pending row")
-and were removed; slack got pending rows with these figures. The setup and hold misses are the
+and were removed; slack got pending rows with these figures. A second whole run with the new
+pending list ended SIGNOFF OPEN with 25 checks passing (open: slack, clocks, electrical). The setup and hold misses are the
 ones the ECO round would have repaired had its detailed route ended clean. DRC ran on 74 of the
 die's 370 windows, as sign-off draws them.

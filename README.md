@@ -15,7 +15,7 @@ changes [doc/design_review.rst](doc/design_review.rst). Run records and the tabl
 
 **Status: not signed off.** The macro was rebuilt from the RTL to GDS with the fixes of this
 round (runs/pd5_causes.rst, runs/pd5_build.rst) and ran `signoff` in both modes (func and
-shift): SIGNOFF FAIL, with 23 checks passing (rtl, ir and port skew among them, and every layout rule) and slack, clock slew and one slew pin failing. The three pending rows that no longer had a failure to excuse (rtl, ir, port skew) failed that run too and are removed, and the open misses are listed. Every failure stands in [signoff/pending](signoff/pending) with its figure.
+shift): SIGNOFF OPEN, 25 checks passing (rtl, ir and port skew among them, and every layout rule) and slack, clock slew and one slew pin open. A first whole run on the same build ended SIGNOFF FAIL only because the pending rows of rtl, ir and port skew had nothing left to excuse; they are removed. Every failure stands in [signoff/pending](signoff/pending) with its figure.
 The column was not rebuilt on the new macro before this record; its last verdict (SIGNOFF OPEN,
 slack at its ports and levels) is from the first build. The RTL is frozen at commit 02cdeea
 ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)).
@@ -113,6 +113,7 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
                         # coverage, flow to placement, signoff --early at both levels,
                         # floorplan check and its self-test
     make finish         # cbf from synthesis to GDS: place, repair, cts, route, detail, eco, finish
+                        # (ECO=reroute for the rerouting ECO round; the default swaps thresholds)
     make views          # hand-off views of the routed macro (build/cbf/views)
     make column-final   # cbf_column from the views to GDS (build/cbf_column)
     make checks         # own checks of the final macro, each with its self-test
