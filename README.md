@@ -54,7 +54,7 @@ derates (10% on the SRAMs) and 30 ps of uncertainty.
 | SLVT share of cells | 32% at most | 18.2% final | scripts/vt_mix |
 | scan | eight chains of equal length, shift through each | 8 chains of 1,324 or 1,325 flops, shift passes on the final netlist | scripts/scan_shift |
 | control outputs known after each reset | no X | pass (Icarus, four-state) | scripts/reset_four_state |
-| Liberty views against the layout | within 5 ps | first build: setup, hold, latest clock-to-output within 0.3 ps; earliest clock-to-output up to 231.1 ps apart; not rerun | scripts/liberty_match |
+| Liberty views against the layout | within 5 ps | setup, hold, latest clock-to-output within 0.3 ps; earliest clock-to-output up to 369.3 ps apart at SS | scripts/liberty_match |
 | column: three abutted links, joints without wire | pass | first build: 196 joints closed by abutment, routing and LVS pass | `make column-final`, `signoff` on cbf_column |
 | column: flat timing across the joints | 0 ps or better | first build: joints setup +38.2 ps at SS, hold +79.8 ps at FF; a column input -23.2 ps setup at SS | scripts/flat_timing, runs/pd4_signoff.rst |
 
@@ -91,7 +91,7 @@ Every item below is a row of signoff/pending with its figure.
 - One signal pin is 0.9 ps over the 320 ps slew limit at SS.
 - The Liberty views carry one clock-to-output arc a pin, the latest. A report output is a 2:1
   mux of the slice's two entries, selected by one read pointer that fans out to 97 bits, so its
-  earliest clock-to-output is up to 231 ps earlier than the view says (first build). Hold at the
+  earliest clock-to-output is up to 369 ps earlier than the view says at SS. Hold at the
   column's joints is judged by scripts/flat_timing instead.
 - Column port budgets count from the clk port through the links' own tree (a 'tool:' row,
   tried again with signoff 1.6d, same result): scripts/flat_timing stands in. On the first build
