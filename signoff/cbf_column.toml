@@ -67,138 +67,143 @@ modes = ["shift"]
 input_ns = [0.0, 0.470]
 output_ns = [0.0, 0.470]
 
-# Static drop from the chip's feeds: every M9 strap is fed from above at points 46.26 um apart
-# (at most 50 um, the design review's finding R4), at the strap centres of the floorplan.
+# Static drop from the chip's feeds: every M9 strap is fed from above at points 45.9 um apart (at
+# most 50 um, the design review's finding R4), 27.27 um from each end of the column. These are the
+# feed points of the links' own drop analysis (signoff/cbf.toml), moved up by the 4.32 um south
+# strip, so that a link's current enters the column grid where its own analysis feeds it (the
+# link's LEF gives each M9 supply pin as one box about each of those points). The column's figure
+# is then the drop in its own grid, on top of the link's own. The x values are the strap centres
+# of the floorplan.
 [power]
 sources.VDD = [
-  ["M9", 7.196, 23.13], ["M9", 7.196, 69.39], ["M9", 7.196, 115.65], ["M9", 7.196, 161.91],
-  ["M9", 7.196, 208.17], ["M9", 7.196, 254.43], ["M9", 7.196, 300.69], ["M9", 7.196, 346.95],
-  ["M9", 7.196, 393.21], ["M9", 7.196, 439.47], ["M9", 7.196, 485.73], ["M9", 7.196, 531.99],
-  ["M9", 7.196, 578.25], ["M9", 7.196, 624.51], ["M9", 7.196, 670.77], ["M9", 7.196, 717.03],
-  ["M9", 7.196, 763.29], ["M9", 7.196, 809.55], ["M9", 7.196, 855.81], ["M9", 7.196, 902.07],
-  ["M9", 7.196, 948.33], ["M9", 7.196, 994.59], ["M9", 7.196, 1040.85], ["M9", 7.196, 1087.11],
-  ["M9", 16.916, 23.13], ["M9", 16.916, 69.39], ["M9", 16.916, 115.65], ["M9", 16.916, 161.91],
-  ["M9", 16.916, 208.17], ["M9", 16.916, 254.43], ["M9", 16.916, 300.69], ["M9", 16.916, 346.95],
-  ["M9", 16.916, 393.21], ["M9", 16.916, 439.47], ["M9", 16.916, 485.73], ["M9", 16.916, 531.99],
-  ["M9", 16.916, 578.25], ["M9", 16.916, 624.51], ["M9", 16.916, 670.77], ["M9", 16.916, 717.03],
-  ["M9", 16.916, 763.29], ["M9", 16.916, 809.55], ["M9", 16.916, 855.81], ["M9", 16.916, 902.07],
-  ["M9", 16.916, 948.33], ["M9", 16.916, 994.59], ["M9", 16.916, 1040.85], ["M9", 16.916, 1087.11],
-  ["M9", 26.636, 23.13], ["M9", 26.636, 69.39], ["M9", 26.636, 115.65], ["M9", 26.636, 161.91],
-  ["M9", 26.636, 208.17], ["M9", 26.636, 254.43], ["M9", 26.636, 300.69], ["M9", 26.636, 346.95],
-  ["M9", 26.636, 393.21], ["M9", 26.636, 439.47], ["M9", 26.636, 485.73], ["M9", 26.636, 531.99],
-  ["M9", 26.636, 578.25], ["M9", 26.636, 624.51], ["M9", 26.636, 670.77], ["M9", 26.636, 717.03],
-  ["M9", 26.636, 763.29], ["M9", 26.636, 809.55], ["M9", 26.636, 855.81], ["M9", 26.636, 902.07],
-  ["M9", 26.636, 948.33], ["M9", 26.636, 994.59], ["M9", 26.636, 1040.85], ["M9", 26.636, 1087.11],
-  ["M9", 36.356, 23.13], ["M9", 36.356, 69.39], ["M9", 36.356, 115.65], ["M9", 36.356, 161.91],
-  ["M9", 36.356, 208.17], ["M9", 36.356, 254.43], ["M9", 36.356, 300.69], ["M9", 36.356, 346.95],
-  ["M9", 36.356, 393.21], ["M9", 36.356, 439.47], ["M9", 36.356, 485.73], ["M9", 36.356, 531.99],
-  ["M9", 36.356, 578.25], ["M9", 36.356, 624.51], ["M9", 36.356, 670.77], ["M9", 36.356, 717.03],
-  ["M9", 36.356, 763.29], ["M9", 36.356, 809.55], ["M9", 36.356, 855.81], ["M9", 36.356, 902.07],
-  ["M9", 36.356, 948.33], ["M9", 36.356, 994.59], ["M9", 36.356, 1040.85], ["M9", 36.356, 1087.11],
-  ["M9", 46.076, 23.13], ["M9", 46.076, 69.39], ["M9", 46.076, 115.65], ["M9", 46.076, 161.91],
-  ["M9", 46.076, 208.17], ["M9", 46.076, 254.43], ["M9", 46.076, 300.69], ["M9", 46.076, 346.95],
-  ["M9", 46.076, 393.21], ["M9", 46.076, 439.47], ["M9", 46.076, 485.73], ["M9", 46.076, 531.99],
-  ["M9", 46.076, 578.25], ["M9", 46.076, 624.51], ["M9", 46.076, 670.77], ["M9", 46.076, 717.03],
-  ["M9", 46.076, 763.29], ["M9", 46.076, 809.55], ["M9", 46.076, 855.81], ["M9", 46.076, 902.07],
-  ["M9", 46.076, 948.33], ["M9", 46.076, 994.59], ["M9", 46.076, 1040.85], ["M9", 46.076, 1087.11],
-  ["M9", 55.796, 23.13], ["M9", 55.796, 69.39], ["M9", 55.796, 115.65], ["M9", 55.796, 161.91],
-  ["M9", 55.796, 208.17], ["M9", 55.796, 254.43], ["M9", 55.796, 300.69], ["M9", 55.796, 346.95],
-  ["M9", 55.796, 393.21], ["M9", 55.796, 439.47], ["M9", 55.796, 485.73], ["M9", 55.796, 531.99],
-  ["M9", 55.796, 578.25], ["M9", 55.796, 624.51], ["M9", 55.796, 670.77], ["M9", 55.796, 717.03],
-  ["M9", 55.796, 763.29], ["M9", 55.796, 809.55], ["M9", 55.796, 855.81], ["M9", 55.796, 902.07],
-  ["M9", 55.796, 948.33], ["M9", 55.796, 994.59], ["M9", 55.796, 1040.85], ["M9", 55.796, 1087.11],
-  ["M9", 65.516, 23.13], ["M9", 65.516, 69.39], ["M9", 65.516, 115.65], ["M9", 65.516, 161.91],
-  ["M9", 65.516, 208.17], ["M9", 65.516, 254.43], ["M9", 65.516, 300.69], ["M9", 65.516, 346.95],
-  ["M9", 65.516, 393.21], ["M9", 65.516, 439.47], ["M9", 65.516, 485.73], ["M9", 65.516, 531.99],
-  ["M9", 65.516, 578.25], ["M9", 65.516, 624.51], ["M9", 65.516, 670.77], ["M9", 65.516, 717.03],
-  ["M9", 65.516, 763.29], ["M9", 65.516, 809.55], ["M9", 65.516, 855.81], ["M9", 65.516, 902.07],
-  ["M9", 65.516, 948.33], ["M9", 65.516, 994.59], ["M9", 65.516, 1040.85], ["M9", 65.516, 1087.11],
-  ["M9", 75.236, 23.13], ["M9", 75.236, 69.39], ["M9", 75.236, 115.65], ["M9", 75.236, 161.91],
-  ["M9", 75.236, 208.17], ["M9", 75.236, 254.43], ["M9", 75.236, 300.69], ["M9", 75.236, 346.95],
-  ["M9", 75.236, 393.21], ["M9", 75.236, 439.47], ["M9", 75.236, 485.73], ["M9", 75.236, 531.99],
-  ["M9", 75.236, 578.25], ["M9", 75.236, 624.51], ["M9", 75.236, 670.77], ["M9", 75.236, 717.03],
-  ["M9", 75.236, 763.29], ["M9", 75.236, 809.55], ["M9", 75.236, 855.81], ["M9", 75.236, 902.07],
-  ["M9", 75.236, 948.33], ["M9", 75.236, 994.59], ["M9", 75.236, 1040.85], ["M9", 75.236, 1087.11],
-  ["M9", 84.956, 23.13], ["M9", 84.956, 69.39], ["M9", 84.956, 115.65], ["M9", 84.956, 161.91],
-  ["M9", 84.956, 208.17], ["M9", 84.956, 254.43], ["M9", 84.956, 300.69], ["M9", 84.956, 346.95],
-  ["M9", 84.956, 393.21], ["M9", 84.956, 439.47], ["M9", 84.956, 485.73], ["M9", 84.956, 531.99],
-  ["M9", 84.956, 578.25], ["M9", 84.956, 624.51], ["M9", 84.956, 670.77], ["M9", 84.956, 717.03],
-  ["M9", 84.956, 763.29], ["M9", 84.956, 809.55], ["M9", 84.956, 855.81], ["M9", 84.956, 902.07],
-  ["M9", 84.956, 948.33], ["M9", 84.956, 994.59], ["M9", 84.956, 1040.85], ["M9", 84.956, 1087.11],
-  ["M9", 94.676, 23.13], ["M9", 94.676, 69.39], ["M9", 94.676, 115.65], ["M9", 94.676, 161.91],
-  ["M9", 94.676, 208.17], ["M9", 94.676, 254.43], ["M9", 94.676, 300.69], ["M9", 94.676, 346.95],
-  ["M9", 94.676, 393.21], ["M9", 94.676, 439.47], ["M9", 94.676, 485.73], ["M9", 94.676, 531.99],
-  ["M9", 94.676, 578.25], ["M9", 94.676, 624.51], ["M9", 94.676, 670.77], ["M9", 94.676, 717.03],
-  ["M9", 94.676, 763.29], ["M9", 94.676, 809.55], ["M9", 94.676, 855.81], ["M9", 94.676, 902.07],
-  ["M9", 94.676, 948.33], ["M9", 94.676, 994.59], ["M9", 94.676, 1040.85], ["M9", 94.676, 1087.11],
+  ["M9", 7.196, 27.27], ["M9", 7.196, 73.17], ["M9", 7.196, 119.07], ["M9", 7.196, 164.97],
+  ["M9", 7.196, 210.87], ["M9", 7.196, 256.77], ["M9", 7.196, 302.67], ["M9", 7.196, 348.57],
+  ["M9", 7.196, 394.47], ["M9", 7.196, 440.37], ["M9", 7.196, 486.27], ["M9", 7.196, 532.17],
+  ["M9", 7.196, 578.07], ["M9", 7.196, 623.97], ["M9", 7.196, 669.87], ["M9", 7.196, 715.77],
+  ["M9", 7.196, 761.67], ["M9", 7.196, 807.57], ["M9", 7.196, 853.47], ["M9", 7.196, 899.37],
+  ["M9", 7.196, 945.27], ["M9", 7.196, 991.17], ["M9", 7.196, 1037.07], ["M9", 7.196, 1082.97],
+  ["M9", 16.916, 27.27], ["M9", 16.916, 73.17], ["M9", 16.916, 119.07], ["M9", 16.916, 164.97],
+  ["M9", 16.916, 210.87], ["M9", 16.916, 256.77], ["M9", 16.916, 302.67], ["M9", 16.916, 348.57],
+  ["M9", 16.916, 394.47], ["M9", 16.916, 440.37], ["M9", 16.916, 486.27], ["M9", 16.916, 532.17],
+  ["M9", 16.916, 578.07], ["M9", 16.916, 623.97], ["M9", 16.916, 669.87], ["M9", 16.916, 715.77],
+  ["M9", 16.916, 761.67], ["M9", 16.916, 807.57], ["M9", 16.916, 853.47], ["M9", 16.916, 899.37],
+  ["M9", 16.916, 945.27], ["M9", 16.916, 991.17], ["M9", 16.916, 1037.07], ["M9", 16.916, 1082.97],
+  ["M9", 26.636, 27.27], ["M9", 26.636, 73.17], ["M9", 26.636, 119.07], ["M9", 26.636, 164.97],
+  ["M9", 26.636, 210.87], ["M9", 26.636, 256.77], ["M9", 26.636, 302.67], ["M9", 26.636, 348.57],
+  ["M9", 26.636, 394.47], ["M9", 26.636, 440.37], ["M9", 26.636, 486.27], ["M9", 26.636, 532.17],
+  ["M9", 26.636, 578.07], ["M9", 26.636, 623.97], ["M9", 26.636, 669.87], ["M9", 26.636, 715.77],
+  ["M9", 26.636, 761.67], ["M9", 26.636, 807.57], ["M9", 26.636, 853.47], ["M9", 26.636, 899.37],
+  ["M9", 26.636, 945.27], ["M9", 26.636, 991.17], ["M9", 26.636, 1037.07], ["M9", 26.636, 1082.97],
+  ["M9", 36.356, 27.27], ["M9", 36.356, 73.17], ["M9", 36.356, 119.07], ["M9", 36.356, 164.97],
+  ["M9", 36.356, 210.87], ["M9", 36.356, 256.77], ["M9", 36.356, 302.67], ["M9", 36.356, 348.57],
+  ["M9", 36.356, 394.47], ["M9", 36.356, 440.37], ["M9", 36.356, 486.27], ["M9", 36.356, 532.17],
+  ["M9", 36.356, 578.07], ["M9", 36.356, 623.97], ["M9", 36.356, 669.87], ["M9", 36.356, 715.77],
+  ["M9", 36.356, 761.67], ["M9", 36.356, 807.57], ["M9", 36.356, 853.47], ["M9", 36.356, 899.37],
+  ["M9", 36.356, 945.27], ["M9", 36.356, 991.17], ["M9", 36.356, 1037.07], ["M9", 36.356, 1082.97],
+  ["M9", 46.076, 27.27], ["M9", 46.076, 73.17], ["M9", 46.076, 119.07], ["M9", 46.076, 164.97],
+  ["M9", 46.076, 210.87], ["M9", 46.076, 256.77], ["M9", 46.076, 302.67], ["M9", 46.076, 348.57],
+  ["M9", 46.076, 394.47], ["M9", 46.076, 440.37], ["M9", 46.076, 486.27], ["M9", 46.076, 532.17],
+  ["M9", 46.076, 578.07], ["M9", 46.076, 623.97], ["M9", 46.076, 669.87], ["M9", 46.076, 715.77],
+  ["M9", 46.076, 761.67], ["M9", 46.076, 807.57], ["M9", 46.076, 853.47], ["M9", 46.076, 899.37],
+  ["M9", 46.076, 945.27], ["M9", 46.076, 991.17], ["M9", 46.076, 1037.07], ["M9", 46.076, 1082.97],
+  ["M9", 55.796, 27.27], ["M9", 55.796, 73.17], ["M9", 55.796, 119.07], ["M9", 55.796, 164.97],
+  ["M9", 55.796, 210.87], ["M9", 55.796, 256.77], ["M9", 55.796, 302.67], ["M9", 55.796, 348.57],
+  ["M9", 55.796, 394.47], ["M9", 55.796, 440.37], ["M9", 55.796, 486.27], ["M9", 55.796, 532.17],
+  ["M9", 55.796, 578.07], ["M9", 55.796, 623.97], ["M9", 55.796, 669.87], ["M9", 55.796, 715.77],
+  ["M9", 55.796, 761.67], ["M9", 55.796, 807.57], ["M9", 55.796, 853.47], ["M9", 55.796, 899.37],
+  ["M9", 55.796, 945.27], ["M9", 55.796, 991.17], ["M9", 55.796, 1037.07], ["M9", 55.796, 1082.97],
+  ["M9", 65.516, 27.27], ["M9", 65.516, 73.17], ["M9", 65.516, 119.07], ["M9", 65.516, 164.97],
+  ["M9", 65.516, 210.87], ["M9", 65.516, 256.77], ["M9", 65.516, 302.67], ["M9", 65.516, 348.57],
+  ["M9", 65.516, 394.47], ["M9", 65.516, 440.37], ["M9", 65.516, 486.27], ["M9", 65.516, 532.17],
+  ["M9", 65.516, 578.07], ["M9", 65.516, 623.97], ["M9", 65.516, 669.87], ["M9", 65.516, 715.77],
+  ["M9", 65.516, 761.67], ["M9", 65.516, 807.57], ["M9", 65.516, 853.47], ["M9", 65.516, 899.37],
+  ["M9", 65.516, 945.27], ["M9", 65.516, 991.17], ["M9", 65.516, 1037.07], ["M9", 65.516, 1082.97],
+  ["M9", 75.236, 27.27], ["M9", 75.236, 73.17], ["M9", 75.236, 119.07], ["M9", 75.236, 164.97],
+  ["M9", 75.236, 210.87], ["M9", 75.236, 256.77], ["M9", 75.236, 302.67], ["M9", 75.236, 348.57],
+  ["M9", 75.236, 394.47], ["M9", 75.236, 440.37], ["M9", 75.236, 486.27], ["M9", 75.236, 532.17],
+  ["M9", 75.236, 578.07], ["M9", 75.236, 623.97], ["M9", 75.236, 669.87], ["M9", 75.236, 715.77],
+  ["M9", 75.236, 761.67], ["M9", 75.236, 807.57], ["M9", 75.236, 853.47], ["M9", 75.236, 899.37],
+  ["M9", 75.236, 945.27], ["M9", 75.236, 991.17], ["M9", 75.236, 1037.07], ["M9", 75.236, 1082.97],
+  ["M9", 84.956, 27.27], ["M9", 84.956, 73.17], ["M9", 84.956, 119.07], ["M9", 84.956, 164.97],
+  ["M9", 84.956, 210.87], ["M9", 84.956, 256.77], ["M9", 84.956, 302.67], ["M9", 84.956, 348.57],
+  ["M9", 84.956, 394.47], ["M9", 84.956, 440.37], ["M9", 84.956, 486.27], ["M9", 84.956, 532.17],
+  ["M9", 84.956, 578.07], ["M9", 84.956, 623.97], ["M9", 84.956, 669.87], ["M9", 84.956, 715.77],
+  ["M9", 84.956, 761.67], ["M9", 84.956, 807.57], ["M9", 84.956, 853.47], ["M9", 84.956, 899.37],
+  ["M9", 84.956, 945.27], ["M9", 84.956, 991.17], ["M9", 84.956, 1037.07], ["M9", 84.956, 1082.97],
+  ["M9", 94.676, 27.27], ["M9", 94.676, 73.17], ["M9", 94.676, 119.07], ["M9", 94.676, 164.97],
+  ["M9", 94.676, 210.87], ["M9", 94.676, 256.77], ["M9", 94.676, 302.67], ["M9", 94.676, 348.57],
+  ["M9", 94.676, 394.47], ["M9", 94.676, 440.37], ["M9", 94.676, 486.27], ["M9", 94.676, 532.17],
+  ["M9", 94.676, 578.07], ["M9", 94.676, 623.97], ["M9", 94.676, 669.87], ["M9", 94.676, 715.77],
+  ["M9", 94.676, 761.67], ["M9", 94.676, 807.57], ["M9", 94.676, 853.47], ["M9", 94.676, 899.37],
+  ["M9", 94.676, 945.27], ["M9", 94.676, 991.17], ["M9", 94.676, 1037.07], ["M9", 94.676, 1082.97],
 ]
 sources.VSS = [
-  ["M9", 1, 23.13], ["M9", 1, 69.39], ["M9", 1, 115.65], ["M9", 1, 161.91],
-  ["M9", 1, 208.17], ["M9", 1, 254.43], ["M9", 1, 300.69], ["M9", 1, 346.95],
-  ["M9", 1, 393.21], ["M9", 1, 439.47], ["M9", 1, 485.73], ["M9", 1, 531.99],
-  ["M9", 1, 578.25], ["M9", 1, 624.51], ["M9", 1, 670.77], ["M9", 1, 717.03],
-  ["M9", 1, 763.29], ["M9", 1, 809.55], ["M9", 1, 855.81], ["M9", 1, 902.07],
-  ["M9", 1, 948.33], ["M9", 1, 994.59], ["M9", 1, 1040.85], ["M9", 1, 1087.11],
-  ["M9", 12.056, 23.13], ["M9", 12.056, 69.39], ["M9", 12.056, 115.65], ["M9", 12.056, 161.91],
-  ["M9", 12.056, 208.17], ["M9", 12.056, 254.43], ["M9", 12.056, 300.69], ["M9", 12.056, 346.95],
-  ["M9", 12.056, 393.21], ["M9", 12.056, 439.47], ["M9", 12.056, 485.73], ["M9", 12.056, 531.99],
-  ["M9", 12.056, 578.25], ["M9", 12.056, 624.51], ["M9", 12.056, 670.77], ["M9", 12.056, 717.03],
-  ["M9", 12.056, 763.29], ["M9", 12.056, 809.55], ["M9", 12.056, 855.81], ["M9", 12.056, 902.07],
-  ["M9", 12.056, 948.33], ["M9", 12.056, 994.59], ["M9", 12.056, 1040.85], ["M9", 12.056, 1087.11],
-  ["M9", 21.776, 23.13], ["M9", 21.776, 69.39], ["M9", 21.776, 115.65], ["M9", 21.776, 161.91],
-  ["M9", 21.776, 208.17], ["M9", 21.776, 254.43], ["M9", 21.776, 300.69], ["M9", 21.776, 346.95],
-  ["M9", 21.776, 393.21], ["M9", 21.776, 439.47], ["M9", 21.776, 485.73], ["M9", 21.776, 531.99],
-  ["M9", 21.776, 578.25], ["M9", 21.776, 624.51], ["M9", 21.776, 670.77], ["M9", 21.776, 717.03],
-  ["M9", 21.776, 763.29], ["M9", 21.776, 809.55], ["M9", 21.776, 855.81], ["M9", 21.776, 902.07],
-  ["M9", 21.776, 948.33], ["M9", 21.776, 994.59], ["M9", 21.776, 1040.85], ["M9", 21.776, 1087.11],
-  ["M9", 31.496, 23.13], ["M9", 31.496, 69.39], ["M9", 31.496, 115.65], ["M9", 31.496, 161.91],
-  ["M9", 31.496, 208.17], ["M9", 31.496, 254.43], ["M9", 31.496, 300.69], ["M9", 31.496, 346.95],
-  ["M9", 31.496, 393.21], ["M9", 31.496, 439.47], ["M9", 31.496, 485.73], ["M9", 31.496, 531.99],
-  ["M9", 31.496, 578.25], ["M9", 31.496, 624.51], ["M9", 31.496, 670.77], ["M9", 31.496, 717.03],
-  ["M9", 31.496, 763.29], ["M9", 31.496, 809.55], ["M9", 31.496, 855.81], ["M9", 31.496, 902.07],
-  ["M9", 31.496, 948.33], ["M9", 31.496, 994.59], ["M9", 31.496, 1040.85], ["M9", 31.496, 1087.11],
-  ["M9", 41.216, 23.13], ["M9", 41.216, 69.39], ["M9", 41.216, 115.65], ["M9", 41.216, 161.91],
-  ["M9", 41.216, 208.17], ["M9", 41.216, 254.43], ["M9", 41.216, 300.69], ["M9", 41.216, 346.95],
-  ["M9", 41.216, 393.21], ["M9", 41.216, 439.47], ["M9", 41.216, 485.73], ["M9", 41.216, 531.99],
-  ["M9", 41.216, 578.25], ["M9", 41.216, 624.51], ["M9", 41.216, 670.77], ["M9", 41.216, 717.03],
-  ["M9", 41.216, 763.29], ["M9", 41.216, 809.55], ["M9", 41.216, 855.81], ["M9", 41.216, 902.07],
-  ["M9", 41.216, 948.33], ["M9", 41.216, 994.59], ["M9", 41.216, 1040.85], ["M9", 41.216, 1087.11],
-  ["M9", 50.936, 23.13], ["M9", 50.936, 69.39], ["M9", 50.936, 115.65], ["M9", 50.936, 161.91],
-  ["M9", 50.936, 208.17], ["M9", 50.936, 254.43], ["M9", 50.936, 300.69], ["M9", 50.936, 346.95],
-  ["M9", 50.936, 393.21], ["M9", 50.936, 439.47], ["M9", 50.936, 485.73], ["M9", 50.936, 531.99],
-  ["M9", 50.936, 578.25], ["M9", 50.936, 624.51], ["M9", 50.936, 670.77], ["M9", 50.936, 717.03],
-  ["M9", 50.936, 763.29], ["M9", 50.936, 809.55], ["M9", 50.936, 855.81], ["M9", 50.936, 902.07],
-  ["M9", 50.936, 948.33], ["M9", 50.936, 994.59], ["M9", 50.936, 1040.85], ["M9", 50.936, 1087.11],
-  ["M9", 60.656, 23.13], ["M9", 60.656, 69.39], ["M9", 60.656, 115.65], ["M9", 60.656, 161.91],
-  ["M9", 60.656, 208.17], ["M9", 60.656, 254.43], ["M9", 60.656, 300.69], ["M9", 60.656, 346.95],
-  ["M9", 60.656, 393.21], ["M9", 60.656, 439.47], ["M9", 60.656, 485.73], ["M9", 60.656, 531.99],
-  ["M9", 60.656, 578.25], ["M9", 60.656, 624.51], ["M9", 60.656, 670.77], ["M9", 60.656, 717.03],
-  ["M9", 60.656, 763.29], ["M9", 60.656, 809.55], ["M9", 60.656, 855.81], ["M9", 60.656, 902.07],
-  ["M9", 60.656, 948.33], ["M9", 60.656, 994.59], ["M9", 60.656, 1040.85], ["M9", 60.656, 1087.11],
-  ["M9", 70.376, 23.13], ["M9", 70.376, 69.39], ["M9", 70.376, 115.65], ["M9", 70.376, 161.91],
-  ["M9", 70.376, 208.17], ["M9", 70.376, 254.43], ["M9", 70.376, 300.69], ["M9", 70.376, 346.95],
-  ["M9", 70.376, 393.21], ["M9", 70.376, 439.47], ["M9", 70.376, 485.73], ["M9", 70.376, 531.99],
-  ["M9", 70.376, 578.25], ["M9", 70.376, 624.51], ["M9", 70.376, 670.77], ["M9", 70.376, 717.03],
-  ["M9", 70.376, 763.29], ["M9", 70.376, 809.55], ["M9", 70.376, 855.81], ["M9", 70.376, 902.07],
-  ["M9", 70.376, 948.33], ["M9", 70.376, 994.59], ["M9", 70.376, 1040.85], ["M9", 70.376, 1087.11],
-  ["M9", 80.096, 23.13], ["M9", 80.096, 69.39], ["M9", 80.096, 115.65], ["M9", 80.096, 161.91],
-  ["M9", 80.096, 208.17], ["M9", 80.096, 254.43], ["M9", 80.096, 300.69], ["M9", 80.096, 346.95],
-  ["M9", 80.096, 393.21], ["M9", 80.096, 439.47], ["M9", 80.096, 485.73], ["M9", 80.096, 531.99],
-  ["M9", 80.096, 578.25], ["M9", 80.096, 624.51], ["M9", 80.096, 670.77], ["M9", 80.096, 717.03],
-  ["M9", 80.096, 763.29], ["M9", 80.096, 809.55], ["M9", 80.096, 855.81], ["M9", 80.096, 902.07],
-  ["M9", 80.096, 948.33], ["M9", 80.096, 994.59], ["M9", 80.096, 1040.85], ["M9", 80.096, 1087.11],
-  ["M9", 89.816, 23.13], ["M9", 89.816, 69.39], ["M9", 89.816, 115.65], ["M9", 89.816, 161.91],
-  ["M9", 89.816, 208.17], ["M9", 89.816, 254.43], ["M9", 89.816, 300.69], ["M9", 89.816, 346.95],
-  ["M9", 89.816, 393.21], ["M9", 89.816, 439.47], ["M9", 89.816, 485.73], ["M9", 89.816, 531.99],
-  ["M9", 89.816, 578.25], ["M9", 89.816, 624.51], ["M9", 89.816, 670.77], ["M9", 89.816, 717.03],
-  ["M9", 89.816, 763.29], ["M9", 89.816, 809.55], ["M9", 89.816, 855.81], ["M9", 89.816, 902.07],
-  ["M9", 89.816, 948.33], ["M9", 89.816, 994.59], ["M9", 89.816, 1040.85], ["M9", 89.816, 1087.11],
-  ["M9", 99.536, 23.13], ["M9", 99.536, 69.39], ["M9", 99.536, 115.65], ["M9", 99.536, 161.91],
-  ["M9", 99.536, 208.17], ["M9", 99.536, 254.43], ["M9", 99.536, 300.69], ["M9", 99.536, 346.95],
-  ["M9", 99.536, 393.21], ["M9", 99.536, 439.47], ["M9", 99.536, 485.73], ["M9", 99.536, 531.99],
-  ["M9", 99.536, 578.25], ["M9", 99.536, 624.51], ["M9", 99.536, 670.77], ["M9", 99.536, 717.03],
-  ["M9", 99.536, 763.29], ["M9", 99.536, 809.55], ["M9", 99.536, 855.81], ["M9", 99.536, 902.07],
-  ["M9", 99.536, 948.33], ["M9", 99.536, 994.59], ["M9", 99.536, 1040.85], ["M9", 99.536, 1087.11],
+  ["M9", 1, 27.27], ["M9", 1, 73.17], ["M9", 1, 119.07], ["M9", 1, 164.97],
+  ["M9", 1, 210.87], ["M9", 1, 256.77], ["M9", 1, 302.67], ["M9", 1, 348.57],
+  ["M9", 1, 394.47], ["M9", 1, 440.37], ["M9", 1, 486.27], ["M9", 1, 532.17],
+  ["M9", 1, 578.07], ["M9", 1, 623.97], ["M9", 1, 669.87], ["M9", 1, 715.77],
+  ["M9", 1, 761.67], ["M9", 1, 807.57], ["M9", 1, 853.47], ["M9", 1, 899.37],
+  ["M9", 1, 945.27], ["M9", 1, 991.17], ["M9", 1, 1037.07], ["M9", 1, 1082.97],
+  ["M9", 12.056, 27.27], ["M9", 12.056, 73.17], ["M9", 12.056, 119.07], ["M9", 12.056, 164.97],
+  ["M9", 12.056, 210.87], ["M9", 12.056, 256.77], ["M9", 12.056, 302.67], ["M9", 12.056, 348.57],
+  ["M9", 12.056, 394.47], ["M9", 12.056, 440.37], ["M9", 12.056, 486.27], ["M9", 12.056, 532.17],
+  ["M9", 12.056, 578.07], ["M9", 12.056, 623.97], ["M9", 12.056, 669.87], ["M9", 12.056, 715.77],
+  ["M9", 12.056, 761.67], ["M9", 12.056, 807.57], ["M9", 12.056, 853.47], ["M9", 12.056, 899.37],
+  ["M9", 12.056, 945.27], ["M9", 12.056, 991.17], ["M9", 12.056, 1037.07], ["M9", 12.056, 1082.97],
+  ["M9", 21.776, 27.27], ["M9", 21.776, 73.17], ["M9", 21.776, 119.07], ["M9", 21.776, 164.97],
+  ["M9", 21.776, 210.87], ["M9", 21.776, 256.77], ["M9", 21.776, 302.67], ["M9", 21.776, 348.57],
+  ["M9", 21.776, 394.47], ["M9", 21.776, 440.37], ["M9", 21.776, 486.27], ["M9", 21.776, 532.17],
+  ["M9", 21.776, 578.07], ["M9", 21.776, 623.97], ["M9", 21.776, 669.87], ["M9", 21.776, 715.77],
+  ["M9", 21.776, 761.67], ["M9", 21.776, 807.57], ["M9", 21.776, 853.47], ["M9", 21.776, 899.37],
+  ["M9", 21.776, 945.27], ["M9", 21.776, 991.17], ["M9", 21.776, 1037.07], ["M9", 21.776, 1082.97],
+  ["M9", 31.496, 27.27], ["M9", 31.496, 73.17], ["M9", 31.496, 119.07], ["M9", 31.496, 164.97],
+  ["M9", 31.496, 210.87], ["M9", 31.496, 256.77], ["M9", 31.496, 302.67], ["M9", 31.496, 348.57],
+  ["M9", 31.496, 394.47], ["M9", 31.496, 440.37], ["M9", 31.496, 486.27], ["M9", 31.496, 532.17],
+  ["M9", 31.496, 578.07], ["M9", 31.496, 623.97], ["M9", 31.496, 669.87], ["M9", 31.496, 715.77],
+  ["M9", 31.496, 761.67], ["M9", 31.496, 807.57], ["M9", 31.496, 853.47], ["M9", 31.496, 899.37],
+  ["M9", 31.496, 945.27], ["M9", 31.496, 991.17], ["M9", 31.496, 1037.07], ["M9", 31.496, 1082.97],
+  ["M9", 41.216, 27.27], ["M9", 41.216, 73.17], ["M9", 41.216, 119.07], ["M9", 41.216, 164.97],
+  ["M9", 41.216, 210.87], ["M9", 41.216, 256.77], ["M9", 41.216, 302.67], ["M9", 41.216, 348.57],
+  ["M9", 41.216, 394.47], ["M9", 41.216, 440.37], ["M9", 41.216, 486.27], ["M9", 41.216, 532.17],
+  ["M9", 41.216, 578.07], ["M9", 41.216, 623.97], ["M9", 41.216, 669.87], ["M9", 41.216, 715.77],
+  ["M9", 41.216, 761.67], ["M9", 41.216, 807.57], ["M9", 41.216, 853.47], ["M9", 41.216, 899.37],
+  ["M9", 41.216, 945.27], ["M9", 41.216, 991.17], ["M9", 41.216, 1037.07], ["M9", 41.216, 1082.97],
+  ["M9", 50.936, 27.27], ["M9", 50.936, 73.17], ["M9", 50.936, 119.07], ["M9", 50.936, 164.97],
+  ["M9", 50.936, 210.87], ["M9", 50.936, 256.77], ["M9", 50.936, 302.67], ["M9", 50.936, 348.57],
+  ["M9", 50.936, 394.47], ["M9", 50.936, 440.37], ["M9", 50.936, 486.27], ["M9", 50.936, 532.17],
+  ["M9", 50.936, 578.07], ["M9", 50.936, 623.97], ["M9", 50.936, 669.87], ["M9", 50.936, 715.77],
+  ["M9", 50.936, 761.67], ["M9", 50.936, 807.57], ["M9", 50.936, 853.47], ["M9", 50.936, 899.37],
+  ["M9", 50.936, 945.27], ["M9", 50.936, 991.17], ["M9", 50.936, 1037.07], ["M9", 50.936, 1082.97],
+  ["M9", 60.656, 27.27], ["M9", 60.656, 73.17], ["M9", 60.656, 119.07], ["M9", 60.656, 164.97],
+  ["M9", 60.656, 210.87], ["M9", 60.656, 256.77], ["M9", 60.656, 302.67], ["M9", 60.656, 348.57],
+  ["M9", 60.656, 394.47], ["M9", 60.656, 440.37], ["M9", 60.656, 486.27], ["M9", 60.656, 532.17],
+  ["M9", 60.656, 578.07], ["M9", 60.656, 623.97], ["M9", 60.656, 669.87], ["M9", 60.656, 715.77],
+  ["M9", 60.656, 761.67], ["M9", 60.656, 807.57], ["M9", 60.656, 853.47], ["M9", 60.656, 899.37],
+  ["M9", 60.656, 945.27], ["M9", 60.656, 991.17], ["M9", 60.656, 1037.07], ["M9", 60.656, 1082.97],
+  ["M9", 70.376, 27.27], ["M9", 70.376, 73.17], ["M9", 70.376, 119.07], ["M9", 70.376, 164.97],
+  ["M9", 70.376, 210.87], ["M9", 70.376, 256.77], ["M9", 70.376, 302.67], ["M9", 70.376, 348.57],
+  ["M9", 70.376, 394.47], ["M9", 70.376, 440.37], ["M9", 70.376, 486.27], ["M9", 70.376, 532.17],
+  ["M9", 70.376, 578.07], ["M9", 70.376, 623.97], ["M9", 70.376, 669.87], ["M9", 70.376, 715.77],
+  ["M9", 70.376, 761.67], ["M9", 70.376, 807.57], ["M9", 70.376, 853.47], ["M9", 70.376, 899.37],
+  ["M9", 70.376, 945.27], ["M9", 70.376, 991.17], ["M9", 70.376, 1037.07], ["M9", 70.376, 1082.97],
+  ["M9", 80.096, 27.27], ["M9", 80.096, 73.17], ["M9", 80.096, 119.07], ["M9", 80.096, 164.97],
+  ["M9", 80.096, 210.87], ["M9", 80.096, 256.77], ["M9", 80.096, 302.67], ["M9", 80.096, 348.57],
+  ["M9", 80.096, 394.47], ["M9", 80.096, 440.37], ["M9", 80.096, 486.27], ["M9", 80.096, 532.17],
+  ["M9", 80.096, 578.07], ["M9", 80.096, 623.97], ["M9", 80.096, 669.87], ["M9", 80.096, 715.77],
+  ["M9", 80.096, 761.67], ["M9", 80.096, 807.57], ["M9", 80.096, 853.47], ["M9", 80.096, 899.37],
+  ["M9", 80.096, 945.27], ["M9", 80.096, 991.17], ["M9", 80.096, 1037.07], ["M9", 80.096, 1082.97],
+  ["M9", 89.816, 27.27], ["M9", 89.816, 73.17], ["M9", 89.816, 119.07], ["M9", 89.816, 164.97],
+  ["M9", 89.816, 210.87], ["M9", 89.816, 256.77], ["M9", 89.816, 302.67], ["M9", 89.816, 348.57],
+  ["M9", 89.816, 394.47], ["M9", 89.816, 440.37], ["M9", 89.816, 486.27], ["M9", 89.816, 532.17],
+  ["M9", 89.816, 578.07], ["M9", 89.816, 623.97], ["M9", 89.816, 669.87], ["M9", 89.816, 715.77],
+  ["M9", 89.816, 761.67], ["M9", 89.816, 807.57], ["M9", 89.816, 853.47], ["M9", 89.816, 899.37],
+  ["M9", 89.816, 945.27], ["M9", 89.816, 991.17], ["M9", 89.816, 1037.07], ["M9", 89.816, 1082.97],
+  ["M9", 99.536, 27.27], ["M9", 99.536, 73.17], ["M9", 99.536, 119.07], ["M9", 99.536, 164.97],
+  ["M9", 99.536, 210.87], ["M9", 99.536, 256.77], ["M9", 99.536, 302.67], ["M9", 99.536, 348.57],
+  ["M9", 99.536, 394.47], ["M9", 99.536, 440.37], ["M9", 99.536, 486.27], ["M9", 99.536, 532.17],
+  ["M9", 99.536, 578.07], ["M9", 99.536, 623.97], ["M9", 99.536, 669.87], ["M9", 99.536, 715.77],
+  ["M9", 99.536, 761.67], ["M9", 99.536, 807.57], ["M9", 99.536, 853.47], ["M9", 99.536, 899.37],
+  ["M9", 99.536, 945.27], ["M9", 99.536, 991.17], ["M9", 99.536, 1037.07], ["M9", 99.536, 1082.97],
 ]
 
 # The hardened link, from its hand-off views
