@@ -207,47 +207,81 @@ test=close              5,156   36, 36, 36           0       report headers 94, 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
-The last signoff run of the column level used the first seven runs, before the rounding
-soundings and the close run were added. With them the column checks passed for the bench, for
-coverage (99.8% of lines and 99.3% of branches over all the RTL, with no exclusion) and for
-mutants (28 of 30 drawn over all modules and 17 of 20 in control logic). Without the units run
-the mutants reached 25 of 30, below the bar of 26. The points left uncovered are three of the
-four of the macro's coverage section, which no input reaches, and one branch of the merge that
-the macro runs reach. The mutant check has not yet been run with the present bench, so no
-figure for it is given here.
+The last signoff run of the column level used all eight runs. Its mutant check caught 29 of the
+30 mutants drawn over all modules and 18 of the 20 in control logic, and proved one more of the
+control mutants equivalent. Coverage reached 99.8% of lines (1,253 of 1,255) and 99.3% of
+branches (553 of 557) over all the RTL, with no exclusion. The points left uncovered are three of
+the four of the macro's coverage section, which no input reaches, and one branch of the merge
+(``cbf_report_merge.sv`` line 106) that the macro runs reach. The two mutants for which the units
+and close runs were written, the rounding of the tilt ratio's under operand
+(``cbf_givens_ratio.sv`` line 28) and the flush start of a sounding closed before any tone
+(``cbf_input.sv`` line 241), are in this draw again and are caught by those runs.
 
-Five mutants survived that run. Two of them can change the column's ports, and the present runs
-catch both:
+Three mutants survive. By the following arguments none of them can change an output.
 
-* ``cbf_givens_ratio.sv`` line 28, bit 0 of the constant inverted in
-  ``{1'b0, value >> (shift - 4'd1)} + 18'd1`` (``under_aligned`` of u_link1's tilt ratio),
-  which truncates the under operand instead of rounding it. With the signoff's netlist of this
-  mutant the units run fails on link 1 at entry 1355 (``...4947078c`` expected, ``...5147078c``
-  seen). The same change made by hand to the under operand of the tilt ratio in every instance
-  fails at entries 1355 and 1363 on all three links.
-* ``cbf_input.sv`` line 241, ``snd_flushed`` (the ``any_tones`` net) stuck at 1 in
-  ``!slot_busy & (state == CLOSING) & any_tones`` (u_link1's ``flush_start``). A sounding
-  closed before any tone then issues a flush slot, and the next report comes 4 cycles late at
-  three of the four grid phases. With the signoff's netlist of this mutant the close run fails
-  with "link 1 sounding 3 reports 4 cycles after sounding 0 from its close, allowed 0 to 0". This
-  is a check of port timing, because the data of every report stays the same.
-
-By the following arguments the other three cannot change an output. They were checked by
-simulation, not by a formal proof. Each change, made by hand to a copy of the RTL, passes all
-twelve runs of the macro testbench, and the signoff's netlists of the three mutants pass the
-units and close runs.
-
-* ``cbf_bank_ram32.sv`` line 11, the enable of u_link1's ``u_bank3_high`` stuck at 1. The bank
-  then also takes the writes of chains 0 to 2. Chain 3 always writes a row after chains 0 to 2
-  have written it, and only the complete rows (the first R) are read.
+* ``cbf_bank_ram32.sv`` line 11, the enable of u_link1's ``u_bank3_high`` stuck at 1 at pin
+  ce_in of the RAM. The bank then also takes the writes of chains 0 to 2, at their own tone
+  addresses, and reads at the reader's tone address in every cycle without a write. Tones
+  arrive chain by chain, and the flush slots of a sounding also go in chain order, so chain 3
+  writes each row after chains 0 to 2 have written it. The reader reads only the complete rows
+  (the first R), and each of them was written last by chain 3 in the same sounding. The extra
+  reads only replace the RAM's output register. The reader takes a bank's data only in the
+  cycle after its own read of that bank (its fetch stage), and that read enables the bank in the
+  design as well, so it takes the same word. A read never falls in a write cycle, because the
+  reader starts after the sounding's last word is written and the decoder holds the next
+  sounding until the readout is done (the assertion in ``cbf_report.sv``). What remains is the
+  power of the extra accesses.
 * ``cbf_report_merge.sv`` line 58, ``rst_q_n`` stuck at 1 in ``pick_local && rst_q_n`` (u_link2's
-  ``local_ready``). Its only effect is a pop in the first cycle of the reset. Everything that
-  pop touches is cleared by the reset or hidden until the next push loads it again, and a bank
-  read does not change the bank.
+  ``local_ready``). With the registered link reset low, ``pick_local`` can be high only through
+  an owner of OWNER_LOCAL, and that owner lasts into the first reset cycle alone, after which it
+  is OWNER_ABORT. In that cycle the reader sees a pop that the design does not give. The pop can
+  move the second entry of its output buffer into the head entry, stop a load of the second
+  entry, and let one more bank read start. The same edge clears ``head_valid``,
+  ``second_valid``, ``fetch_valid`` and the read counters, and a later push loads each entry
+  before it is valid again. The bank read only replaces a RAM's output register, which the
+  reader reads again before it takes its data. The merge does not see the pop, because its
+  slice input is valid only with ``local_offer``, which the reset already holds low. The south
+  slice then takes the abort beat, and the head entry reaches the slice again only after it has
+  been reloaded.
 * ``cbf_align.sv`` line 358, ``valid_q[10]`` stuck at 1 in the load of ``phasor_im_q`` (u_link1).
-  The invalid beats after a slot's beat 3 still hold beat 3's data and squares, so the extra
-  load writes the same phasor. The other beats that can follow are beat 0 or 2, which do not
-  load, and a reset clears every beat in flight.
+  The phasor then also loads on every invalid beat with beat bit 0 set. The four beats of a slot
+  come in consecutive cycles, so the only such load that can reach a valid beat is the one in
+  the cycle after a slot's beat 3, before beat 3 is rotated. That cycle holds either beat 0 of
+  the next slot, which does not load, or an invalid beat. While no slot runs, the input stage
+  holds slot_beat, slot_data, slot_chain and slot_first, so that invalid beat repeats beat 3.
+  It reads the same held reference (which beat 3 itself writes next, 14 cycles later), adds the
+  same partial sum (loaded only on even beats) and finds the same squares (loaded only on valid
+  odd beats), so it loads the same phasor. Later invalid beats can load another phasor, for
+  example once the held reference has been written, but every valid column loads its own phasor
+  on its beat 1 before its beat 0 is rotated. A reset clears every beat in flight and returns
+  slot_beat to 0.
+
+The signoff's netlists of the three mutants ran all eight runs from zero, all-ones and random
+initial state (``+verilator+rand+reset+0``, ``+1``, and ``+2`` with ``+verilator+seed+1``), with the
+column's outputs written at every rising edge. Every run passes, and in every cycle the outputs
+equal those of the same netlist with no mutant. The comparison differs in every run for mutants
+1 and 2 of the draw, which the bench catches. The same three changes were also made by hand in
+a copy of the RTL, where they act in every instance. With them all eight column runs and all
+twelve runs of the macro testbench pass from the same three initial states, and the ports again
+equal those of the unchanged RTL in every cycle. A watch module bound into that copy counted
+how often each change acted, from all-ones initial state.
+
+============================ ================================== ==================================
+Mutant                       Column runs                        Macro runs
+============================ ================================== ==================================
+bank 3 enable stuck at 1     610 chain 3 reads in u_link1, each 1,884 chain 3 reads, each of a word
+                             of a word last written by chain 3, last written by chain 3, and 6,799
+                             and 3,445 writes of chains 0 to 2  writes of chains 0 to 2
+local_ready without reset    one pop in the first reset cycle   two pops in the reset run
+                             in each link, in the link_reset
+                             run
+phasor load without valid    45,453 loads on invalid beats in   65,017 loads on invalid beats,
+                             u_link1, 25 of which changed the   60 of which changed the phasor,
+                             phasor, none under a valid beat    none under a valid beat
+============================ ================================== ==================================
+
+These are simulations, not proofs. The tracer, the watch module and the hand-made copies were run
+outside the repository and are not kept in it.
 
 Limits of the bench
 ~~~~~~~~~~~~~~~~~~~

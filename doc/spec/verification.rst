@@ -265,13 +265,10 @@ been low once.
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
-Four drawn mutants survive the runs of the last signoff run, three of the 30 over all modules
-and one of the 20 in control logic. The signoff check leaves them as survivors because its proof
-does not finish within its time on the whole macro. By the arguments below none of them can
-change an output, so no test can catch them. These arguments were checked by simulation, not by
-a formal proof. The signoff's own netlists of the four mutants pass all twelve runs from zero
-and from all-ones initial state, and so do the two aligner changes made by hand in a copy of the
-RTL.
+Four drawn mutants survive the last signoff run, three of the 30 over all modules and one of the
+20 in control logic. The signoff check leaves them as survivors because its proof does not
+finish within its time on the whole macro. By the arguments below none of them can change an
+output, so no test can catch them and the bench has no run for them.
 
 * ``cbf_align.sv`` line 55, the reset value of ``flush_q`` inverted, and line 54, the reset of
   ``first_q`` lost (``rst_q_n`` stuck at 1 in ``first_q[stage] <= 1'b0``). Both bits move through
@@ -286,17 +283,59 @@ RTL.
   tag write, ``cbf_smooth.sv`` lines 207 and 228), and ``al_flush`` only together with
   ``al_valid`` (the flag latch on ``in_valid_q``, line 135) or in the data path (the weight,
   line 116). At LANES = 1 the scaled values reach the products only through slot buffer
-  entries whose clock gates open on a valid beat (``cbf_smooth.sv`` line 277).
+  entries whose clock gates open on a valid beat (``cbf_smooth.sv`` line 277). The flush mutant
+  acts at every link reset, the power-up reset included. The first-tone mutant acts when a reset
+  finds a first-tone bit set in some stage, as the power-up reset of every run does from all-ones
+  initial state.
 * ``cbf_recip.sv`` line 36, bit 4 of a constant inverted in ``sum + rows[j]`` (the 15-bit row 7).
   Row 7 is the slope shifted left by 7 or zero (line 28), every other row is also zero below bit
   7, and so is the starting sum (line 34). The inverted bit puts 16 into bits 6 to 0 of the sum,
-  which never carries into bit 7, and the reciprocal is bits 19 to 7 (line 42). A simulation of
-  the module and of its mutant gives the same result for all 8,192 divisors.
+  which never carries into bit 7, and the reciprocal is bits 19 to 7 (line 42).
 * ``cbf_givens_ratio.sv`` line 21, ``under_e[0]`` stuck at 0 in ``under_e >= over_e``. The
   comparison changes only when ``under_e`` is odd and equal to ``over_e``, and then the other arm
-  gives the shift ``over_e - under_e`` = 0, the same as the first. A simulation of the module
-  and of its mutant gives the same shift for all 256 pairs of exponents, and the same x and y in
-  16,384 cases (64 pairs of mantissas for each pair of exponents).
+  gives the shift ``over_e - under_e`` = 0, the same as the first.
+
+The two arithmetic mutants are proved. Each was made by hand in a copy of its module, and Yosys
+compared the copy with the module (``miter -equiv``, then ``sat -tempinduct -set-init-zero``). Both
+proofs succeed for every input sequence, and the same setup finds a difference at once when bit 7
+of row 7 is inverted instead, or when bit 1 of ``under_e`` is also dropped.
+
+The two aligner mutants are also proved, in two parts, with ABC's signal correspondence
+(``scorr``) followed by ``dprove`` or ``pdr``. Where ``pdr`` closed a proof, ABC checked the
+inductive invariant that it found. Both parts start from all registers at zero and hold scan_en low, and they run on
+scratch copies of the RTL in which every clock gate is written as a load enable and the
+assertions are removed.
+
+#. The aligner and each mutant of it, side by side on the same slot stream, configuration,
+   resets and H read data, with the two H register files cut at their pins. The proof shows
+   that in every cycle the two copies make the same H reads and writes (address and data
+   counted only with their enable) and drive the same al_valid, al_chain, al_tone, al_beat,
+   al_end, al_held, al_sat and al_cur, and that al_first, al_flush and al_side agree whenever
+   al_valid is high. The H read data can be shared because the accesses are the same. For the
+   induction to close, the proof also compares the first, flush and unit flags and the side-sum
+   registers of every stage, each masked with the valid bit of its stage.
+#. Two smoothers on the same inputs, except that al_first, al_flush and al_side may differ on
+   a beat with al_valid low, which is what the first part allows. Their outputs are the same
+   in every cycle.
+
+Nothing but the smoother reads the aligner, so the rest of the macro sees the same inputs with
+either mutant. Each part was also run with a fault that does reach the outputs, to show that
+the setup can fail. A mutated aligner that also drops ``valid_q[6]`` from ``column_valid`` (or
+``valid_q[10]`` from ``read_centre``) is told apart within 13 cycles, and so is a smoother whose
+flag latch no longer needs ``in_valid_q``.
+
+The ports were also compared by simulation. The signoff's netlist of each of the four mutants
+ran all twelve runs from zero, all-ones and random initial state (``+verilator+rand+reset+0``,
+``+1``, and ``+2`` with ``+verilator+seed+1``), and v_ready, rpt_n_ready, rpt_s_valid, rpt_s_data
+and scan_out were written at every rising edge. Every run passes, and in every cycle, with or
+without a valid beat, the ports equal those of the same netlist with no mutant. The same
+comparison differs in every run for mutants 2 and 3 of the draw, which the bench catches.
+
+The proof scripts, the scratch copies of the RTL and the port tracer were run outside the
+repository and are not kept in it, so these results cannot be rebuilt from its files. In the
+first ABC run for the first-tone mutant, ABC's own check of the invariant it found failed. That
+run was set aside, and the proof above is from a second run (``scorr``, then ``pdr``) whose
+invariant passed the check.
 
 Coverage
 ~~~~~~~~
