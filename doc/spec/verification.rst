@@ -295,16 +295,19 @@ output, so no test can catch them and the bench has no run for them.
   comparison changes only when ``under_e`` is odd and equal to ``over_e``, and then the other arm
   gives the shift ``over_e - under_e`` = 0, the same as the first.
 
-The two arithmetic mutants are proved. Each was made by hand in a copy of its module, and Yosys
-compared the copy with the module (``miter -equiv``, then ``sat -tempinduct -set-init-zero``). Both
-proofs succeed for every input sequence, and the same setup finds a difference at once when bit 7
-of row 7 is inverted instead, or when bit 1 of ``under_e`` is also dropped.
+The two arithmetic mutants are proved. The script ``scripts/mutant_proofs`` makes each of them
+by a textual edit of its line in a copy of the module, and Yosys compares the copy with the
+module (``miter -equiv``, then ``sat -tempinduct -set-init-zero``). Both proofs succeed for every
+input sequence, and the same setup finds a difference in the first cycle when bit 7 of row 7 is
+inverted instead, or when bit 1 of ``under_e`` is also dropped.
 
-The two aligner mutants are also proved, in two parts, with ABC's signal correspondence
-(``scorr``) followed by ``dprove`` or ``pdr``. Where ``pdr`` closed a proof, ABC checked the
-inductive invariant that it found. Both parts start from all registers at zero and hold scan_en low, and they run on
-scratch copies of the RTL in which every clock gate is written as a load enable and the
-assertions are removed.
+The two aligner mutants are proved by the same script in two parts, both starting with ABC's
+signal correspondence (``scorr``). In the first part ``pdr`` then closes the proof, and ABC
+checks the inductive invariant that it found. In the second, ``scorr`` with the input assumption
+as a constraint leaves no register, and ``dprove`` closes the remaining combinational check. Both
+parts start from all registers at zero and hold scan_en low. They run on copies of the RTL that
+the script writes into its build folder, in which every clock gate is written as a load enable
+and the assertions are removed.
 
 #. The aligner and each mutant of it, side by side on the same slot stream, configuration,
    resets and H read data, with the two H register files cut at their pins. The proof shows
@@ -319,10 +322,34 @@ assertions are removed.
    in every cycle.
 
 Nothing but the smoother reads the aligner, so the rest of the macro sees the same inputs with
-either mutant. Each part was also run with a fault that does reach the outputs, to show that
+either mutant. Each part is also run with a fault that does reach the outputs, to show that
 the setup can fail. A mutated aligner that also drops ``valid_q[6]`` from ``column_valid`` (or
-``valid_q[10]`` from ``read_centre``) is told apart within 13 cycles, and so is a smoother whose
+``valid_q[10]`` from ``read_centre``) is told apart within 15 cycles, and so is a smoother whose
 flag latch no longer needs ``in_valid_q``.
+
+To repeat the proofs, run ``scripts/mutant_proofs`` from the top of the repository. It needs
+Yosys with ``read_slang`` and ``yosys-abc``, and writes its copies, scripts and logs to the
+folder given on the command line (build/mutant_proofs by default). It prints one line per proof,
+PASS when the mutant is proved equal and FAIL otherwise, so a proof that is undecided, times
+out or crashes is a FAIL. With ``--selftest`` it runs the controls instead, and a control passes
+only when ABC or Yosys finds a counterexample for it. The script exits nonzero if any line
+fails. A run takes four to five minutes and the selftest five to six, most of it spent by Yosys
+and ABC on the aligner and smoother pairs.
+
+============ ====================================== ==========================================
+Proof        Mutant                                 Control (``--selftest``)
+============ ====================================== ==========================================
+recip        ``cbf_recip.sv`` line 36, row 7 bit 4  row 7 bit 7 inverted instead
+             inverted
+ratio        ``cbf_givens_ratio.sv`` line 21,       ``under_e[1]`` also stuck at 0
+             ``under_e[0]`` stuck at 0
+align_flush  ``cbf_align.sv`` line 55, flush reset  also ``valid_q[6]`` dropped from
+             (part 1)                               ``column_valid`` (line 264)
+align_first  ``cbf_align.sv`` line 54, first-tone   also ``valid_q[10]`` dropped from
+             reset (part 1)                         ``read_centre`` (line 414)
+smooth       part 2, for both aligner mutants       flag latch without ``in_valid_q``
+                                                    (``cbf_smooth.sv`` line 135)
+============ ====================================== ==========================================
 
 The ports were also compared by simulation. The signoff's netlist of each of the four mutants
 ran all twelve runs from zero, all-ones and random initial state (``+verilator+rand+reset+0``,
@@ -331,11 +358,11 @@ and scan_out were written at every rising edge. Every run passes, and in every c
 without a valid beat, the ports equal those of the same netlist with no mutant. The same
 comparison differs in every run for mutants 2 and 3 of the draw, which the bench catches.
 
-The proof scripts, the scratch copies of the RTL and the port tracer were run outside the
-repository and are not kept in it, so these results cannot be rebuilt from its files. In the
-first ABC run for the first-tone mutant, ABC's own check of the invariant it found failed. That
-run was set aside, and the proof above is from a second run (``scorr``, then ``pdr``) whose
-invariant passed the check.
+The port tracer was run outside the repository and is not kept in it, so this comparison
+cannot be rebuilt from its files. Note that ``dprove`` can report two networks equal after ABC's
+own check of the invariant that it found has failed, as it did in an earlier run for the
+first-tone mutant. The script therefore closes the aligner proofs with ``pdr`` and counts a failed
+invariant check as a FAIL.
 
 Coverage
 ~~~~~~~~
