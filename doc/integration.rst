@@ -200,30 +200,26 @@ Power
 
 Each macro brings its supplies as M9 pins over its full height, so the straps of abutted links
 join end to end. VDD has 9 straps and VSS 10, each 1.6 µm wide, alternating every 4.86 µm from a
-VSS strap centred at x = 2.12 µm. The M8 straps under them are part of the same pins in the
-LEF. The column draws an M9 strap over every one of them from its south edge to its north edge,
-and adds a VDD and a VSS strap of its own in the west strip (Bontebok-CBF specification, section
-Column, Power grid).
+VSS strap centred at x = 2.12 µm. The LEF gives each strap as eight boxes of 45.9 µm, one about
+each feed point below, and the M8 straps under them are part of the same pins. The column draws
+an M9 strap over every one of them from its south edge to its north edge, and adds a VDD and a
+VSS strap of its own in the west strip (Bontebok-CBF specification, section Column, Power grid).
 
 M9 is thin, and a column fed only at its ends drops far more than the limit (Design review,
 row R4). The chip must feed every M9 supply strap from above at points at most 50 µm apart along
-its length. The static IR figures assume exactly that:
-
-* The macro is analysed with feed points 45.9 µm apart on every strap, 22.95 µm from each end,
-  so abutted macros keep the same spacing across each joint.
-* The column is analysed with feed points 46.26 µm apart on every strap, 23.13 µm from its south
-  end.
+its length. The static IR figures assume feed points 45.9 µm apart on every strap, 22.95 µm from
+each end of a macro, so abutted macros keep the same spacing across each joint. In the column
+these are the points 27.27 µm, 73.17 µm and so on up to 1,082.97 µm from its south edge.
 
 Both analyses take the supply as ideal at the feed points, so any drop in the chip's grid down
 to those points comes on top of the figures here. The drop limit of 2% a rail is shared between
-the levels, because their drops add: 1.5% for the macro and 0.5% for the column's own grid. The
-macro's figure rests on the stated SRAM power estimates (2.5 mW a 256x64, 1.8 mW a 256x32 and
-1.2 mW a 64x64 macro) and is an estimate. Sign-off of the column adds each link's own
-power (98.6 mW) to the column grid, and then reads more than the column's 0.5% (rows *IR macro*
-and *IR column*). With the links' power taken out, the column's own grid reads 0.36%, so the
-excess is the links' current on their own M9 pins, which the macro's figure already counts. How
-the two levels share that drop is open, and the two analyses do not yet assume the same feed
-points (45.9 µm apart from 22.95 µm in the macro, 46.26 µm apart from 23.13 µm in the column).
+the levels, because their drops add: 1.5% for the macro and 0.5% for the column's own grid
+(rows *IR macro* and *IR column*). The macro's figure rests on the stated SRAM power estimates
+(2.5 mW a 256x64, 1.8 mW a 256x32 and 1.2 mW a 64x64 macro) and is an estimate. Sign-off of the
+column adds each link's own power (98.6 mW) to the column grid at the centre of each of the
+link's pin boxes, which are the feed points, so the column's figure is the drop in its own grid
+and strip cells. A chip-level analysis that spreads a macro's current over its pins in another
+way, or feeds the straps elsewhere, will read a different share.
 
 M7 is left free for the chip's routes over the column. Its only shapes are the stack pads
 described under `Keep-outs`_.
@@ -332,6 +328,9 @@ Every measured figure of these notes is below, with the run it comes from. The r
 * **K6**, the project's own checks on the same build (clock insertion, scan shift, Liberty match).
 * **C6**, the column rebuilt on the macro of S6 (``make column-final``), its sign-off and the
   flat timing of both levels' sign-off outputs (``make flat-timing``).
+* **R7**, the release build: one ``make signoff`` from a clean clone of commit b2125b1. It
+  reproduced every S6, V6, K6 and C6 figure above, and its column sign-off reads the IR row
+  below with the LEF's supply pins in one box a feed point.
 
 ========================== ================================================================ ======
 Row                        Value                                                            Run
@@ -362,8 +361,8 @@ scan chains                8 chains of 1,324 or 1,325 flops, shift passes on the
                            netlist
 shift slack                setup +6.75 ns at SS in the shift mode                           S6
 IR macro (estimate)        VDD 1.40% at u_align.u_h1, VSS 1.31% (limit 1.5%)                S6
-IR column                  VDD 3.06%, VSS 2.76% with each link's 98.6 mW (limit 0.5%);      C6
-                           0.357% and 0.347% with the links at 0.001 mW
+IR column                  VDD 0.357% at the column's clock root, VSS 0.347%, with each     R7
+                           link's 98.6 mW (limit 0.5%)
 power (estimate)           98.6 mW a macro on the workload run at TT in func                S6
 M7 pads                    2,546 pads in 19 columns                                         V6
 ========================== ================================================================ ======
@@ -374,10 +373,8 @@ Open points
 The macro signs off with SIGNOFF PASS at SS, TT and FF in both modes. Its report outputs keep only
 +4.4 ps of setup at SS (row *setup*), and in the column, where the column's port buffers and
 deeper tree take about 21 ps more, they miss by 16.6 ps (row *column outputs*). The report port
-flops lie outside the 10 ps window of row R5 (row *report port flops*). The column's own IR drop
-reads above its 0.5% once sign-off adds the links' power to its grid (row *IR column*), and the
-feed points of the column's analysis do not line up with those of the macro's. Sign-off counts
-the column's port budgets from its clk pin, so the flat timing stands in for them. Each of these
+flops lie outside the 10 ps window of row R5 (row *report port flops*). Sign-off counts the
+column's port budgets from its clk pin, so the flat timing stands in for them. Each of these
 stands in the project's pending list with its figure.
 
 The following are not known from the project's files: the spacing that the chip keeps between

@@ -36,6 +36,8 @@ ECO round 2, leaves (pd6_eco)  --       ECO             -1.4 ps [4]   -2.0 ps   
 ECO round 2 (pd6_eco)          347c7ad  ECO             +8.5 ps [4]   0          +5.8   --        0    11 cells added, clock slew 49.1 ps at TT
 sign-off (pd6_eco)             347c7ad  GDS, signoff    +4.4 ps [5]   0          +5.8   --        0    SIGNOFF PASS, 13,932 um2 of cells
 column (pd6_column)            b51b986  column signoff  -16.6 ps [6]  --         +6.0   --        0    SIGNOFF OPEN (ir, slack), IR 3.06%
+release build (pd7_release)    b2125b1  GDS, signoff    +4.4 ps [5]   0          +5.8   --        0    clean clone, 227.8 min; macro SIGNOFF PASS
+release column (pd7_release)   b2125b1  column signoff  -16.6 ps [6]  --         +6.0   --        0    SIGNOFF OPEN (slack only), IR 0.357%
 =============================  =======  ==============  ============  =========  =====  ========  ===  ============================================
 
 [1] Synthesized netlist, no wire parasitics.

@@ -13,26 +13,26 @@ The specification is [doc/specification.rst](doc/specification.rst), what is see
 changes [doc/design_review.rst](doc/design_review.rst). Run records and the table of runs are in
 [runs/](runs/README.rst).
 
-**Status: the macro is signed off; the column is not yet.** The macro `cbf` ends `signoff` in
-both modes (func and shift) with SIGNOFF PASS, 29 checks passing, on the build that commit
-b51b986 reproduces: the stages up to the detailed route ran at commit d49063f, the two rerouting
-ECO rounds at 347c7ad and the views at 1157269, and no stage's inputs changed after
-(runs/pd6_eco.rst). The column `cbf_column`, rebuilt on this macro, ends SIGNOFF OPEN with 27
-checks passing and two open: its own IR drop and its port slack, the latter a 'tool:' row with
-scripts/flat_timing standing in, which misses the report outputs by 16.6 ps
-(runs/pd6_column.rst). The report port flops still miss the 10 ps window of the design
-review's finding R5, an own check that sign-off does not make, and every open item stands in
-[signoff/pending](signoff/pending) with its figure. The RTL is frozen at commit 02cdeea
-([runs/rtl_freeze.rst](runs/rtl_freeze.rst)).
+**Status: release 1.0. The macro is signed off; the column is not.** Release 1.0 is tagged
+`v1.0`. Its figures come from one `make signoff` from a clean clone of commit b2125b1 with an
+empty build folder (runs/pd7_release.rst); the commits after it up to the tag change only
+README.md, runs/, doc/ and scripts/mutant_proofs, which no stage or sign-off check reads. The macro `cbf`
+ends `signoff` in both modes (func and shift) with SIGNOFF PASS, 30 checks passing. The column
+`cbf_column` ends SIGNOFF OPEN with 29 checks passing and only its port slack open, a 'tool:'
+row with scripts/flat_timing standing in, which misses the report outputs by 16.6 ps. The
+report port flops still miss the 10 ps window of the design review's finding R5, an own check
+that sign-off does not make. Every open item stands in [signoff/pending](signoff/pending) with
+its figure, and `signoff run --release` was not run because the column is not signed off. The
+RTL is frozen at commit 02cdeea ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)).
 
 ![Routed and filled cbf, north up: cells grey, SRAMs blue, pins red](runs/cbf_final.png)
 
 ## Targets and results
 
-Layout figures of the macro are from the build named above (`make finish` and `make views` at
-8 threads) and from `signoff run --record` on it, recorded in runs/signoff.csv. Column figures
-name their own run. Timing is at SS for setup and FF for hold, with 5% derates (10% on the
-SRAMs) and 30 ps of uncertainty.
+Figures are from the release build named above (`make signoff` at 8 threads for the macro and 4
+for the column), recorded in runs/signoff.csv, which sign-off's record check matched at both
+levels. Timing is at SS for setup and FF for hold, with 5% derates (10% on the SRAMs) and 30 ps
+of uncertainty.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -60,9 +60,9 @@ SRAMs) and 30 ps of uncertainty.
 | scan | eight chains of equal length, shift through each | 8 chains of 1,324 or 1,325 flops, shift passes on the final netlist | scripts/scan_shift |
 | control outputs known after each reset | no X | pass (Icarus, four-state) | scripts/reset_four_state |
 | Liberty views against the layout, earliest and latest arcs | within 5 ps | every arc within 0.5 ps at SS, TT and FF | scripts/liberty_match |
-| column: three abutted links, joints without wire | pass | 196 joints closed by abutment; routing, LVS, DRC and levels pass | `make column-final`, `signoff` on cbf_column (runs/pd6_column.rst) |
-| column: static IR drop of its own grid | 0.5% a rail | 3.06% VDD, 2.76% VSS with the links' power (0.36% with strip cells alone on the first build) | `signoff` on cbf_column (ir) |
-| column: flat timing across the joints and ports | 0 ps or better | joints setup +80.5 ps at SS, hold +92.1 ps at FF; inputs +62.4 ps; report outputs -16.6 ps setup at SS | scripts/flat_timing (runs/pd6_column.rst) |
+| column: three abutted links, joints without wire | pass | 196 joints closed by abutment; routing, LVS, DRC, IR and levels pass | `make column-final`, `signoff` on cbf_column (runs/pd7_release.rst) |
+| column: static IR drop of its own grid | 0.5% a rail | 0.357% VDD, 0.347% VSS with each link's 98.6 mW drawn at its feed points (was 3.06% with it lumped at the links' edges) | `signoff` on cbf_column (ir), runs/pd7_column_ir.rst |
+| column: flat timing across the joints and ports | 0 ps or better | joints setup +80.5 ps at SS, hold +92.1 ps at FF; inputs +62.4 ps; report outputs -16.6 ps setup at SS | scripts/flat_timing (runs/pd7_release.rst) |
 
 ## Closed
 
@@ -70,8 +70,9 @@ SRAMs) and 30 ps of uncertainty.
   against the RTL on every bench run, at the macro and at the column.
 - Full-size RTL of all five units with the ten SRAMs (LANES = 1), and the column of three links.
 - Testbenches, mutants and coverage in `signoff`; coverage and the column's `--early` run in CI.
-  Each surviving mutant has a catching test or a written reason why it cannot change an output
-  (the specification's verification sections).
+  No surviving mutant can change an output: the macro's four are proved equal to the design by
+  scripts/mutant_proofs (Yosys and ABC, with a self-test of wrong mutations), and the column's
+  three rest on written reasons and port-by-port simulation (the verification sections).
 - The macro from RTL to GDS in the frozen outline, SIGNOFF PASS in both modes: scan, designed
   clock tree, a grid with straps of both nets over the SRAMs, routing on M2 to M6, two rerouting
   ECO rounds on the routed database (runs/pd6_eco.rst), fill and GDS. Setup and hold slack is at least
@@ -84,7 +85,10 @@ SRAMs) and 30 ps of uncertainty.
 - The column rebuilt on the signed-off macro: abutted links with the 196 report bus joints closed
   by abutment, a west strip with port buffers and a clock tree that balances the three clk pins
   within 4.1 ps, north and south strips, to GDS. Its routing, LVS, DRC and the level check pass,
-  and flat timing passes every joint and every column input (runs/pd6_column.rst).
+  and flat timing passes every joint and every column input (runs/pd7_release.rst). Its IR drop
+  passes once the LEF gives each M9 supply strap one box a feed point and the column is fed at
+  the links' own feed points (runs/pd7_column_ir.rst).
+- Release 1.0 from a clean clone (runs/pd7_release.rst), tagged `v1.0`.
 ## Open
 
 Every item below is a row of signoff/pending with its figure, or is stated here with its reason.
@@ -94,17 +98,13 @@ Every item below is a row of signoff/pending with its figure, or is stated here 
   buffers in front of the report leaves and fed them a stage higher where that helped; the rest
   would overshoot. The read pointer of the report outputs is among the late ones (+20.6 ps).
 - The report outputs have +4.4 ps of setup at SS, under the 5 ps margin aimed at, and the column
-  takes about 21 ps more. Their select tree runs 115 um from the read pointer to the output
-  multiplexers at the south edge, through nine buffers (362 ps). A copy of the read pointer near
-  the south edge would shorten it, an RTL change that this report would be the reason for.
+  takes about 21 ps more. Their read pointer sits 110 um from the output multiplexers at the
+  south edge, and repair buffered its 97-way select as a chain of eleven buffers. One copy of the
+  pointer for each byte, tried at placement only, takes the worst output from +0.4 to +173.0 ps
+  (runs/pd7_report_pointer.rst). It is an RTL change with that record as its reason, not yet
+  built through the flow.
 - The column's flat timing misses the report outputs by 16.6 ps of setup at SS (rpt_s_data[32]),
-  for the reason above: the column's port buffer and deeper tree take about 21 ps from the
-  macro's +4.4 ps.
-- The column's IR drop reads 3.06% VDD and 2.76% VSS against its 0.5%, now that sign-off adds
-  each link's own power (98.6 mW) to the column grid; the first column run read 0.36% with the
-  strip cells alone. With the links set to 0.001 mW the same check reads 0.357%, so the 3% is
-  the links' current on their own M9 pins, whose drop the macro's 1.40% already counts. How the
-  two levels share that drop is not settled.
+  for the reason above.
 - Column port budgets count from the clk port through the links' own tree in sign-off (a 'tool:'
   row, tried again with signoff 1.6d, same result): scripts/flat_timing stands in.
 - The static IR drop is 1.40% against the aim of 1.2% that leaves room for the column's 0.5%.
@@ -113,8 +113,9 @@ Every item below is a row of signoff/pending with its figure, or is stated here 
   to the south (review finding F3). The interface states it; no resend is built.
 - The cell count is about 1.8 times the estimate of 50,000. At LANES = 1 the Givens stage could
   share its units over eight cycles and save about 10,000 cells; that schedule is not built.
-- Release 1.0 is not tagged: it needs `make signoff` from a clean checkout, which takes longer
-  than the rest of this round left.
+- `make signoff` stops before its flat-timing step when the own checks fail, as they did on the
+  release build; that step was run by hand there.
+- The column's surviving mutants (three) are argued and simulated, not proved.
 
 ## Building and testing
 
