@@ -148,7 +148,8 @@ signoff: finish
 	$(MAKE) column-final || status=1; \
 	signoff run signoff/cbf.toml --out build/signoff/cbf || status=1; \
 	signoff run signoff/cbf_column.toml --out build/signoff/cbf_column || status=1; \
-	$(MAKE) checks flat-timing || status=1; \
+	$(MAKE) checks || status=1; \
+	$(MAKE) flat-timing || status=1; \
 	exit $$status
 
 # Own checks of the final macro, each with the self-test that shows it failing on damage. The

@@ -113,8 +113,8 @@ Every item below is a row of signoff/pending with its figure, or is stated here 
   to the south (review finding F3). The interface states it; no resend is built.
 - The cell count is about 1.8 times the estimate of 50,000. At LANES = 1 the Givens stage could
   share its units over eight cycles and save about 10,000 cells; that schedule is not built.
-- `make signoff` stops before its flat-timing step when the own checks fail, as they did on the
-  release build; that step was run by hand there.
+- On the release build `make signoff` stopped before its flat-timing step because the own checks
+  failed, and that step was run by hand. After the tag, the target runs it in any case.
 - The column's surviving mutants (three) are argued and simulated, not proved.
 
 ## Building and testing
