@@ -38,6 +38,9 @@ sign-off (pd6_eco)             347c7ad  GDS, signoff    +4.4 ps [5]   0         
 column (pd6_column)            b51b986  column signoff  -16.6 ps [6]  --         +6.0   --        0    SIGNOFF OPEN (ir, slack), IR 3.06%
 release build (pd7_release)    b2125b1  GDS, signoff    +4.4 ps [5]   0          +5.8   --        0    clean clone, 227.8 min; macro SIGNOFF PASS
 release column (pd7_release)   b2125b1  column signoff  -16.6 ps [6]  --         +6.0   --        0    SIGNOFF OPEN (slack only), IR 0.357%
+pointer copies (pd8_pointer)   --       detailed route  -7.6 ps [4]   -7.6 ps    -14.4  0         0    trial, worst output rpt_n_ready; report flops -10.6 to +53.2 ps
+ECO round 1 (pd8_pointer)      --       ECO             -29.2 ps [4]  -160.0 ps  -65.0  --        0    trial, 24 leaf skips, worst leaf 97.4 ps from the mean
+ECO round 1, capped (pd8)      --       ECO             +2.1 ps [4]   0          +1.8   --        0    trial, 3 leaf skips, report flops -28.1 to +51.0 ps
 =============================  =======  ==============  ============  =========  =====  ========  ===  ============================================
 
 [1] Synthesized netlist, no wire parasitics.

@@ -16,7 +16,9 @@ changes [doc/design_review.rst](doc/design_review.rst). Run records and the tabl
 **Status: release 1.0. The macro is signed off; the column is not.** Release 1.0 is tagged
 `v1.0`. Its figures come from one `make signoff` from a clean clone of commit b2125b1 with an
 empty build folder (runs/pd7_release.rst); the commits after it up to the tag change only
-README.md, runs/, doc/ and scripts/mutant_proofs, which no stage or sign-off check reads. The macro `cbf`
+README.md, runs/, doc/ and scripts/mutant_proofs, which no stage or sign-off check reads. After
+the tag, commit 8666f98 makes `make signoff` run its flat-timing step in every case, and later
+commits add run records and README text only; no stage's input has changed. The macro `cbf`
 ends `signoff` in both modes (func and shift) with SIGNOFF PASS, 30 checks passing. The column
 `cbf_column` ends SIGNOFF OPEN with 29 checks passing and only its port slack open, a 'tool:'
 row with scripts/flat_timing standing in, which misses the report outputs by 16.6 ps. The
@@ -102,11 +104,21 @@ Every item below is a row of signoff/pending with its figure, or is stated here 
   south edge, and repair buffered its 97-way select as a chain of eleven buffers. One copy of the
   pointer for each byte, tried at placement only, takes the worst output from +0.4 to +173.0 ps
   (runs/pd7_report_pointer.rst). It is an RTL change with that record as its reason, not yet
-  built through the flow.
+  in rtl/. A run of it in a scratch worktree reached the first rerouting ECO round
+  (runs/pd8_pointer_build.rst): rpt_s_data no longer binds on the routed database, where
+  rpt_n_ready is worst (-7.6 ps before the ECO). That run found two faults in the ECO stage, both
+  fixed in the run's own flow files and not yet in flow/: a buffer removal during the
+  incremental global route stops the router (GRT-0703), and the report leaf step can overload the
+  clock net above the leaves it moves (24 moves onto one net, leaves up to 97.4 ps late). With
+  at most two moves onto a net, the first round read +2.1 ps of setup and +1.8 ps of hold on the
+  flow's extraction, but left the late north report leaves at +51.0 ps, against the 52.1 ps of
+  sign-off's port register skew. The second round, the views, the column and sign-off were not
+  run on it.
 - The column's flat timing misses the report outputs by 16.6 ps of setup at SS (rpt_s_data[32]),
   for the reason above.
 - Column port budgets count from the clk port through the links' own tree in sign-off (a 'tool:'
-  row, tried again with signoff 1.6d, same result): scripts/flat_timing stands in.
+  row, tried again with signoff 1.6d on the release build's column, same figures,
+  runs/pd8_pointer_build.rst): scripts/flat_timing stands in.
 - The static IR drop is 1.40% against the aim of 1.2% that leaves room for the column's 0.5%.
   The limit of 1.5% is met.
 - A bus reset loses a local packet that has left this instance whole but is still in the slices
