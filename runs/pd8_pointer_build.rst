@@ -10,7 +10,9 @@ and every figure of the README are still those of release 1.0.
 
 .. image:: pd8_pointer_repaired.png
 
-The repaired placement of this run, north up (flow/picture.py on build/cbf/repaired.def).
+The repaired placement of this run, north up (flow/picture.py on build/cbf/repaired.def). The
+stages up to repair were those of the placement trial in runs/pd7_report_pointer.rst, which this
+run reused since their inputs' content was the same.
 
 Function checks on the changed RTL
 ----------------------------------
@@ -18,28 +20,30 @@ Function checks on the changed RTL
 ``signoff run signoff/cbf.toml --only lock,design,bench,mutants,coverage`` passed all five
 (bench 15 of 15, bench_cycles_per_tone 7.988, bench_rpt_latency 3; 142 s). The mutant draw and
 its survivors are those of release 1.0 (1, 15, 18 and 110, which scripts/mutant_proofs proves
-equal), since the mutated files did not change.
+equal), and they lie in files that this change does not touch.
 
 The stages
 ----------
 
 Flow figures on the flow's own parasitics (estimates up to global route, the flow's extraction
-after detailed route); the release 1.0 build (runs/pd5_build.rst, runs/pd6_eco.rst) beside them.
+after detailed route), beside those of the release 1.0 RTL's build at commits 57bb09b and
+347c7ad (runs/pd5_build.rst, runs/pd6_eco.rst).
 
 ==================================  =====================  =====================
 Figure                              release 1.0 RTL        pointer copies
 ==================================  =====================  =====================
 clock tree, setup at SS             +0.8 ps                -0.5 ps
 clock tree, hold at FF              +12.0 ps               +12.0 ps
-global route after repair, setup    -8.0 ps [1]            -0.0 ps
-global route after repair, hold     -22.6 ps [1]           -18.2 ps (1 endpoint)
+global route, setup                 -8.0 ps [1]            -0.0 ps
+global route, hold                  -22.6 ps [1]           -18.2 ps (1 endpoint)
 detailed route, setup at SS         -5.9 ps                -7.6 ps (rpt_n_ready)
 detailed route, hold at FF          -20.9 ps               -14.4 ps
 detailed route, DRC                 0                      0
 report port flops, routed           -14.9 to +47.8 ps      -10.6 to +53.2 ps, 349 outside 10 ps
 ==================================  =====================  =====================
 
-[1] Before that stage's repair, as recorded in runs/pd5_build.rst.
+[1] Before that stage's repair, as recorded in runs/pd5_build.rst; the pointer copies' figures
+are after it.
 
 On the routed database the worst report output is no longer the south data: rpt_s_data no longer
 binds, and the worst output is ``rpt_n_ready`` (-7.6 ps at SS against the 470 ps budget), a path
@@ -79,7 +83,7 @@ First ECO round: three attempts
    round); a delay buffer that feeds only its leaf is still removed, since that leaves the upper
    net's load count as it was. The step removed 9 delay buffers, skipped 3 stages and refused 22
    skips at the cap; the repair estimated +6.0 ps of setup and +16.0 ps of hold. The route stopped once more on
-   DRT-1231 at the same pin and was clean on its second attempt (about 40 minutes each). The
+   DRT-1231 at the same pin and was clean on its second attempt (37 and 39 minutes). The
    extraction after it read::
 
     eco: worst register clock slew 51.8 ps at TT, 0 nets over 54.0 ps
