@@ -114,10 +114,12 @@ foreach name $slow {
     continue
   }
   lassign [far_group $driver $pins] far x y
-  set copy [odb::dbInst_create $block [$driver getMaster] clkbuf_eco_$split_count]
+  # Each round names its copies apart: the second round's first copy took the first round's
+  # name, and dbInst_create gave no instance.
+  set copy [odb::dbInst_create $block [$driver getMaster] clkbuf_${round}_$split_count]
   $copy setLocation [expr {$x - [dbu 1.0]}] $y
   $copy setPlacementStatus PLACED
-  set output [odb::dbNet_create $block clkbuf_eco_${split_count}_net]
+  set output [odb::dbNet_create $block clkbuf_${round}_${split_count}_net]
   $output setSigType CLOCK
   foreach pin $far {
     $pin disconnect
@@ -125,7 +127,7 @@ foreach name $slow {
   }
   [$copy findITerm A] connect [[$driver findITerm A] getNet]
   [$copy findITerm Y] connect $output
-  puts "eco: clock net [$net getName] split, [llength $far] of [llength $pins] sinks to clkbuf_eco_$split_count"
+  puts "eco: clock net [$net getName] split, [llength $far] of [llength $pins] sinks to clkbuf_${round}_$split_count"
   incr split_count
 }
 
