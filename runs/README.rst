@@ -41,6 +41,10 @@ release column (pd7_release)   b2125b1  column signoff  -16.6 ps [6]  --        
 pointer copies (pd8_pointer)   --       detailed route  -7.6 ps [4]   -7.6 ps    -14.4  0         0    trial, worst output rpt_n_ready; report flops -10.6 to +53.2 ps
 ECO round 1 (pd8_pointer)      --       ECO             -29.2 ps [4]  -160.0 ps  -65.0  --        0    trial, 24 leaf skips, worst leaf 97.4 ps from the mean
 ECO round 1, capped (pd8)      --       ECO             +2.1 ps [4]   0          +1.8   --        0    trial, 3 leaf skips, report flops -28.1 to +51.0 ps
+repeat to route (pd9)          --       detailed route  -7.6 ps [4]   -7.6 ps    -14.4  0         0    trial, new machine, every figure as in pd8
+ECO 1, nets split (pd9)        --       ECO             -10.3 ps [4]  -141.3 ps  -68.8  --        0    trial, 4 nets above late leaves split; report flops -14.1 to +57.3 ps
+tree, feeds split (pd9)        --       clock tree      -2.1 ps       -3.0 ps    +12.0  --        --   trial; report flops -16.3 to +16.2 ps, 6 outside 10 ps (142 before)
+routed, feeds split (pd9)      --       detailed route  -9.9 ps [4]   -41.2 ps   -4.7   --        0    trial; report flops -15.6 to +49.5 ps, clock slew 142.9 ps at TT
 =============================  =======  ==============  ============  =========  =====  ========  ===  ============================================
 
 [1] Synthesized netlist, no wire parasitics.

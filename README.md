@@ -17,8 +17,10 @@ changes [doc/design_review.rst](doc/design_review.rst). Run records and the tabl
 `v1.0`. Its figures come from one `make signoff` from a clean clone of commit b2125b1 with an
 empty build folder (runs/pd7_release.rst); the commits after it up to the tag change only
 README.md, runs/, doc/ and scripts/mutant_proofs, which no stage or sign-off check reads. After
-the tag, commit 8666f98 makes `make signoff` run its flat-timing step in every case, and later
-commits add run records and README text only; no stage's input has changed. The macro `cbf`
+the tag, commit 8666f98 makes `make signoff` run its flat-timing step in every case, commit
+1d79f92 renames the clock net copies of the second ECO round (the release build's second round
+made none, so its output does not change), and the other commits add run records and README text
+only. The macro `cbf`
 ends `signoff` in both modes (func and shift) with SIGNOFF PASS, 30 checks passing. The column
 `cbf_column` ends SIGNOFF OPEN with 29 checks passing and only its port slack open, a 'tool:'
 row with scripts/flat_timing standing in, which misses the report outputs by 16.6 ps. The
@@ -112,8 +114,17 @@ Every item below is a row of signoff/pending with its figure, or is stated here 
   clock net above the leaves it moves (24 moves onto one net, leaves up to 97.4 ps late). With
   at most two moves onto a net, the first round read +2.1 ps of setup and +1.8 ps of hold on the
   flow's extraction, but left the late north report leaves at +51.0 ps, against the 52.1 ps of
-  sign-off's port register skew. The second round, the views, the column and sign-off were not
-  run on it.
+  sign-off's port register skew. A repeat from synthesis on a new machine gave the same figures
+  (runs/pd9_report_leaves.rst) and found the cause: all 28 report leaves more than 25 ps late
+  after routing hang below one branch, 20 of them on one net of 29 sinks (clkbuf_split_1) whose
+  buffer and wire take up to 70 ps; on the tree's estimates they were within 18 ps. Splitting
+  that net in the first ECO round made every figure worse (report leaves +57.3 ps, hold -68.8 ps,
+  one gated clock net at 242 ps of slew). Splitting it at the tree instead, into groups of at most
+  16 sinks, took the report flops to -16.3 to +16.2 ps on the tree's estimates (6 outside the
+  window, against 142), but once routed they stood -15.6 to +49.5 ps, as before: the whole
+branch routes about 30 ps slower than its estimate. The second round, the views, the
+  column and sign-off were not run on the pointer copies, and the changes are not in rtl/ or
+  flow/.
 - The column's flat timing misses the report outputs by 16.6 ps of setup at SS (rpt_s_data[32]),
   for the reason above.
 - Column port budgets count from the clk port through the links' own tree in sign-off (a 'tool:'
