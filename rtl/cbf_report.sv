@@ -220,6 +220,7 @@ module cbf_report (
     .in_ready  (north_ready),
     .out_valid (north_valid),
     .out_data  (north_data),
+    .out_peek  (),
     .out_ready (mid_ready)
   );
 
@@ -235,6 +236,7 @@ module cbf_report (
     .in_ready  (mid_ready),
     .out_valid (mid_valid),
     .out_data  (mid_data),
+    .out_peek  (),
     .out_ready (through_ready)
   );
 

@@ -39,6 +39,7 @@ module cbf_report_merge (
   logic        slice_last;
   logic        out_valid;
   logic [96:0] out_data;
+  logic [96:0] out_peek;
   logic        header_load;
   logic        header_clk;
   logic [7:0]  header_token;
@@ -142,8 +143,9 @@ module cbf_report_merge (
 
   // South slice
   cbf_report_slice #(
-    .WIDTH (97),
-    .GATED (1'b0)
+    .WIDTH        (97),
+    .GATED        (1'b0),
+    .COPY_POINTER (1'b1)
   ) u_south (
     .clk       (clk),
     .rst_q_n   (bus_rst_q_n),
@@ -153,6 +155,7 @@ module cbf_report_merge (
     .in_ready  (slice_ready),
     .out_valid (out_valid),
     .out_data  (out_data),
+    .out_peek  (out_peek),
     .out_ready (rpt_s_ready)
   );
 
@@ -161,6 +164,6 @@ module cbf_report_merge (
   assign rpt_s_data = out_data[95:0];
 
   // The reader needs this in the cycle of the transfer, because a bus reset may follow at once.
-  assign local_delivered = rpt_s_valid && rpt_s_ready && out_data[96] && out_data[94];
+  assign local_delivered = rpt_s_valid && rpt_s_ready && out_peek[96] && out_peek[94];
 
 endmodule

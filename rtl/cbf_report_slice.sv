@@ -6,7 +6,8 @@
 // sit at the mean clock arrival that the port budgets and the abutment hold margin count from.
 module cbf_report_slice #(
   parameter int WIDTH = 96,
-  parameter bit GATED = 1'b1
+  parameter bit GATED = 1'b1,
+  parameter bit COPY_POINTER = 1'b0
 ) (
   input  logic             clk,
   input  logic             rst_q_n,
@@ -16,6 +17,7 @@ module cbf_report_slice #(
   output logic             in_ready,
   output logic             out_valid,
   output logic [WIDTH-1:0] out_data,
+  output logic [WIDTH-1:0] out_peek,
   input  logic             out_ready
 );
 
@@ -29,7 +31,7 @@ module cbf_report_slice #(
 
   assign in_ready = !full;
   assign out_valid = filled;
-  assign out_data = entry[read_entry];
+  assign out_peek = entry[read_entry];
 
   assign take = in_valid && !full;
   assign give = filled && out_ready;
@@ -56,6 +58,35 @@ module cbf_report_slice #(
         full <= 1'b0;
       end
     end
+  end
+
+  // Output multiplexer
+  // At the south pins the read pointer selects every output bit, next to the pins, while the
+  // logic that looks at the outgoing beat (out_peek) sits by the merge. There the multiplexer
+  // gets copies of the pointer, one for each byte, placed beside their bits. The keep attribute stops
+  // synthesis from merging the two.
+  if (COPY_POINTER) begin : g_copy
+    localparam int Groups = (WIDTH + 7) / 8;
+    logic [Groups-1:0] read_entry_data;
+
+    for (genvar group = 0; group < Groups; group++) begin : g_group
+      (* keep *)
+      always_ff @(posedge clk) begin
+        if (!rst_q_n) begin
+          read_entry_data[group] <= 1'b0;
+        end else if (give) begin
+          read_entry_data[group] <= !read_entry_data[group];
+        end
+      end
+    end
+
+    always_comb begin
+      for (int index = 0; index < WIDTH; index++) begin
+        out_data[index] = entry[read_entry_data[index / 8]][index];
+      end
+    end
+  end else begin : g_shared
+    assign out_data = out_peek;
   end
 
   // Entry data
