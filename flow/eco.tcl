@@ -56,6 +56,27 @@ foreach net [$block getNets] {
   }
 }
 
+# Report leaf offsets
+# The offset of each report leaf (the mean arrival of its flops less the mean flop arrival, at SS)
+# is read before the first edit: an edit leaves the nets it touches without parasitics, and
+# offsets read after it were up to 30 ps early on placement estimates.
+proc sta_pin {iterm} {
+  return [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+proc report_leaf_offset {leaf mean} {
+  set loads [lmap iterm [[[$leaf findITerm Y] getNet] getITerms] {expr {[$iterm isInputSignal] ? [sta_pin $iterm] : [continue]}}]
+  return [expr {[::tcl::mathop::+ {*}[lmap pin $loads {eco_clock_arrival $pin SS}]] / [llength $loads] - $mean}]
+}
+
+set mean [eco_flop_mean SS]
+set leaf_offsets {}
+foreach leaf [$block getInsts] {
+  if {[string match clkbuf_report_* [$leaf getName]]} {
+    dict set leaf_offsets $leaf [report_leaf_offset $leaf $mean]
+  }
+}
+
 # Incremental global route, open around every edit
 set_route_adjustments
 global_route -start_incremental
@@ -134,61 +155,112 @@ foreach name $slow {
 # Report port leaves
 # On the extraction the report leaves stood 10 to 48 ps after the mean flop arrival, most of them
 # already SLVT, the latest behind delay buffers that the tree had added on placement estimates.
-# A leaf more than half the window late loses its delay buffers and then takes its feed from a
-# level up, as long as the stage it skips brings it nearer the mean. The flavour retune after
-# the route trims the rest.
+# A leaf more than 5 ps late loses its delay buffers and then takes its feed from a level up, as
+# long as the stage it skips brings it nearer the mean. The flavour retune after the route trims
+# the rest.
+# A skip adds the leaf to the upper net's load and slows that net's other sinks, which the arrival
+# read before the move does not see. On the build with the report pointer copies, 24 skips put 27
+# sinks on clknet_3_2_1_clk (49.9 fF and 8.9 kohm once routed, against 24.5 fF and 3.0 kohm), and
+# the leaves that stayed below it came out 97 ps late. Each net of the tree therefore takes at
+# most CBF_ECO_SKIPS_PER_NET leaves moved onto it.
+# With the cap, 22 skips were refused there and the north report leaves stayed up to 51 ps late.
+# Feeding such a leaf from another nearby net of the tree, at the arrival of that net's nearest
+# sink, was tried on the clock tree's placement estimates and moved the late tail by 0.3 ps: the
+# moved leaves came out as late as before, and the leaves left on the nets they joined later.
+# Splitting the nets above the late leaves instead (clkbuf_split_1 fed 20 of them, 26 to 53 ps
+# late, from a net of 29 sinks) left the worst leaf 57.3 ps late after the round's route, with
+# hold at -68.8 ps and one gated clock net at 242 ps of slew (runs/pd9_report_leaves.rst).
 # CBF_ECO_LEAVES turns the step off in a round that only trims the timing, since each move
 # shifts the arrivals of some hundred flops by more than the estimate can follow.
-if {$::env(CBF_ECO_LEAVES)} {
-  proc sta_pin {iterm} {
-    return [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+#
+# Early report leaves
+# A leaf whose flops come more than three quarters of a delay buffer before the mean flop
+# arrival gets one delay buffer in front of it (BUFx2 LVT, about 18 ps at SS), beside the leaf
+# buffer. Only the flops of that leaf move, so a round that leaves the tree alone may take this
+# step too (CBF_ECO_EARLY_LEAVES).
+set skipped 0
+set removed 0
+set capped 0
+set added {}
+dict for {leaf offset} [expr {$::env(CBF_ECO_LEAVES) ? $leaf_offsets : {}}] {
+  if {$offset <= 5.0} {
+    continue
   }
+  set input [$leaf findITerm A]
+  sta::worst_slack_cmd max
+  set here [eco_clock_arrival [sta_pin $input] SS]
+  if {$here eq ""} {
+    continue
+  }
+  while {$offset > 5.0} {
+    set feed [$input getNet]
+    set driver [$feed getFirstOutput]
+    if {$driver eq "NULL" || ![string match clk* [[$driver getInst] getName]]} {
+      break
+    }
+    set stage [$driver getInst]
+    set upper [[$stage findITerm A] getNet]
+    if {[llength [$upper getBTerms]]} {
+      break
+    }
+    set above [eco_clock_arrival [sta_pin [$stage findITerm A]] SS]
+    if {$above eq ""} {
+      break
+    }
+    set after [expr {$offset - ($here - $above)}]
+    if {abs($after) >= abs($offset)} {
+      break
+    }
+    # A delay buffer that feeds only this leaf leaves the upper net's load count as it was.
+    set removal [expr {[string match clkdelay_report_* [$stage getName]] && [llength [$feed getITerms]] == 2}]
+    if {!$removal} {
+      if {[dict exists $added [$upper getName]] && [dict get $added [$upper getName]] >= $::env(CBF_ECO_SKIPS_PER_NET)} {
+        incr capped
+        break
+      }
+      dict incr added [$upper getName]
+    }
+    $input disconnect
+    $input connect $upper
+    if {$removal} {
+      odb::dbInst_destroy $stage
+      odb::dbNet_destroy $feed
+      incr removed
+    } else {
+      incr skipped
+    }
+    set offset $after
+    set here $above
+  }
+}
+if {$::env(CBF_ECO_LEAVES)} {
+  puts [format "eco: report leaves, %d delay buffers removed, %d stages skipped, %d skips refused at the cap, mean flop arrival %.1f ps at SS" \
+    $removed $skipped $capped $mean]
+}
 
-  set mean [eco_flop_mean SS]
-  set skipped 0
-  set removed 0
-  foreach leaf [$block getInsts] {
-    if {![string match clkbuf_report_* [$leaf getName]]} {
+if {$::env(CBF_ECO_EARLY_LEAVES)} {
+  set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  set delayed 0
+  dict for {leaf offset} $leaf_offsets {
+    if {$offset >= -13.5} {
       continue
     }
-    set loads [lmap iterm [[[$leaf findITerm Y] getNet] getITerms] {expr {[$iterm isInputSignal] ? [sta_pin $iterm] : [continue]}}]
-    set offset [expr {[::tcl::mathop::+ {*}[lmap pin $loads {eco_clock_arrival $pin SS}]] / [llength $loads] - $mean}]
     set input [$leaf findITerm A]
-    while {$offset > 5.0} {
-      set feed [$input getNet]
-      set driver [$feed getFirstOutput]
-      if {$driver eq "NULL" || ![string match clk* [[$driver getInst] getName]]} {
-        break
-      }
-      set stage [$driver getInst]
-      set upper [[$stage findITerm A] getNet]
-      if {[llength [$upper getBTerms]]} {
-        break
-      }
-      sta::worst_slack_cmd max
-      set here [eco_clock_arrival [sta_pin $input] SS]
-      set above [eco_clock_arrival [sta_pin [$stage findITerm A]] SS]
-      if {$here eq "" || $above eq ""} {
-        break
-      }
-      set after [expr {$offset - ($here - $above)}]
-      if {abs($after) >= abs($offset)} {
-        break
-      }
-      $input disconnect
-      $input connect $upper
-      if {[string match clkdelay_report_* [$stage getName]] && [llength [$feed getITerms]] == 1} {
-        odb::dbInst_destroy $stage
-        odb::dbNet_destroy $feed
-        incr removed
-      } else {
-        incr skipped
-      }
-      set offset $after
-    }
+    set feed [$input getNet]
+    set name clkdelay_report_${round}_$delayed
+    set delay [odb::dbInst_create $block $delay_master $name]
+    set location [$leaf getLocation]
+    $delay setLocation [expr {[lindex $location 0] - [dbu 1.0]}] [lindex $location 1]
+    $delay setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    $input disconnect
+    $input connect $output
+    [$delay findITerm A] connect $feed
+    [$delay findITerm Y] connect $output
+    incr delayed
   }
-  puts [format "eco: report leaves, %d delay buffers removed, %d stages skipped, mean flop arrival %.1f ps at SS" \
-    $removed $skipped $mean]
+  puts [format "eco: early report leaves, %d delay buffers added, mean flop arrival %.1f ps at SS" $delayed $mean]
 }
 
 # Repair on extracted parasitics
@@ -208,7 +280,11 @@ proc design_is_routed {args} {
 set report_outputs [get_ports {rpt_s_valid rpt_s_data[*] rpt_n_ready}]
 set_output_delay {*}[at_mean_arrival clk] -max $::env(CBF_ECO_REPORT_OUTPUT) $report_outputs
 repair_design -slew_margin 20 -cap_margin 10
-repair_timing -setup -setup_margin $::env(CBF_ECO_SETUP_MARGIN) -repair_tns 100 -max_passes 20
+# No buffer removal: with the incremental global route open, removing a buffer merges the routes
+# of its two nets, and the router stops (GRT-0703) where a stored guide does not end at the
+# buffer's pin, as it did on the build with the report pointer copies.
+repair_timing -setup -setup_margin $::env(CBF_ECO_SETUP_MARGIN) -repair_tns 100 -max_passes 20 \
+  -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(CBF_ECO_HOLD_MARGIN) -setup_margin 5
 set_output_delay {*}[at_mean_arrival clk] -max 470 $report_outputs
 rename design_is_routed {}
