@@ -126,6 +126,74 @@ proc far_group {driver pins} {
 set file [open $::env(CBF_ECO_CLOCK_NETS) r]
 set slow [split [string trim [read $file]] "\n"]
 close $file
+
+# Late sinks of one tree net
+# The tree balanced each net's sinks on wire estimates. Routed, a net whose driver the tree had
+# placed away from part of its sinks reaches that part late: after the second round the phase gate
+# branch u_givens.g_phase_gate[3] reached three 40-sink leaves 36 ps after its other two, because
+# its level-one buffer stood 24 to 52 um north of them, beside the other two, fed from a buffer
+# beside them. Those leaves' flops set the insertion delay (363.2 ps at sign-off, limit 350). A
+# tree buffer net whose clock-cell sinks' input arrivals at SS spread by more than
+# CBF_ECO_SPREAD ps on the extraction is split as a slow net is, so that the far group gets a
+# copy of the driver at its centre, fed from the driver's own input net. The arrivals are read
+# before any edit of this round.
+# The split gains only where the driver stands off the way from its own feed to the far group,
+# so a net is split only where that detour is at least CBF_ECO_SPREAD_DETOUR um (Manhattan, from
+# the feeding cell's centre by the driver to the far group's centre, against the straight way).
+# A trial at 20 ps without that test also split three nets of 20 to 25 ps spread: one copy
+# loaded the slow net clknet_3_2_1_clk at 41 um from its driver, one net of a copy routed 55 um
+# of M3, and their sinks came out 9 to 10 ps later, which broke setup by 9.5 ps, hold by 26.4 ps
+# and put a report leaf 60.7 ps from the mean (runs/pd11_late_branch.rst).
+# Rounds that don't set CBF_ECO_SPREAD skip the step.
+if {[info exists ::env(CBF_ECO_SPREAD)]} {
+  set spread_count 0
+  sta::worst_slack_cmd max
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set output [$net getFirstOutput]
+    if {$output eq "NULL" || ![string match BUF* [[[$output getInst] getMaster] getName]]} {
+      continue
+    }
+    set arrivals {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [regexp {^(BUF|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+        set arrival [eco_clock_arrival [sta_pin $iterm] SS]
+        if {$arrival ne ""} {
+          lappend arrivals $arrival
+        }
+      }
+    }
+    if {[llength $arrivals] < 3} {
+      continue
+    }
+    set spread [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+    if {$spread <= $::env(CBF_ECO_SPREAD)} {
+      continue
+    }
+    set driver [$output getInst]
+    set feed [[[$driver findITerm A] getNet] getFirstOutput]
+    if {$feed eq "NULL"} {
+      continue
+    }
+    set pins [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    lassign [far_group $driver $pins] far fx fy
+    lassign [centre [$driver getBBox]] dx dy
+    lassign [centre [[$feed getInst] getBBox]] ux uy
+    set detour [expr {(abs($dx - $ux) + abs($dy - $uy) + abs($fx - $dx) + abs($fy - $dy)
+      - abs($fx - $ux) - abs($fy - $uy)) / double([dbu 1.0])}]
+    set name [$driver getName]
+    set taken [expr {$detour >= $::env(CBF_ECO_SPREAD_DETOUR) && $name ni $slow}]
+    puts [format "eco: clock net %s, %d clock cells, input arrivals spread %.1f ps at SS, detour %.1f um, %s" \
+      [$net getName] [llength $arrivals] $spread $detour [expr {$taken ? "split" : "left"}]]
+    if {$taken} {
+      lappend slow $name
+      incr spread_count
+    }
+  }
+  puts "eco: $spread_count clock nets with late sinks added to the splits"
+}
 set split_count 0
 foreach name $slow {
   set driver [$block findInst $name]
@@ -279,6 +347,21 @@ proc design_is_routed {args} {
 }
 set report_outputs [get_ports {rpt_s_valid rpt_s_data[*] rpt_n_ready}]
 set_output_delay {*}[at_mean_arrival clk] -max $::env(CBF_ECO_REPORT_OUTPUT) $report_outputs
+# The V stream's ready likewise passes the column's port buffer: with the macro at +24.8 ps,
+# flat timing of the column read -2.4 ps at v1_ready (runs/pd10_pointer_signoff.rst).
+# Rounds that don't set CBF_ECO_V_OUTPUT or CBF_ECO_INPUT_HOLD keep the SDC's budgets.
+if {[info exists ::env(CBF_ECO_V_OUTPUT)]} {
+  set_output_delay {*}[at_mean_arrival clk] -max $::env(CBF_ECO_V_OUTPUT) [get_ports v_ready]
+}
+# The data and reset inputs are repaired for hold against an earlier arrival than the SDC's:
+# on the build with the report pointer copies the flow read +10.1 ps of hold at FF and sign-off
+# +2.3 ps at rpt_s_ready, which flat timing of the column read at -1.3 ps. The extra earliest
+# arrival is added beside the SDC's, since an input delay with a reference pin can't be replaced.
+# The figures of the repair's report below count that arrival too.
+if {[info exists ::env(CBF_ECO_INPUT_HOLD)]} {
+  set data_inputs [get_ports {v_valid v_data[*] v_type[*] v_last rst_n bus_rst_n rpt_n_valid rpt_n_data[*] rpt_s_ready}]
+  set_input_delay {*}[at_mean_arrival clk] -min -add_delay [expr {-$::env(CBF_ECO_INPUT_HOLD)}] $data_inputs
+}
 repair_design -slew_margin 20 -cap_margin 10
 # No buffer removal: with the incremental global route open, removing a buffer merges the routes
 # of its two nets, and the router stops (GRT-0703) where a stored guide does not end at the
@@ -287,6 +370,9 @@ repair_timing -setup -setup_margin $::env(CBF_ECO_SETUP_MARGIN) -repair_tns 100 
   -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(CBF_ECO_HOLD_MARGIN) -setup_margin 5
 set_output_delay {*}[at_mean_arrival clk] -max 470 $report_outputs
+if {[info exists ::env(CBF_ECO_V_OUTPUT)]} {
+  set_output_delay {*}[at_mean_arrival clk] -max 420 [get_ports v_ready]
+}
 rename design_is_routed {}
 rename design_is_routed_db design_is_routed
 report_corners "repaired, estimated"
