@@ -21,7 +21,7 @@ OPENROAD := openroad -exit -no_init -threads $(THREADS)
 
 # ECO rounds: reroute (two rerouting rounds) or swaps (threshold swaps only)
 ECO ?= reroute
-ECO_FINAL := $(if $(filter reroute,$(ECO)),$(BUILD)/eco3.odb,$(BUILD)/eco.odb)
+ECO_FINAL := $(if $(filter reroute,$(ECO)),$(BUILD)/eco4.odb,$(BUILD)/eco.odb)
 
 .PHONY: synth floorplan place repair cts route detail eco finish signoff checks ci check clean FORCE
 
@@ -106,6 +106,8 @@ $(BUILD)/route.odb: $(BUILD)/detail.stamp
 # report outputs 30 ps early for the column's port buffers. The second leaves the clock alone
 # and trims what the first one's route left. The third splits the tree nets whose sinks the route
 # left late, and repairs v_ready 35 ps early and the data inputs' hold 10 ps early for the column.
+# The fourth reads the parasitics before the SDC, as sign-off does, and repairs the report inputs
+# 50 ps late for the column.
 # ECO=swaps only swaps thresholds on the routed wiring (flow/eco_swaps.tcl).
 ECO_SCRIPTS := $(if $(filter reroute,$(ECO)),flow/eco_reroute.sh flow/eco_apply.tcl flow/eco_clock.tcl \
   flow/eco.tcl flow/eco_route.tcl flow/eco_tune.tcl flow/eco_common.tcl,flow/eco_swaps.tcl flow/eco_swaps_apply.tcl)
@@ -113,6 +115,8 @@ ECO_FIRST := CBF_ECO_SETUP_MARGIN=10 CBF_ECO_HOLD_MARGIN=16 CBF_ECO_REPORT_OUTPU
 ECO_SECOND := CBF_ECO_SETUP_MARGIN=8 CBF_ECO_HOLD_MARGIN=10 CBF_ECO_REPORT_OUTPUT=470 CBF_ECO_LEAVES=0 CBF_ECO_EARLY_LEAVES=1
 ECO_THIRD := CBF_ECO_SETUP_MARGIN=8 CBF_ECO_HOLD_MARGIN=10 CBF_ECO_REPORT_OUTPUT=500 CBF_ECO_LEAVES=0 CBF_ECO_EARLY_LEAVES=0 \
   CBF_ECO_SPREAD=30 CBF_ECO_SPREAD_DETOUR=20 CBF_ECO_V_OUTPUT=455 CBF_ECO_INPUT_HOLD=10
+ECO_FOURTH := CBF_ECO_SETUP_MARGIN=8 CBF_ECO_HOLD_MARGIN=10 CBF_ECO_REPORT_OUTPUT=500 CBF_ECO_LEAVES=0 CBF_ECO_EARLY_LEAVES=0 \
+  CBF_ECO_V_OUTPUT=455 CBF_ECO_REPORT_INPUT=520 CBF_ECO_SPEF_FIRST=1
 
 $(BUILD)/eco.stamp: $(BUILD)/route.odb FORCE
 	@STAMP_SETTINGS="ECO=$(ECO) $(ECO_FIRST)" flow/stamp.sh $@ $(BUILD)/route.odb $(SDC) $(ECO_SCRIPTS) flow/common.tcl flow/settings.tcl
@@ -132,6 +136,12 @@ $(BUILD)/eco3.stamp: $(BUILD)/eco2.odb FORCE
 
 $(BUILD)/eco3.odb: $(BUILD)/eco3.stamp
 	$(ECO_THIRD) flow/eco_reroute.sh $(BUILD) $(SDC) $(THREADS) eco3 $(BUILD)/eco2.odb
+
+$(BUILD)/eco4.stamp: $(BUILD)/eco3.odb FORCE
+	@STAMP_SETTINGS="$(ECO_FOURTH)" flow/stamp.sh $@ $(BUILD)/eco3.odb $(SDC) $(ECO_SCRIPTS) flow/common.tcl flow/settings.tcl
+
+$(BUILD)/eco4.odb: $(BUILD)/eco4.stamp
+	$(ECO_FOURTH) flow/eco_reroute.sh $(BUILD) $(SDC) $(THREADS) eco4 $(BUILD)/eco3.odb
 else
 $(BUILD)/eco.odb: $(BUILD)/eco.stamp
 	CBF_BUILD=$(BUILD) CBF_SDC=$(SDC) $(OPENROAD) -log $(BUILD)/eco.log $(firstword $(ECO_SCRIPTS)) > /dev/null \

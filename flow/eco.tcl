@@ -17,6 +17,18 @@ foreach corner {SS FF} {
 }
 source $platform_dir/liberty_suppressions.tcl
 set ::clock_tree_built 1
+# The port budgets count from a register that at_mean_arrival picks when the SDC is read. Read
+# before the parasitics, it picks on unannotated arrivals: on the third round's routed database
+# that register came at 352.1 ps at SS once the SPEF was read, against 301.3 ps for the one that
+# sign-off's order (parasitics first) picks, and this session read -17.0 ps at rpt_idle where
+# sign-off read +33.8 ps (runs/pd11_late_branch.rst). A round that sets CBF_ECO_SPEF_FIRST reads
+# the parasitics first, as sign-off does, and again after the SDC's loads.
+if {[info exists ::env(CBF_ECO_SPEF_FIRST)]} {
+  set_parasitics
+  foreach corner {SS FF} {
+    read_spef -corner $corner $build_dir/${round}_before.spef
+  }
+}
 read_constraints $sdc func $build_dir/${round}_sdc.log
 free_scan_enable
 set_dont_use $dont_use_cells
@@ -352,6 +364,13 @@ set_output_delay {*}[at_mean_arrival clk] -max $::env(CBF_ECO_REPORT_OUTPUT) $re
 # Rounds that don't set CBF_ECO_V_OUTPUT or CBF_ECO_INPUT_HOLD keep the SDC's budgets.
 if {[info exists ::env(CBF_ECO_V_OUTPUT)]} {
   set_output_delay {*}[at_mean_arrival clk] -max $::env(CBF_ECO_V_OUTPUT) [get_ports v_ready]
+}
+# The report inputs likewise pass the column's port buffer and its deeper tree: with the macro
+# at +33.8 ps from rpt_s_ready to rpt_idle, flat timing of the column read -6.5 ps there. A round
+# that sets CBF_ECO_REPORT_INPUT repairs them against that latest arrival, added beside the SDC's.
+if {[info exists ::env(CBF_ECO_REPORT_INPUT)]} {
+  set_input_delay {*}[at_mean_arrival clk] -max -add_delay $::env(CBF_ECO_REPORT_INPUT) \
+    [get_ports {rpt_n_valid rpt_n_data[*] rpt_s_ready}]
 }
 # The data and reset inputs are repaired for hold against an earlier arrival than the SDC's:
 # on the build with the report pointer copies the flow read +10.1 ps of hold at FF and sign-off
