@@ -331,37 +331,41 @@ Every measured figure of these notes is below, with the run it comes from. The r
 * **R7**, the release build: one ``make signoff`` from a clean clone of commit b2125b1. It
   reproduced every S6, V6, K6 and C6 figure above, and its column sign-off reads the IR row
   below with the LEF's supply pins in one box a feed point.
+* **S11**, **V11**, **K11**, **C11**: the sign-off, views, own checks and column of the build of
+  commit 41ccd23 (the report pointer copies and four ECO rounds, runs/pd11_late_branch.rst), whose
+  views are the ones committed under ``views/``. Where a row names S6, V6, K6 or C6, its figure
+  was not read again on this build.
 
 ========================== ================================================================ ======
 Row                        Value                                                            Run
 ========================== ================================================================ ======
-view insertion             clk pin to registers, earliest to latest (rise):                 V6
-                           SS 213.5 to 316.0 ps, TT 168.4 to 255.8 ps, FF 143.4 to
-                           223.5 ps
-sign-off insertion         clk pin to flops, earliest / mean / latest: SS 251.5 / 283.3 /   S6
-                           338.7 ps, TT 193.5 / 220.2 / 269.9 ps, FF 161.4 / 186.0 /
-                           232.9 ps (limit 350 ps at SS)
-report port flops          -15.8 to +25.5 ps about the mean at SS, 291 of 395 outside the   K6
+view insertion             clk pin to registers, earliest to latest (rise):                 V11
+                           SS 213.0 to 317.0 ps, TT 166.8 to 250.9 ps, FF 141.5 to
+                           217.6 ps
+sign-off insertion         clk pin to flops, earliest / mean / latest: SS 242.6 / 282.4 /   K11
+                           340.1 ps (limit 350 ps at SS); mean 218.9 ps at TT, 184.5 ps
+                           at FF (S11)
+report port flops          -11.6 to +51.7 ps about the mean at SS, 243 of 408 outside the   K11
                            10 ps window
-port register skew         31.2 ps at SS, 27.8 ps at TT, 26.8 ps at FF (limit 52.1 ps)      S6
+port register skew         51.7 ps at SS, 45.7 ps at TT, 42.4 ps at FF (limit 52.1 ps)      S11
 column tree                column clk port to the links' clk pins at global route, the      C6
                            flow's estimate: SS 237.2 to 241.0 ps, FF 156.6 to 160.7 ps
 column clk pin spread      3.8 ps at SS, 4.1 ps at FF after global route                    C6
-joints                     196 nets closed by abutment. Flat timing setup +80.5 ps at SS,   C6
-                           hold +92.1 ps at FF, worst of both directions
-column inputs              flat timing setup +62.4 ps at SS, hold +6.0 ps at FF             C6
-column outputs             flat timing setup -16.6 ps at SS (rpt_s_data[32])                C6
-setup                      +4.4 ps at SS at rpt_s_data[14], +8.5 ps inside the macro        S6
-hold                       +5.8 ps at FF, +19.8 ps at TT, +28.6 ps at SS                    S6
+joints                     196 nets closed by abutment. Flat timing setup +113.1 ps at SS,  C11
+                           hold +102.1 ps at FF, worst of both directions
+column inputs              flat timing setup +20.6 ps at SS, hold +3.0 ps at FF             C11
+column outputs             flat timing setup +6.9 ps at SS                                  C11
+setup                      +9.1 ps at SS inside the macro, +43.6 ps at the outputs          S11
+hold                       +10.1 ps at FF, +18.7 ps at TT, +32.0 ps at SS                   S11
 output hold                +61.8 ps at FF, +122.7 ps at SS (rpt_s_data[60], [78])           S6
 view clock-to-output       earliest and latest clock-to-output of every output within       K6
                            0.5 ps of the layout at SS, TT and FF, as are setup and hold
 scan_en setup              1,820.9 ps at SS, 1,455.5 ps at TT, 1,247.8 ps at FF             V6
-scan chains                8 chains of 1,324 or 1,325 flops, shift passes on the final      K6
+scan chains                8 chains of 1,326 or 1,327 flops, shift passes on the final      K11
                            netlist
 shift slack                setup +6.75 ns at SS in the shift mode                           S6
-IR macro (estimate)        VDD 1.40% at u_align.u_h1, VSS 1.31% (limit 1.5%)                S6
-IR column                  VDD 0.357% at the column's clock root, VSS 0.347%, with each     R7
+IR macro (estimate)        VDD 1.40% at u_align.u_h1, VSS 1.22% (limit 1.5%)                S11
+IR column                  VDD 0.357% at the column's clock root, VSS 0.347%, with each     C11
                            link's 98.6 mW (limit 0.5%)
 power (estimate)           98.6 mW a macro on the workload run at TT in func                S6
 M7 pads                    2,546 pads in 19 columns                                         V6
@@ -370,10 +374,10 @@ M7 pads                    2,546 pads in 19 columns                             
 Open points
 -----------
 
-The macro signs off with SIGNOFF PASS at SS, TT and FF in both modes. Its report outputs keep only
-+4.4 ps of setup at SS (row *setup*), and in the column, where the column's port buffers and
-deeper tree take about 21 ps more, they miss by 16.6 ps (row *column outputs*). The report port
-flops lie outside the 10 ps window of row R5 (row *report port flops*). Sign-off counts the
+The macro signs off with SIGNOFF PASS at SS, TT and FF in both modes, and the column's flat timing
+passes its joints, inputs and outputs. The report port flops lie outside the 10 ps window of row
+R5 (row *report port flops*), and the port register skew passes with 0.4 ps to spare (row *port
+register skew*). Sign-off counts the
 column's port budgets from its clk pin, so the flat timing stands in for them. Each of these
 stands in the project's pending list with its figure.
 

@@ -49,6 +49,9 @@ pointer ECO 2 (pd10)           --       ECO             +9.0 ps [4]   0         
 pointer sign-off (pd10)        --       signoff         +9.0 ps [5]   0          +2.3   --        0    trial; macro PASS, insertion 363.2 ps, flat -2.4 / -1.3 ps
 gates off trunks (pd10)        --       clock tree      +3.3 ps       0          +12.0  --        --   trial; report flops -6.2 to +14.4 ps, 63 outside 10 ps
 gates off trunks (pd10)        --       detailed route  -11.3 ps [4]  -26.3 ps   -5.6   0         0    trial; report flops -9.9 to +68.5 ps, insertion 358.6 ps
+ECO 3, spread 20 ps (pd11)     --       ECO             -9.4 ps [7]   -111.6 ps  -26.4  --        0    trial; 4 nets split, worst report leaf 60.7 ps from the mean
+ECO 3 (pd11)                   3e21ef5  signoff         +9.1 ps [5]   0          +8.1   --        0    1 net split; macro PASS, insertion 340.1 ps; flat inputs -6.5 ps
+ECO 4 (pd11)                   41ccd23  signoff         +9.1 ps [5]   0          +10.1  --        0    macro PASS, insertion 340.1 ps, port skew 51.7 ps; flat PASS
 =============================  =======  ==============  ============  =========  =====  ========  ===  ============================================
 
 [1] Synthesized netlist, no wire parasitics.
@@ -69,3 +72,6 @@ FF (column inputs); the joints pass.
 Trial runs of the later stages on a placement made only to bring their scripts up (not the
 design's timing) are recorded in pd2_cts.rst, pd2_route.rst, pd2_finish.rst and pd2_views.rst.
 The own checks are recorded in pd2_scan_shift.rst and pd2_reset_four_state.rst.
+
+[7] The flow's extraction, with the SDC read before the parasitics, as every ECO session before
+the fourth round read it (runs/pd11_late_branch.rst).
