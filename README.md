@@ -94,10 +94,11 @@ of uncertainty.
 
 Every item below is a row of signoff/pending with its figure, or is stated here with its reason.
 
-- The report port flops stand -15.8 to +25.5 ps about the mean arrival on the extraction, 291 of
-  395 outside the 10 ps window of R5 (scripts/clock_insertion). The ECO removed the tree's delay
-  buffers in front of the report leaves and fed them a stage higher where that helped; the rest
-  would overshoot. The read pointer of the report outputs is among the late ones (+20.6 ps).
+- The report port flops stand -11.6 to +51.7 ps about the mean arrival of 282.4 ps on the
+  extracted SS view, 243 of 408 outside the 10 ps window of R5 (scripts/clock_insertion). The
+  latest are the north report leaves below the slow clock branch named in the next item. Leaf
+  moves, net splits in the ECO and at the tree, and a tree with the gates off the trunks were
+  tried (runs/pd6_eco.rst to runs/pd11_late_branch.rst) without bringing them in.
 - The port register skew is 51.7 ps at SS against sign-off's bar of 52.1 ps (release 1.0: 31.2
   ps). It passes, with 0.4 ps to spare, set by the north report leaves, which one clock branch
   brings late: clock gates moved onto trunk nets make the global router route those trunks on M2
