@@ -1,4 +1,5 @@
-// Two smoothers whose first and flush tags and side sum may differ on a beat without al_valid
+// Two smoothers whose first and flush tags, side sum and current column may differ on a beat
+// without al_valid
 module smooth_pair (
   input  logic        clk,
   input  logic        rst_q_n,
@@ -10,7 +11,8 @@ module smooth_pair (
   input  logic        al_end,
   input  logic        al_held,
   input  logic        al_sat,
-  input  logic [63:0] al_cur,
+  input  logic [63:0] cur_gold,
+  input  logic [63:0] cur_mutant,
   input  logic [1:0]  al_first,
   input  logic [1:0]  al_flush,
   input  logic [79:0] side_gold,
@@ -18,7 +20,7 @@ module smooth_pair (
 );
 
   logic [80:0]  smoothed [2];
-  logic [155:0] masked [2];
+  logic [219:0] masked [2];
 
   for (genvar copy = 0; copy < 2; copy++) begin : g_copy
     logic        sm_valid, sm_held, sm_sat, sm_end;
@@ -29,14 +31,14 @@ module smooth_pair (
     if (copy == 0) begin : g_gold
       cbf_smooth_gold #(.LANES(1)) u_smooth (
         .clk, .rst_q_n, .scan_en(1'b0), .cfg_weight, .al_valid, .al_chain, .al_tone, .al_beat,
-        .al_first(al_first[0]), .al_flush(al_flush[0]), .al_end, .al_held, .al_sat, .al_cur,
+        .al_first(al_first[0]), .al_flush(al_flush[0]), .al_end, .al_held, .al_sat, .al_cur(cur_gold),
         .al_side(side_gold), .sm_valid, .sm_chain, .sm_tone, .sm_beat, .sm_data, .sm_held,
         .sm_sat, .sm_end, .kept_masked(masked[0])
       );
     end else begin : g_mutant
       cbf_smooth_mutant #(.LANES(1)) u_smooth (
         .clk, .rst_q_n, .scan_en(1'b0), .cfg_weight, .al_valid, .al_chain, .al_tone, .al_beat,
-        .al_first(al_first[1]), .al_flush(al_flush[1]), .al_end, .al_held, .al_sat, .al_cur,
+        .al_first(al_first[1]), .al_flush(al_flush[1]), .al_end, .al_held, .al_sat, .al_cur(cur_mutant),
         .al_side(side_mutant), .sm_valid, .sm_chain, .sm_tone, .sm_beat, .sm_data, .sm_held,
         .sm_sat, .sm_end, .kept_masked(masked[1])
       );
@@ -47,7 +49,7 @@ module smooth_pair (
 
   always_comb begin
     valid_inputs : assume (!al_valid || (al_first[0] == al_first[1] && al_flush[0] == al_flush[1]
-                                         && side_gold == side_mutant));
+                                         && side_gold == side_mutant && cur_gold == cur_mutant));
     same_smoothed : assert (smoothed[0] == smoothed[1]);
     same_masked : assert (masked[0] == masked[1]);
   end
