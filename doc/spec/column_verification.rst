@@ -231,7 +231,7 @@ Three mutants survive. By the following arguments none of them can change an out
   reader starts after the sounding's last word is written and the decoder holds the next
   sounding until the readout is done (the assertion in ``cbf_report.sv``). What remains is the
   power of the extra accesses.
-* ``cbf_report_merge.sv`` line 58, ``rst_q_n`` stuck at 1 in ``pick_local && rst_q_n`` (u_link2's
+* ``cbf_report_merge.sv`` line 59, ``rst_q_n`` stuck at 1 in ``pick_local && rst_q_n`` (u_link2's
   ``local_ready``). With the registered link reset low, ``pick_local`` can be high only through
   an owner of OWNER_LOCAL, and that owner lasts into the first reset cycle alone, after which it
   is OWNER_ABORT. In that cycle the reader sees a pop that the design does not give. The pop can
@@ -280,8 +280,83 @@ phasor load without valid    45,453 loads on invalid beats in   65,017 loads on 
                              phasor, none under a valid beat    none under a valid beat
 ============================ ================================== ==================================
 
-These are simulations, not proofs. The tracer, the watch module and the hand-made copies were run
-outside the repository and are not kept in it.
+The tracer, the watch module and the hand-made copies were run outside the repository and are
+not kept in it.
+
+``scripts/mutant_proofs`` (see the macro's Verification section, Surviving mutants) holds proofs
+for the three mutants, set up as for the macro's survivors: the mutant is a textual edit of a
+copy of the RTL, and each proof has a control, a wrong change that the same setup must tell
+apart. The proofs act on the modules, so they cover every instance, not only the one of the
+draw. The merge and bank proofs pass, each under one assumption about the rest of the link that
+they do not check. The aligner mutant is not proved: its proof passes only under an assumption
+whose own proof is undecided, so that step still rests on the argument and the simulations
+above.
+
+* ``merge_reset``. The reader and the merge run twice on the same inputs, once as designed and
+  once with the mutant. In every cycle rpt_s_valid, rpt_s_data, rpt_idle and the merge's
+  through_ready agree. The bank read data is one free input for both copies, so the proof also
+  shows that a copy takes a word only after both copies made the same bank read in the cycle
+  before, and that no read of either copy falls in a cycle with a bank write, which keeps the
+  banks equal. It assumes that no angle word is written while the reader is in its send state.
+  The link keeps to this, because the reader starts only after the word tagged ang_end is
+  written and the decoder holds the next sounding until the readout ends. With only the report
+  stage's own assertion assumed instead (no read of the design in a write cycle), the proof
+  fails in ABC frame 5, where the mutant's extra read, made while the link reset is low, meets
+  a write.
+* ``bank3_enable``. The report stage runs once, with its write stage, reader, merge and slices
+  as designed. Its ``u_bank3_high`` is replaced by two models of the RAM, one on the design's
+  pins and one with ce_in at 1. Each models one word at a free but constant address, so the
+  proof covers every word, and the other seven RAMs give free read data. Whenever the design
+  reads the watched word, both models return the same data in the next cycle, the only cycle
+  in which the reader takes it. The proof assumes that every word that the design reads from
+  this RAM was last written, among the writes of all four chains to that tone address, by a
+  write that the design's RAM took as well, which is chain 3's. That is the first step of the
+  argument above, and the proof does not check it. It holds because the decoder issues the
+  slots of every row in chain order, flush slots included, and the reader reads complete rows
+  only. A change to either could break it unnoticed. Without the assumption the proof fails
+  in ABC frame 9. What the proof adds is that the extra reads and the writes of chains 0 to 2
+  change nothing else, at any timing of the reader and the report bus.
+* ``align_phasor`` and ``phasor_repeat``. The aligner pair of the macro's proofs is fed by a
+  copy of the decoder's slot issue: the slot registers, which hold while no slot runs, and the
+  16-cycle spacing of each chain, with the choice of slot, its tags and its data left free.
+  al_cur is compared on valid beats only, and the macro's smoother proof now lets al_cur differ
+  on a beat without al_valid and still passes. The mutant copy reads the design's held
+  references, which is sound because they load only with an H write, and the pair compares
+  those. The edit drops ``valid_q[10]`` from the condition of line 358, which both phasor
+  registers share, as the draw's change does in the netlist. As a single proof this was
+  undecided: signal correspondence left 5,643 registers and pdr stopped at its limit of
+  1,200 s in frame 8. ABC's ``dprove``, run by hand on the same miter, was also undecided after
+  911 s. The proof is therefore split at the step "so it loads the same phasor" of the argument
+  above. ``align_phasor`` assumes that an invalid odd beat at stage 10, right behind a valid odd
+  beat, forms the phasor that this beat formed a cycle earlier, and proves the mutant equal to
+  the design under that assumption. ``phasor_repeat`` checks the assumption on the design
+  alone and is undecided. Signal correspondence leaves 3,260 registers and pdr stops at its
+  limit in frame 13, because the relation runs between two cycles through ten stages of
+  products, which no register pair holds. What the two show together is that the repeated beat
+  is the only way in which the mutant can act, and that its phasor is the open step. Both
+  run 24 cycles of bounded model checking before pdr, which finds the counterexamples of their
+  controls, while pdr alone did not within its limit.
+
+================= ================================= ============================== ========== =======
+Proof             Mutant (instance of the draw)     Control (``--selftest``)       Result     Time
+================= ================================= ============================== ========== =======
+``merge_reset``   ``cbf_report_merge.sv`` line 59,  also ``rst_q_n`` dropped from  proved     7 s
+                  ``rst_q_n`` dropped from          ``local_offer`` (line 53),
+                  ``local_ready`` (u_link2)         told apart in frame 5
+``bank3_enable``  ``cbf_bank_ram32.sv`` line 11,    also we_in stuck at 0, told    proved     1 s
+                  ce_in of ``u_bank3_high`` stuck   apart in frame 11
+                  at 1 (u_link1)
+``align_phasor``  ``cbf_align.sv`` line 358,        also the unit phasor's real    proved     1,145 s
+                  ``valid_q[10]`` dropped from the  part 32767 (line 359), told    under the
+                  phasor load (u_link1)             apart in frame 13              assumption
+``phasor_repeat`` the assumption of                 unit flag formed on valid      undecided  1,306 s
+                  ``align_phasor``, on the design   beats only (line 295), told
+                                                    apart in frame 15
+================= ================================= ============================== ========== =======
+
+The times are wall times in one run of ``scripts/mutant_proofs``, Yosys included. Note that pdr
+closes ``align_phasor`` after 1,027 s of its 1,200 s, so a slower machine may leave it undecided.
+The controls were run by ``scripts/mutant_proofs --selftest``.
 
 Limits of the bench
 ~~~~~~~~~~~~~~~~~~~

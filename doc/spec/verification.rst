@@ -317,9 +317,10 @@ and the assertions are removed.
    al_valid is high. The H read data can be shared because the accesses are the same. For the
    induction to close, the proof also compares the first, flush and unit flags and the side-sum
    registers of every stage, each masked with the valid bit of its stage.
-#. Two smoothers on the same inputs, except that al_first, al_flush and al_side may differ on
-   a beat with al_valid low, which is what the first part allows. Their outputs are the same
-   in every cycle.
+#. Two smoothers on the same inputs, except that al_first, al_flush, al_side and al_cur may
+   differ on a beat with al_valid low. The first part allows this for the first three, and
+   al_cur is added for the column's phasor mutant (Column verification, Surviving mutants).
+   Their outputs are the same in every cycle.
 
 Nothing but the smoother reads the aligner, so the rest of the macro sees the same inputs with
 either mutant. Each part is also run with a fault that does reach the outputs, to show that
@@ -333,8 +334,11 @@ folder given on the command line (build/mutant_proofs by default). It prints one
 PASS when the mutant is proved equal and FAIL otherwise, so a proof that is undecided, times
 out or crashes is a FAIL. With ``--selftest`` it runs the controls instead, and a control passes
 only when ABC or Yosys finds a counterexample for it. The script exits nonzero if any line
-fails. A run takes four to five minutes and the selftest five to six, most of it spent by Yosys
-and ABC on the aligner and smoother pairs.
+fails. The macro's five proofs take four to five minutes and their controls five to six, most
+of it spent by Yosys and ABC on the aligner and smoother pairs. The script also holds the
+proofs of the column's survivors (Column verification, Surviving mutants). With them a run
+takes about 46 minutes and exits nonzero, because ``phasor_repeat`` stays undecided, and
+the selftest about ten. ``--proof NAME`` runs one proof or control alone.
 
 ============ ====================================== ==========================================
 Proof        Mutant                                 Control (``--selftest``)

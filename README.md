@@ -71,8 +71,11 @@ of uncertainty.
 - Full-size RTL of all five units with the ten SRAMs (LANES = 1), and the column of three links.
 - Testbenches, mutants and coverage in `signoff`; coverage and the column's `--early` run in CI.
   No surviving mutant can change an output: the macro's four are proved equal to the design by
-  scripts/mutant_proofs (Yosys and ABC, with a self-test of wrong mutations), and the column's
-  three rest on written reasons and port-by-port simulation (the verification sections).
+  scripts/mutant_proofs (Yosys and ABC, with a self-test of wrong mutations). Of the column's
+  three, the same script proves two, each under one stated assumption about the rest of the
+  link. The third (the aligner's phasor load) is proved only under the assumption that a
+  repeated beat forms the same phasor, whose own proof is undecided, so that step rests on its
+  written reason and port-by-port simulation (the verification sections).
 - The macro from RTL to GDS in the frozen outline, SIGNOFF PASS in both modes: scan, designed
   clock tree, a grid with straps of both nets over the SRAMs, routing on M2 to M6, four rerouting
   ECO rounds on the routed database (runs/pd6_eco.rst to runs/pd11_late_branch.rst), fill and GDS.
