@@ -122,7 +122,11 @@ Every item below is a row of signoff/pending with its figure, or is stated here 
   to the south (review finding F3). The interface states it; no resend is built.
 - The cell count is about 1.8 times the estimate of 50,000. At LANES = 1 the Givens stage could
   share its units over eight cycles and save about 10,000 cells; that schedule is not built.
-- The column's surviving mutants (three) are argued and simulated, not proved.
+- Of the column's three surviving mutants, scripts/mutant_proofs proves the merge and bank ones
+  each under one assumption about the rest of the link that it does not check. The aligner's
+  phasor mutant is proved only under the assumption that a repeated beat forms the same phasor,
+  and that assumption's own proof (phasor_repeat) is undecided at its 1,200 s limit, so the
+  script's full run exits nonzero. That step rests on its written reason and simulation.
 
 ## Building and testing
 
