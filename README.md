@@ -17,8 +17,11 @@ changes [doc/design_review.rst](doc/design_review.rst). Run records and the tabl
 of runs/pd11_late_branch.rst, made from commit 41ccd23 of this repository (the RTL with the
 report pointer copies of runs/rtl_freeze.rst, and four rerouting ECO rounds). Its first two ECO
 rounds were reused from the build of runs/pd10_pointer_signoff.rst, since the later changes to the
-ECO scripts run only in rounds three and four (the record says how); no run from scratch of this
-commit was made. Release 1.0 (tag `v1.0`, commit b2125b1, runs/pd7_release.rst) is the previous
+ECO scripts run only in rounds three and four (the record says how). A `make signoff` of the same
+files from an empty build folder (runs/pd12_clean_rebuild.rst) rebuilt every database up to the
+third ECO round's routed one byte for byte equal to that build's; it did not reach the fourth
+round, fill or sign-off in its session. Commits after 41ccd23 add the committed views and
+signoff/pending of that build, documents and scripts/mutant_proofs, none of which the build reads. Release 1.0 (tag `v1.0`, commit b2125b1, runs/pd7_release.rst) is the previous
 signed-off macro. The macro `cbf` ends `signoff` in both modes (func and shift) with SIGNOFF
 PASS, 29 checks passing. The column `cbf_column` ends SIGNOFF OPEN with 28 checks passing and
 only its port slack open, a 'tool:' row with scripts/flat_timing standing in, which passes. The
@@ -107,9 +110,11 @@ Every item below is a row of signoff/pending with its figure, or is stated here 
   brings late: clock gates moved onto trunk nets make the global router route those trunks on M2
   and M3, and slew copies are fed from far drivers (runs/pd10_pointer_signoff.rst). A tree step
   that moves the gates off the trunks was tried and not kept; neither cause is fixed.
-- The first two ECO rounds of the build were not rerun after flow/eco.tcl and flow/eco_tune.tcl
-  gained the steps of rounds three and four (they run only when their settings are set); the
-  figures rest on the flow repeating exactly, and no run from scratch of this commit was made.
+- No single run from an empty build folder has yet gone through sign-off with these files. The
+  one of runs/pd12_clean_rebuild.rst reproduced every database byte for byte through the third
+  ECO round's detailed route, including the first two rounds with the scripts as committed. The
+  fourth round, fill, views, column and both sign-off runs of the figures above come from the
+  pd11 build and were not repeated from empty.
 - The ECO rounds one to three read the SDC before the parasitics, so their port figures count
   from a register picked on unannotated arrivals (up to 50 ps off sign-off's at SS). Round four
   reads them in sign-off's order; rounds one to three still do not (runs/pd11_late_branch.rst).
