@@ -6,7 +6,7 @@ with ``make -o``: flow/eco.tcl and flow/eco_tune.tcl had gained the steps of rou
 after rounds one and two ran, so make counted those rounds out of date. This run asks whether the
 committed files rebuild that database. A fresh clone of commit ffb8361 (the pd11 record, whose
 flow files are those of 41ccd23) ran ``make signoff`` at 8 threads with build/ linked to an empty
-folder, starting at 14:51 UTC. The session's time allowed it to reach the third ECO round's routed database before this
+folder, starting at 14:51 UTC. The session's time allowed it to reach the third ECO round's final database before this
 record was written. Every database and netlist it wrote was compared byte for byte (md5sum) with
 the same file of the pd11 build.
 
@@ -26,7 +26,7 @@ eco_routed.odb, eco.odb           18:26         same
 eco2_placed.odb                   18:29         same
 eco2_routed.odb, eco2.odb         19:14         same
 eco3_placed.odb                   19:18         same
-eco3_routed.odb                   19:58         same
+eco3_routed.odb, eco3.odb         19:58, 20:03  same
 ================================  ============  ================================================
 
 The global-route database is the one file that differs. A scratch OpenROAD session (not
@@ -50,9 +50,9 @@ the second 48 and the third 44.
 What this does not show
 -----------------------
 
-The run was still in the third round's after-route reports, with the fourth round, fill, views,
+The run was in the fourth round's repair, with its route, fill, views,
 the column and both sign-off runs to follow, when this record was written. Those later stages
 were not run from the empty folder in this session. Their inputs at the fourth round are the
 third round's database and the committed scripts and settings, which pd11 used as well, but no
-figure after eco3_routed.odb comes from this run. The build folder of the run is kept, and make
+figure after eco3.odb comes from this run. The build folder of the run is kept, and make
 continues it from the last stage that it finished.
