@@ -288,9 +288,8 @@ for the three mutants, set up as for the macro's survivors: the mutant is a text
 copy of the RTL, and each proof has a control, a wrong change that the same setup must tell
 apart. The proofs act on the modules, so they cover every instance, not only the one of the
 draw. The merge and bank proofs pass, each under one assumption about the rest of the link that
-they do not check. The aligner mutant is not proved: its proof passes only under an assumption
-whose own proof is undecided, so that step still rests on the argument and the simulations
-above.
+they do not check. The aligner mutant is proved in two parts, and the second part proves the
+assumption that the first one makes.
 
 * ``merge_reset``. The reader and the merge run twice on the same inputs, once as designed and
   once with the mutant. In every cycle rpt_s_valid, rpt_s_data, rpt_idle and the merge's
@@ -329,13 +328,44 @@ above.
   911 s. The proof is therefore split at the step "so it loads the same phasor" of the argument
   above. ``align_phasor`` assumes that an invalid odd beat at stage 10, right behind a valid odd
   beat, forms the phasor that this beat formed a cycle earlier, and proves the mutant equal to
-  the design under that assumption. ``phasor_repeat`` checks the assumption on the design
-  alone and is undecided. Signal correspondence leaves 3,260 registers and pdr stops at its
-  limit in frame 13, because the relation runs between two cycles through ten stages of
-  products, which no register pair holds. What the two show together is that the repeated beat
-  is the only way in which the mutant can act, and that its phasor is the open step. Both
-  run 24 cycles of bounded model checking before pdr, which finds the counterexamples of their
-  controls, while pdr alone did not within its limit.
+  the design under that assumption. It runs 24 cycles of bounded model checking before pdr,
+  which finds the counterexample of its control, while pdr alone did not within its limit.
+
+  ``phasor_repeat`` proves the assumption on the design. As a single pdr proof it was
+  undecided: signal correspondence left 3,260 registers and pdr stopped at its limit in frame
+  13. Every induction step has to show that equal operands held in different registers give
+  equal products, and the SAT solver does not find that through a multiplier. A pdr run on a
+  small model of one 17 by 13 bit product of the aligner, with its two operand pairs equal only
+  under a condition, was undecided after 300 s as well. The proof therefore runs in four steps,
+  each relying only on the steps before it.
+
+  #. A bounded run of 24 cycles from reset, with the assumption as an assertion. It finds no
+     difference, and it is the step that tells the control apart.
+  #. ``repeat_spacing``. While the slot holds a valid beat 3, the design has no valid beat 3 of
+     the same chain at stage 14, so the H write of that cycle cannot load the held reference
+     that the slot reads. It follows from the 16-cycle spacing of a chain's slots, and pdr
+     proves it in under a second.
+  #. ``repeat_window``. The aligner runs for 12 cycles from a free state in which the slot holds
+     a valid beat 3, no slot starts and no held reference is written in the first cycle, and
+     rst_q_n stays high. The held references are free registers that may be written in any
+     later cycle. The assertion is checked in cycle 11. ABC unrolls the 12 cycles with the free
+     state as inputs, and SAT sweeping (``fraig``) reduces the check to a constant in about
+     10 s. In the unrolled cycles the repeated beat's operands are built from the same signals
+     as those of the beat before it, so the sweep merges the two cones stage by stage and no
+     SAT call compares two products of different operands.
+  #. The pair's other checks, with the assumption now assumed. Signal correspondence leaves no
+     register.
+
+  The window covers every case. A repeated beat at stage 10 in cycle T needs rst_q_n high from
+  cycle T−11 to T−1 and a valid beat 3 in the slot in cycle T−11, and no slot may start in that
+  cycle, or the beat behind it would be valid. The design's state in cycle T−11 is therefore a
+  start state of the window, and offer has no effect in that cycle. In cycle T−11 the aligner
+  reads only the held reference of the slot's beat, which step 2 keeps unwritten, so the other
+  references can enter the window with their values of cycle T−10. Before cycle 11 no beat can
+  reach stage 11 from the all-zero start of the proofs. Two changes were run once by hand, outside
+  the script, to show that the steps can fail. The window with the first cycle's H writes left
+  free differs (ABC finds a difference in 5 s), and the spacing assertion for a slot beat 1 in
+  place of beat 3 fails in ABC frame 30, where the two slots are exactly 16 cycles apart.
 
 ================= ================================= ============================== ========== =======
 Proof             Mutant (instance of the draw)     Control (``--selftest``)       Result     Time
@@ -346,17 +376,21 @@ Proof             Mutant (instance of the draw)     Control (``--selftest``)    
 ``bank3_enable``  ``cbf_bank_ram32.sv`` line 11,    also we_in stuck at 0, told    proved     1 s
                   ce_in of ``u_bank3_high`` stuck   apart in frame 11
                   at 1 (u_link1)
-``align_phasor``  ``cbf_align.sv`` line 358,        also the unit phasor's real    proved     1,145 s
+``align_phasor``  ``cbf_align.sv`` line 358,        also the unit phasor's real    proved     1,208 s
                   ``valid_q[10]`` dropped from the  part 32767 (line 359), told    under the
                   phasor load (u_link1)             apart in frame 13              assumption
-``phasor_repeat`` the assumption of                 unit flag formed on valid      undecided  1,306 s
+``phasor_repeat`` the assumption of                 unit flag formed on valid      proved     147 s
                   ``align_phasor``, on the design   beats only (line 295), told
-                                                    apart in frame 15
+                                                    apart in frame 15 of the
+                                                    bounded run
 ================= ================================= ============================== ========== =======
 
-The times are wall times in one run of ``scripts/mutant_proofs``, Yosys included. Note that pdr
-closes ``align_phasor`` after 1,027 s of its 1,200 s, so a slower machine may leave it undecided.
-The controls were run by ``scripts/mutant_proofs --selftest``.
+The times are wall times in one full run of ``scripts/mutant_proofs`` (1,684 s, exit 0), Yosys
+included, made while ``scripts/mutant_proofs --selftest`` ran beside it on the same machine. The
+steps of ``phasor_repeat`` took 33 s (bounded run), 1 s (spacing), 18 s (window) and 94 s (the
+pair's other checks). Note that pdr closed ``align_phasor`` after 1,073 s of its 1,200 s in that
+run, so a slower or busier machine may leave it undecided. The controls were run by the
+selftest, which passed in 536 s.
 
 Limits of the bench
 ~~~~~~~~~~~~~~~~~~~

@@ -336,9 +336,9 @@ out or crashes is a FAIL. With ``--selftest`` it runs the controls instead, and 
 only when ABC or Yosys finds a counterexample for it. The script exits nonzero if any line
 fails. The macro's five proofs take four to five minutes and their controls five to six, most
 of it spent by Yosys and ABC on the aligner and smoother pairs. The script also holds the
-proofs of the column's survivors (Column verification, Surviving mutants). With them a run
-takes about 46 minutes and exits nonzero, because ``phasor_repeat`` stays undecided, and
-the selftest about ten. ``--proof NAME`` runs one proof or control alone.
+proofs of the column's survivors (Column verification, Surviving mutants). With them a full
+run took 28 minutes and exited 0, and the selftest took nine. ``--proof NAME`` runs one proof or
+control alone.
 
 ============ ====================================== ==========================================
 Proof        Mutant                                 Control (``--selftest``)

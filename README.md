@@ -75,10 +75,9 @@ of uncertainty.
 - Testbenches, mutants and coverage in `signoff`; coverage and the column's `--early` run in CI.
   No surviving mutant can change an output: the macro's four are proved equal to the design by
   scripts/mutant_proofs (Yosys and ABC, with a self-test of wrong mutations). Of the column's
-  three, the same script proves two, each under one stated assumption about the rest of the
-  link. The third (the aligner's phasor load) is proved only under the assumption that a
-  repeated beat forms the same phasor, whose own proof is undecided, so that step rests on its
-  written reason and port-by-port simulation (the verification sections).
+  three, the same script proves the aligner's phasor load outright, together with the
+  assumption about a repeated beat that its proof needs, and the other two each under one
+  stated assumption about the rest of the link (the verification sections).
 - The macro from RTL to GDS in the frozen outline, SIGNOFF PASS in both modes: scan, designed
   clock tree, a grid with straps of both nets over the SRAMs, routing on M2 to M6, four rerouting
   ECO rounds on the routed database (runs/pd6_eco.rst to runs/pd11_late_branch.rst), fill and GDS.
@@ -129,9 +128,10 @@ Every item below is a row of signoff/pending with its figure, or is stated here 
   share its units over eight cycles and save about 10,000 cells; that schedule is not built.
 - Of the column's three surviving mutants, scripts/mutant_proofs proves the merge and bank ones
   each under one assumption about the rest of the link that it does not check. The aligner's
-  phasor mutant is proved only under the assumption that a repeated beat forms the same phasor,
-  and that assumption's own proof (phasor_repeat) is undecided at its 1,200 s limit, so the
-  script's full run exits nonzero. That step rests on its written reason and simulation.
+  phasor mutant needs the assumption that a repeated beat forms the same phasor, which the same
+  run proves (phasor_repeat, in four steps, 147 s). In the full run of the column verification
+  section, pdr closed align_phasor after 1,073 s of its 1,200 s limit, so a slower or busier
+  machine may leave that proof undecided.
 
 ## Building and testing
 
