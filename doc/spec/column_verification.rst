@@ -362,10 +362,13 @@ assumption that the first one makes.
   start state of the window, and offer has no effect in that cycle. In cycle T−11 the aligner
   reads only the held reference of the slot's beat, which step 2 keeps unwritten, so the other
   references can enter the window with their values of cycle T−10. Before cycle 11 no beat can
-  reach stage 11 from the all-zero start of the proofs. Two changes were run once by hand, outside
-  the script, to show that the steps can fail. The window with the first cycle's H writes left
-  free differs (ABC finds a difference in 5 s), and the spacing assertion for a slot beat 1 in
-  place of beat 3 fails in ABC frame 30, where the two slots are exactly 16 cycles apart.
+  reach stage 11 from the all-zero start of the proofs. Yosys may narrow the free state where two
+  registers always load the same value, as it does for the sign copies of the phasor products, but
+  every state that the design reaches from the all-zero start keeps such registers equal, so the
+  window still covers it. Two changes were run once by hand, outside the script, to show that the
+  steps can fail. The window with the first cycle's H writes left free differs (ABC finds a
+  difference in 5 s), and the spacing assertion for a slot beat 1 in place of beat 3 fails in ABC
+  frame 30, where the two slots are exactly 16 cycles apart.
 
 ================= ================================= ============================== ========== =======
 Proof             Mutant (instance of the draw)     Control (``--selftest``)       Result     Time

@@ -75,9 +75,10 @@ of uncertainty.
 - Testbenches, mutants and coverage in `signoff`; coverage and the column's `--early` run in CI.
   No surviving mutant can change an output: the macro's four are proved equal to the design by
   scripts/mutant_proofs (Yosys and ABC, with a self-test of wrong mutations). Of the column's
-  three, the same script proves the aligner's phasor load outright, together with the
-  assumption about a repeated beat that its proof needs, and the other two each under one
-  stated assumption about the rest of the link (the verification sections).
+  three, the same script proves the aligner's phasor load with no unchecked assumption (its
+  proof assumes that a repeated beat forms the same phasor, and a second proof shows that), and
+  the other two each under one stated assumption about the rest of the link (the verification
+  sections).
 - The macro from RTL to GDS in the frozen outline, SIGNOFF PASS in both modes: scan, designed
   clock tree, a grid with straps of both nets over the SRAMs, routing on M2 to M6, four rerouting
   ECO rounds on the routed database (runs/pd6_eco.rst to runs/pd11_late_branch.rst), fill and GDS.
