@@ -52,7 +52,7 @@ gates off trunks (pd10)        --       detailed route  -11.3 ps [4]  -26.3 ps  
 ECO 3, spread 20 ps (pd11)     --       ECO             -9.4 ps [7]   -111.6 ps  -26.4  --        0    trial; 4 nets split, worst report leaf 60.7 ps from the mean
 ECO 3 (pd11)                   3e21ef5  signoff         +9.1 ps [5]   0          +8.1   --        0    1 net split; macro PASS, insertion 340.1 ps; flat inputs -6.5 ps
 ECO 4 (pd11)                   41ccd23  signoff         +9.1 ps [5]   0          +10.1  --        0    macro PASS, insertion 340.1 ps, port skew 51.7 ps; flat PASS
-empty folder (pd12)            ffb8361  ECO round 3     --            --         --     --        0    every database through eco3.odb equal to pd11's byte for byte
+empty folder (pd12)            ff076e4  signoff         +9.1 ps [5]   0          +10.1  --        0    from an empty folder in two make runs; every file equal to pd11's
 =============================  =======  ==============  ============  =========  =====  ========  ===  ============================================
 
 [1] Synthesized netlist, no wire parasitics.

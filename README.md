@@ -15,19 +15,19 @@ changes [doc/design_review.rst](doc/design_review.rst). Run records and the tabl
 
 **Status: the macro is signed off; the column is not.** The figures below come from the build
 of runs/pd11_late_branch.rst, made from commit 41ccd23 of this repository (the RTL with the
-report pointer copies of runs/rtl_freeze.rst, and four rerouting ECO rounds). Its first two ECO
-rounds were reused from the build of runs/pd10_pointer_signoff.rst, since the later changes to the
-ECO scripts run only in rounds three and four (the record says how). A `make signoff` of the same
-files from an empty build folder (runs/pd12_clean_rebuild.rst) rebuilt every database up to the
-third ECO round's routed one byte for byte equal to that build's; it did not reach the fourth
-round, fill or sign-off in its session. Commits after 41ccd23 add the committed views and
-signoff/pending of that build, documents and scripts/mutant_proofs, none of which the build reads. Release 1.0 (tag `v1.0`, commit b2125b1, runs/pd7_release.rst) is the previous
-signed-off macro. The macro `cbf` ends `signoff` in both modes (func and shift) with SIGNOFF
-PASS, 29 checks passing. The column `cbf_column` ends SIGNOFF OPEN with 28 checks passing and
-only its port slack open, a 'tool:' row with scripts/flat_timing standing in, which passes. The
-report port flops still miss the 10 ps window of the design review's finding R5, an own check
-that sign-off does not make. Every open item stands in [signoff/pending](signoff/pending) with
-its figure, and `signoff run --release` was not run because the column is not signed off.
+report pointer copies of runs/rtl_freeze.rst, and four rerouting ECO rounds). A `make signoff`
+of the same build files from an empty build folder (runs/pd12_clean_rebuild.rst, finished on
+commit ff076e4 after a session break) rebuilt every database, netlist and view equal to that
+build's (the GDS files differ only in their header dates), and its sign-off gave the same
+verdicts and figures. Commits after 41ccd23 add the committed views and signoff/pending of that
+build, documents and scripts/mutant_proofs, none of which the build reads. Release 1.0 (tag
+`v1.0`, commit b2125b1, runs/pd7_release.rst) is the previous signed-off macro. The macro `cbf`
+ends `signoff` in both modes (func and shift) with SIGNOFF PASS, 30 checks passing. The column
+`cbf_column` ends SIGNOFF OPEN with 29 checks passing and only its port slack open, a 'tool:' row
+with scripts/flat_timing standing in, which passes. The report port flops still miss the 10 ps
+window of the design review's finding R5, an own check that sign-off does not make, so
+`make signoff` exits 1. Every open item stands in [signoff/pending](signoff/pending) with its
+figure, and `signoff run --release` was not run because the column is not signed off.
 
 ![Routed and filled cbf, north up: cells grey, SRAMs blue, pins red](runs/cbf_final.png)
 
@@ -96,6 +96,10 @@ of uncertainty.
   passes once the LEF gives each M9 supply strap one box a feed point and the column is fed at
   the links' own feed points (runs/pd7_column_ir.rst).
 - Release 1.0 from a clean clone (runs/pd7_release.rst), tagged `v1.0`.
+- `make signoff` from an empty build folder rebuilds the figures above: every database, netlist
+  and view came out equal to the pd11 build's, and both sign-off runs, the own checks and flat
+  timing gave the same results (runs/pd12_clean_rebuild.rst).
+
 ## Open
 
 Every item below is a row of signoff/pending with its figure, or is stated here with its reason.
@@ -110,17 +114,16 @@ Every item below is a row of signoff/pending with its figure, or is stated here 
   brings late: clock gates moved onto trunk nets make the global router route those trunks on M2
   and M3, and slew copies are fed from far drivers (runs/pd10_pointer_signoff.rst). A tree step
   that moves the gates off the trunks was tried and not kept; neither cause is fixed.
-- No single run from an empty build folder has yet gone through sign-off with these files. The
-  one of runs/pd12_clean_rebuild.rst reproduced every database byte for byte through the third
-  ECO round's detailed route, including the first two rounds with the scripts as committed. The
-  fourth round, fill, views, column and both sign-off runs of the figures above come from the
-  pd11 build and were not repeated from empty.
+- The run from an empty build folder (runs/pd12_clean_rebuild.rst) went through two `make signoff`
+  invocations on the same folder, because a session ended in the fourth ECO round. The second
+  found the earlier stages current by the content of their inputs. No single uninterrupted
+  invocation has yet gone from empty to the end.
 - The ECO rounds one to three read the SDC before the parasitics, so their port figures count
   from a register picked on unannotated arrivals (up to 50 ps off sign-off's at SS). Round four
   reads them in sign-off's order; rounds one to three still do not (runs/pd11_late_branch.rst).
 - Column port budgets count from the clk port through the links' own tree in sign-off (a 'tool:'
-  row, tried again with signoff 1.6d on this build's column: setup -460.4 ps and hold -350.2 ps
-  at SS, runs/pd11_late_branch.rst): scripts/flat_timing stands in, and passes.
+  row, tried again with signoff 1.6d in the run from an empty folder: setup -460.4 ps and hold
+  -350.2 ps at SS, runs/pd12_clean_rebuild.rst): scripts/flat_timing stands in, and passes.
 - The static IR drop is 1.40% against the aim of 1.2% that leaves room for the column's 0.5%.
   The limit of 1.5% is met.
 - A bus reset loses a local packet that has left this instance whole but is still in the slices
