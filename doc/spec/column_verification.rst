@@ -393,7 +393,9 @@ included, made while ``scripts/mutant_proofs --selftest`` ran beside it on the s
 steps of ``phasor_repeat`` took 33 s (bounded run), 1 s (spacing), 18 s (window) and 94 s (the
 pair's other checks). Note that pdr closed ``align_phasor`` after 1,073 s of its 1,200 s in that
 run, so a slower or busier machine may leave it undecided. The controls were run by the
-selftest, which passed in 536 s.
+selftest, which passed in 536 s. A second full run on the same scripts, made beside an eight-thread
+ECO route, exited 0 in 1,758 s, with 1,242 s for ``align_phasor`` and 160 s for
+``phasor_repeat``.
 
 Limits of the bench
 ~~~~~~~~~~~~~~~~~~~
