@@ -53,6 +53,7 @@ ECO 3, spread 20 ps (pd11)     --       ECO             -9.4 ps [7]   -111.6 ps 
 ECO 3 (pd11)                   3e21ef5  signoff         +9.1 ps [5]   0          +8.1   --        0    1 net split; macro PASS, insertion 340.1 ps; flat inputs -6.5 ps
 ECO 4 (pd11)                   41ccd23  signoff         +9.1 ps [5]   0          +10.1  --        0    macro PASS, insertion 340.1 ps, port skew 51.7 ps; flat PASS
 empty folder (pd12)            ff076e4  signoff         +9.1 ps [5]   0          +10.1  --        0    from an empty folder in two make runs; every file equal to pd11's
+SPEF first, ECO 1-4 (pd13)     --       signoff         +9.2 ps [5]   0          +10.2  --        0    trial; macro FAIL on port skew 54.2 ps (one clock net rerouted)
 =============================  =======  ==============  ============  =========  =====  ========  ===  ============================================
 
 [1] Synthesized netlist, no wire parasitics.

@@ -110,7 +110,8 @@ Every item below is a row of signoff/pending with its figure, or is stated here 
   moves, net splits in the ECO and at the tree, and a tree with the gates off the trunks were
   tried (runs/pd6_eco.rst to runs/pd11_late_branch.rst) without bringing them in.
 - The port register skew is 51.7 ps at SS against sign-off's bar of 52.1 ps (release 1.0: 31.2
-  ps). It passes, with 0.4 ps to spare, set by the north report leaves, which one clock branch
+  ps). It passes, with 0.4 ps to spare, less than one detailed route of one clock net can move it
+  (4.3 ps in runs/pd13_spef_first.rst), set by the north report leaves, which one clock branch
   brings late: clock gates moved onto trunk nets make the global router route those trunks on M2
   and M3, and slew copies are fed from far drivers (runs/pd10_pointer_signoff.rst). A tree step
   that moves the gates off the trunks was tried and not kept; neither cause is fixed.
@@ -121,9 +122,13 @@ Every item below is a row of signoff/pending with its figure, or is stated here 
 - The ECO rounds one to three read the SDC before the parasitics, so their port figures count
   from a register picked on unannotated arrivals (up to 50 ps off sign-off's at SS). Round four
   reads them in sign-off's order; rounds one to three still do not (runs/pd11_late_branch.rst).
+  A trial that reads them in that order in every round (runs/pd13_spef_first.rst) met setup and
+  hold as before but failed the port register skew at 54.2 ps, because round one's router gave
+  the clock net above the latest report leaves another path, 4.3 ps slower. It was not taken.
 - Column port budgets count from the clk port through the links' own tree in sign-off (a 'tool:'
-  row, tried again with signoff 1.6d in the run from an empty folder: setup -460.4 ps and hold
-  -350.2 ps at SS, runs/pd12_clean_rebuild.rst): scripts/flat_timing stands in, and passes.
+  row, tried again with signoff 1.6d in the run from an empty folder and once more beside the
+  trial of runs/pd13_spef_first.rst: setup -460.4 ps and hold -350.2 ps at SS,
+  runs/pd12_clean_rebuild.rst): scripts/flat_timing stands in, and passes.
 - The static IR drop is 1.40% against the aim of 1.2% that leaves room for the column's 0.5%.
   The limit of 1.5% is met.
 - A bus reset loses a local packet that has left this instance whole but is still in the slices
