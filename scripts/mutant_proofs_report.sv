@@ -73,7 +73,8 @@ endmodule
 
 // Bank 3's upper RAM (u_bank3_high), once as the design drives it and once with the mutant's pins,
 // each modelled at one watched word. The watched address is free but constant, so the check
-// covers every word.
+// covers every word. It comes from a port of the report stage, because an undriven net would be
+// taken as a constant before it is made free.
 module bank_watch (
   input  logic        clk,
   input  logic        enable,
@@ -84,12 +85,12 @@ module bank_watch (
   input  logic        mutant_enable,
   input  logic        mutant_write,
   input  logic [7:0]  mutant_address,
-  input  logic [31:0] mutant_write_data
+  input  logic [31:0] mutant_write_data,
+  input  logic [7:0]  watch
 );
 
-  logic [7:0]  watch;
   logic [7:0]  watch_q;
-  logic        started_q;
+  logic        started_q = 1'b0;
   logic [31:0] free_data [2];
   logic [31:0] word_q [2];
   logic [31:0] read_q [2];
