@@ -287,21 +287,20 @@ not kept in it.
 for the three mutants, set up as for the macro's survivors: the mutant is a textual edit of a
 copy of the RTL, and each proof has a control, a wrong change that the same setup must tell
 apart. The proofs act on the modules, so they cover every instance, not only the one of the
-draw. The merge and bank proofs pass, each under one assumption about the rest of the link that
-they do not check. The aligner mutant is proved in two parts, and the second part proves the
-assumption that the first one makes.
+draw. The merge and bank proofs each pass under one assumption about the rest of the link. For
+the merge, ``merge_quiet`` proves that assumption on the whole link. The bank's assumption is
+not proved. The aligner mutant is proved in two parts, and the second part proves the assumption
+that the first one makes.
 
 * ``merge_reset``. The reader and the merge run twice on the same inputs, once as designed and
   once with the mutant. In every cycle rpt_s_valid, rpt_s_data, rpt_idle and the merge's
   through_ready agree. The bank read data is one free input for both copies, so the proof also
   shows that a copy takes a word only after both copies made the same bank read in the cycle
   before, and that no read of either copy falls in a cycle with a bank write, which keeps the
-  banks equal. It assumes that no angle word is written while the reader is in its send state.
-  The link keeps to this, because the reader starts only after the word tagged ang_end is
-  written and the decoder holds the next sounding until the readout ends. With only the report
-  stage's own assertion assumed instead (no read of the design in a write cycle), the proof
-  fails in ABC frame 5, where the mutant's extra read, made while the link reset is low, meets
-  a write.
+  banks equal. It assumes that no angle word is written while the reader is in its send state,
+  which ``merge_quiet`` below proves for the link. With only the report stage's own assertion
+  assumed instead (no read of the design in a write cycle), the proof fails in ABC frame 5,
+  where the mutant's extra read, made while the link reset is low, meets a write.
 * ``bank3_enable``. The report stage runs once, with its write stage, reader, merge and slices
   as designed. Its ``u_bank3_high`` is replaced by two models of the RAM, one on the design's
   pins and one with ce_in at 1. Each models one word at a free but constant address, so the
@@ -310,11 +309,75 @@ assumption that the first one makes.
   in which the reader takes it. The proof assumes that every word that the design reads from
   this RAM was last written, among the writes of all four chains to that tone address, by a
   write that the design's RAM took as well, which is chain 3's. That is the first step of the
-  argument above, and the proof does not check it. It holds because the decoder issues the
-  slots of every row in chain order, flush slots included, and the reader reads complete rows
-  only. A change to either could break it unnoticed. Without the assumption the proof fails
-  in ABC frame 9. What the proof adds is that the extra reads and the writes of chains 0 to 2
+  argument above, and no proof checks it. It holds because the decoder issues the slots of
+  every row in chain order, flush slots included, and the reader reads complete rows only. A
+  change to either could break it unnoticed. Without the assumption the proof fails in ABC
+  frame 19. What the proof adds is that the extra reads and the writes of chains 0 to 2
   change nothing else, at any timing of the reader and the report bus.
+
+  The watched address reaches the RAM models through a port of the report stage. In the
+  earlier runs it was an undriven net, and Yosys folded the register that keeps its last value
+  to 0 before it made the net free (and the flag that starts the constancy assumption to 1), so
+  those runs covered word 0 only. Both are fixed, and the proof now closes for every word.
+
+  The assumption was also tried by the induction of ``merge_quiet``, with the watched word's
+  last writer, chain 3's slot that writes it and the decoder's double buffer added to the
+  lemmas. Its step was undecided: bounded model checking stopped at its limit in the last
+  frame after 800 s for a window of 90 cycles and after 500 s for one of 76, and SAT sweeping
+  of the unrolled window had not finished after 11 minutes. That attempt is not in the script.
+* ``merge_quiet``. The whole link runs from the V stream pins to the report bus, with the H
+  files and the angle banks giving free read data, scan_en low and every other input free. It
+  shows that ``u_report.write_valid`` (the banks' write) is never high while the reader is in
+  its send state, which is the assumption of ``merge_reset``. Nothing in the link's control
+  depends on the data, so Yosys removes the datapath and about 370 registers remain. As one pdr
+  proof it was undecided in frame 85 after 600 s (a second run, stopped after 750 s, was still
+  in frame 85), and interpolation was undecided after 300 s.
+
+  The proof is an induction over a window of 90 cycles, longer than the 70 cycles that a slot
+  takes from the decoder to the banks. Every state reached from reset satisfies 22 lemmas (the
+  first is the assumption itself), and from any state the lemmas carry over 90 cycles into the
+  next. A harness counter gives the age of the last end slot (the flush slot tagged ang_end),
+  counted from the cycle in which its beat 0 is in the slot registers, with a flag that no slot
+  has started since.
+
+  ================= ===========================================================================
+  Group             Lemmas
+  ================= ===========================================================================
+  End word last     The end word is written once, 66 to 69 cycles after its slot (the Givens
+                    grid adds up to three), with no slot started since. While no slot has
+                    started, any other word is written by cycle 61, because slots start at
+                    least 8 cycles apart. Until the end word is written, no other slot starts,
+                    the decoder is closing or waiting, the reader is not sending and end_seen
+                    is low.
+  Handshake         The decoder's and the reader's states agree (the reader is idle while the
+                    decoder is idle, open or closing, and sends only while the decoder waits
+                    for it to become idle), snd_close comes only in WAIT_BUSY, rpt_idle follows
+                    the reader, and end_seen is high only while the reader is busy.
+  Decoder           The double buffer is empty outside OPEN and CLOSING, before the first tone
+                    and once flushing has started. OPEN has no flush in progress, a closing
+                    decoder whose last flush has started holds that slot in the slot registers,
+                    the chain count stays within the chain code, and rows stays within the
+                    header's tone count.
+  Smoother tags     From 20 cycles after a reset, the tag file's pointers differ by the number
+                    of tags written in the last 18 cycles, and the read pointer moves exactly 18
+                    cycles after each write.
+  ================= ===========================================================================
+
+  The proof runs in three steps.
+
+  #. A bounded run of 100 cycles from reset, with only the assumption as an assertion. It finds
+     nothing, and it is the step that tells the control apart.
+  #. The base. A bounded run of 90 cycles from reset finds no state that breaks a lemma.
+  #. The step. The link starts from a free state, the lemmas are assumed in its first 90
+     cycles, and bounded model checking finds no state that breaks one in cycle 90.
+
+  Without the decoder lemmas the step failed, each time from a state that no reset reaches (a
+  full double buffer before the first tone, a stale flush flag, a chain count past the chain
+  code, rows past the header's count), and with all lemmas a window of 40 cycles fails too. As
+  in the repeat window of ``phasor_repeat``, Yosys may narrow the free state where two
+  registers always load the same value, and every state that the link reaches keeps such
+  registers equal. Free read data of the H files and banks can only add behaviour, so the
+  lemmas hold with the RAMs as built.
 * ``align_phasor`` and ``phasor_repeat``. The aligner pair of the macro's proofs is fed by a
   copy of the decoder's slot issue: the slot registers, which hold while no slot runs, and the
   16-cycle spacing of each chain, with the choice of slot, its tags and its data left free.
@@ -373,12 +436,17 @@ assumption that the first one makes.
 ================= ================================= ============================== ========== =======
 Proof             Mutant (instance of the draw)     Control (``--selftest``)       Result     Time
 ================= ================================= ============================== ========== =======
-``merge_reset``   ``cbf_report_merge.sv`` line 59,  also ``rst_q_n`` dropped from  proved     7 s
+``merge_reset``   ``cbf_report_merge.sv`` line 59,  also ``rst_q_n`` dropped from  proved     8 s
                   ``rst_q_n`` dropped from          ``local_offer`` (line 53),
                   ``local_ready`` (u_link2)         told apart in frame 5
+``merge_quiet``   the assumption of                 the reader leaves its wait     proved     204 s
+                  ``merge_reset``, on the link      state without the end word
+                                                    (``cbf_report_reader.sv``
+                                                    line 101), told apart in
+                                                    frame 90 of the bounded run
 ``bank3_enable``  ``cbf_bank_ram32.sv`` line 11,    also we_in stuck at 0, told    proved     1 s
-                  ce_in of ``u_bank3_high`` stuck   apart in frame 11
-                  at 1 (u_link1)
+                  ce_in of ``u_bank3_high`` stuck   apart in frame 8               under the
+                  at 1 (u_link1)                                                   assumption
 ``align_phasor``  ``cbf_align.sv`` line 358,        also the unit phasor's real    proved     1,208 s
                   ``valid_q[10]`` dropped from the  part 32767 (line 359), told    under the
                   phasor load (u_link1)             apart in frame 13              assumption
@@ -388,8 +456,13 @@ Proof             Mutant (instance of the draw)     Control (``--selftest``)    
                                                     bounded run
 ================= ================================= ============================== ========== =======
 
-The times are wall times in one full run of ``scripts/mutant_proofs`` (1,684 s, exit 0), Yosys
-included, made while ``scripts/mutant_proofs --selftest`` ran beside it on the same machine. The
+The times of ``merge_reset``, ``merge_quiet`` and ``bank3_enable`` are wall times in one run of
+``scripts/mutant_proofs --proof merge_reset --proof bank3_enable --proof merge_quiet`` (213 s,
+exit 0), Yosys included, made beside an eight-thread place and route job. The steps of
+``merge_quiet`` took about 105 s (bounded run), 69 s (base) and 29 s (step), and the selftest of
+the three passed in 25 s. The other times are wall times in one full run of
+``scripts/mutant_proofs`` (1,684 s, exit 0) on the scripts before ``merge_quiet`` was added,
+made while ``scripts/mutant_proofs --selftest`` ran beside it on the same machine. The
 steps of ``phasor_repeat`` took 33 s (bounded run), 1 s (spacing), 18 s (window) and 94 s (the
 pair's other checks). Note that pdr closed ``align_phasor`` after 1,073 s of its 1,200 s in that
 run, so a slower or busier machine may leave it undecided. The controls were run by the

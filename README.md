@@ -75,10 +75,10 @@ of uncertainty.
 - Testbenches, mutants and coverage in `signoff`; coverage and the column's `--early` run in CI.
   No surviving mutant can change an output: the macro's four are proved equal to the design by
   scripts/mutant_proofs (Yosys and ABC, with a self-test of wrong mutations). Of the column's
-  three, the same script proves the aligner's phasor load with no unchecked assumption (its
-  proof assumes that a repeated beat forms the same phasor, and a second proof shows that), and
-  the other two each under one stated assumption about the rest of the link (the verification
-  sections).
+  three, the same script proves the aligner's phasor load and the merge's local_ready with no
+  unchecked assumption (each proof assumes something about the rest of the link, and a second
+  proof shows it: phasor_repeat and merge_quiet), and the bank enable under one stated
+  assumption that no proof checks (the verification sections).
 - The macro from RTL to GDS in the frozen outline, SIGNOFF PASS in both modes: scan, designed
   clock tree, a grid with straps of both nets over the SRAMs, routing on M2 to M6, four rerouting
   ECO rounds on the routed database (runs/pd6_eco.rst to runs/pd11_late_branch.rst), fill and GDS.
@@ -130,12 +130,14 @@ Every item below is a row of signoff/pending with its figure, or is stated here 
   to the south (review finding F3). The interface states it; no resend is built.
 - The cell count is about 1.8 times the estimate of 50,000. At LANES = 1 the Givens stage could
   share its units over eight cycles and save about 10,000 cells; that schedule is not built.
-- Of the column's three surviving mutants, scripts/mutant_proofs proves the merge and bank ones
-  each under one assumption about the rest of the link that it does not check. The aligner's
-  phasor mutant needs the assumption that a repeated beat forms the same phasor, which the same
-  run proves (phasor_repeat, in four steps, 147 s). In the full run of the column verification
-  section, pdr closed align_phasor after 1,073 s of its 1,200 s limit, so a slower or busier
-  machine may leave that proof undecided.
+- Of the column's three surviving mutants, scripts/mutant_proofs proves the bank one under the
+  assumption that chain 3 writes every word of bank 3 last, which no proof checks. An induction
+  over the whole link, as merge_quiet uses for the merge mutant's assumption (204 s), was
+  tried for it and its step left undecided. The aligner's phasor mutant needs the assumption
+  that a repeated beat forms the same phasor, which the same run proves (phasor_repeat, in four
+  steps, 147 s). In the full run of the column verification section, pdr closed align_phasor
+  after 1,073 s of its 1,200 s limit, so a slower or busier machine may leave that proof
+  undecided.
 
 ## Building and testing
 
