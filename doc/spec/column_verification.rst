@@ -328,17 +328,18 @@ that the first one makes.
 * ``merge_quiet``. The whole link runs from the V stream pins to the report bus, with the H
   files and the angle banks giving free read data, scan_en low and every other input free. It
   shows that ``u_report.write_valid`` (the banks' write) is never high while the reader is in
-  its send state, which is the assumption of ``merge_reset``. Nothing in the link's control
+  its send state, which is the assumption of ``merge_reset``. Nothing that the check reads
   depends on the data, so Yosys removes the datapath and about 370 registers remain. As one pdr
   proof it was undecided in frame 85 after 600 s (a second run, stopped after 750 s, was still
   in frame 85), and interpolation was undecided after 300 s.
 
   The proof is an induction over a window of 90 cycles, longer than the 70 cycles that a slot
   takes from the decoder to the banks. Every state reached from reset satisfies 22 lemmas (the
-  first is the assumption itself), and from any state the lemmas carry over 90 cycles into the
-  next. A harness counter gives the age of the last end slot (the flush slot tagged ang_end),
-  counted from the cycle in which its beat 0 is in the slot registers, with a flag that no slot
-  has started since.
+  first is the assumption itself), because the first 90 cycles do, and wherever the lemmas hold
+  for 90 cycles in a row they hold in the next. As in the other proofs, reset means all
+  registers at zero, which holds rst_q_n low in the first cycle. A harness counter gives the
+  age of the last end slot (the flush slot tagged ang_end), counted from the cycle in which its
+  beat 0 is in the slot registers, with a flag that no slot has started since.
 
   ================= ===========================================================================
   Group             Lemmas
@@ -458,17 +459,22 @@ Proof             Mutant (instance of the draw)     Control (``--selftest``)    
 
 The times of ``merge_reset``, ``merge_quiet`` and ``bank3_enable`` are wall times in one run of
 ``scripts/mutant_proofs --proof merge_reset --proof bank3_enable --proof merge_quiet`` (213 s,
-exit 0), Yosys included, made beside an eight-thread place and route job. The steps of
-``merge_quiet`` took about 105 s (bounded run), 69 s (base) and 29 s (step), and the selftest of
-the three passed in 25 s. The other times are wall times in one full run of
-``scripts/mutant_proofs`` (1,684 s, exit 0) on the scripts before ``merge_quiet`` was added,
-made while ``scripts/mutant_proofs --selftest`` ran beside it on the same machine. The
-steps of ``phasor_repeat`` took 33 s (bounded run), 1 s (spacing), 18 s (window) and 94 s (the
-pair's other checks). Note that pdr closed ``align_phasor`` after 1,073 s of its 1,200 s in that
-run, so a slower or busier machine may leave it undecided. The controls were run by the
-selftest, which passed in 536 s. A second full run on the same scripts, made beside an eight-thread
-ECO route, exited 0 in 1,758 s, with 1,242 s for ``align_phasor`` and 160 s for
-``phasor_repeat``.
+exit 0), Yosys included, made while other jobs shared the machine. The steps of ``merge_quiet``
+took about 105 s (bounded run), 69 s (base) and 29 s (step), and the selftest of the three
+passed in 25 s. The other times are wall times in one full run of ``scripts/mutant_proofs``
+(1,684 s, exit 0) on the scripts before ``merge_quiet`` was added, made while
+``scripts/mutant_proofs --selftest`` ran beside it on the same machine. The steps of
+``phasor_repeat`` took 33 s (bounded run), 1 s (spacing), 18 s (window) and 94 s (the pair's
+other checks). The controls were run by the selftest, which passed in 536 s. A second full run
+on the same scripts, made beside an eight-thread ECO route, exited 0 in 1,758 s, with 1,242 s
+for ``align_phasor`` and 160 s for ``phasor_repeat``.
+
+In the first of those runs pdr closed ``align_phasor`` after 1,073 s of its 1,200 s limit, and
+the second took 1,242 s for the whole proof, so the limit is now 2,400 s. A longer limit cannot
+make a wrong proof pass, because only an invariant that ABC has checked counts as one. One run of
+``scripts/mutant_proofs --proof align_phasor`` with the new limit, on the shared machine,
+proved it in 1,124 s, of which pdr took 1,008 s, and its control is still told apart in frame
+13 (118 s).
 
 Limits of the bench
 ~~~~~~~~~~~~~~~~~~~

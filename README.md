@@ -136,8 +136,8 @@ Every item below is a row of signoff/pending with its figure, or is stated here 
   tried for it and its step left undecided. The aligner's phasor mutant needs the assumption
   that a repeated beat forms the same phasor, which the same run proves (phasor_repeat, in four
   steps, 147 s). In the full run of the column verification section, pdr closed align_phasor
-  after 1,073 s of its 1,200 s limit, so a slower or busier machine may leave that proof
-  undecided.
+  after 1,073 s of its 1,200 s limit. The limit is now 2,400 s, and one run with it took pdr
+  1,008 s, so the proof has about a factor of two in hand.
 
 ## Building and testing
 
