@@ -65,16 +65,17 @@ against 70.0 ps at that buffer's input, which then takes 0.9 ps longer. The flop
 The clock steps of round one were the same in both runs (two nets split, 9 delay buffers
 removed, 3 stages skipped), and both rounds destroyed and routed that net again: its DEF record
 before round one (the shared route.odb) differs from both builds' records after it. After round
-one it does not change again in either build up to fill. The route that round one's router gave
-it is what differs. pd11's runs south on M5 and then west on M6 to the report buffers. The
-trial's steps west in a staircase of M4 and M5 with a short M6 piece, with 11 um of M6 against
-19 um and 61 um of M4 against 56 um, 154 um of wire against 158 um (runs/pd13_clock_net.png,
-drawn by flow/net_picture.py: pd11 on the left, the trial on the right; M4 ochre, M5 red, M6
-purple, clkbuf_report_22 the black square). The trial's repair put 5 more cells and 7 more nets
-into the same routing, and the router found another path for the clock net.
+one it does not change again in either build up to fill. The route that round one gave it is
+what differs, from its global route on (65 M4 and 30 M5 guide boxes against 60 and 27). pd11's
+runs south on M5 and then west on M6 to the report buffers. The trial's steps west in a
+staircase of M4 and M5 with a short M6 piece, with 11 um of M6 against 19 um and 61 um of M4
+against 56 um, 154 um of wire against 158 um (runs/pd13_clock_net.png, drawn by
+flow/net_picture.py: pd11 on the left, the trial on the right; M4 ochre, M5 red, M6 purple,
+clkbuf_report_22 the black square). The trial's repair put 5 more cells and 7 more nets into the
+same routing, and the global router found another path for the clock net.
 
 So the parasitics-first read changes nothing in the tree itself. What it shows is that pd11's
-0.4 ps of margin on the port register skew is smaller than what one detailed route of one
+0.4 ps of margin on the port register skew is smaller than what one route of one
 clock net can change, and any change to the repair of rounds one to three puts it at risk.
 
 Decision
@@ -83,10 +84,14 @@ Decision
 Not taken. pd11's build stays the macro's. The open item stays in the README, with this run as
 its evidence. What would make the change safe is a tree whose report leaves do not hang on a
 clock net that the signal router can reroute at will, for example routing clock nets on M5 and
-M6 only, or guides fixed before the round's route. Neither was tried in this run.
+M6 only, or guides fixed before the round's route. Neither was tried as a run. A scratch session
+(not committed) opened an incremental global route on the trial's last database with clock wires
+held to M5 and M6, removed the net's wires and connected one of its sinks again, and the router
+gave the net the same guides as before, so it was not routed again and the trial went no
+further.
 
 Not run on the trial: the column, its sign-off, the own checks and flat timing.
 
 The column's port slack rows were retried at the same time on the pd11 build with signoff 1.6d
-(``signoff run signoff/cbf_column.toml --only slack``): setup -0.46046 ns and hold -0.35019 ns at
-SS, the figures of runs/pd12_clean_rebuild.rst.
+(``signoff run signoff/cbf_column.toml --only slack``): setup -0.46046 ns and hold -0.35019 ns
+at SS, the figures of runs/pd12_clean_rebuild.rst.

@@ -20,8 +20,9 @@ of the same build files from an empty build folder (runs/pd12_clean_rebuild.rst,
 commit ff076e4 after a session break) rebuilt every database, netlist and view equal to that
 build's (the GDS files differ only in their header dates), and its sign-off gave the same
 verdicts and figures. Commits after 41ccd23 add the committed views and signoff/pending of that
-build, documents and scripts/mutant_proofs, none of which the build reads. Release 1.0 (tag
-`v1.0`, commit b2125b1, runs/pd7_release.rst) is the previous signed-off macro. The macro `cbf`
+build, documents, scripts/mutant_proofs and flow/net_picture.py (a picture for a run record),
+none of which the build reads. Release 1.0 (tag `v1.0`, commit b2125b1, runs/pd7_release.rst)
+is the previous signed-off macro. The macro `cbf`
 ends `signoff` in both modes (func and shift) with SIGNOFF PASS, 30 checks passing. The column
 `cbf_column` ends SIGNOFF OPEN with 29 checks passing and only its port slack open, a 'tool:' row
 with scripts/flat_timing standing in, which passes. The report port flops still miss the 10 ps
@@ -110,7 +111,7 @@ Every item below is a row of signoff/pending with its figure, or is stated here 
   moves, net splits in the ECO and at the tree, and a tree with the gates off the trunks were
   tried (runs/pd6_eco.rst to runs/pd11_late_branch.rst) without bringing them in.
 - The port register skew is 51.7 ps at SS against sign-off's bar of 52.1 ps (release 1.0: 31.2
-  ps). It passes, with 0.4 ps to spare, less than one detailed route of one clock net can move it
+  ps). It passes, with 0.4 ps to spare, less than one route of one clock net can move it
   (4.3 ps in runs/pd13_spef_first.rst), set by the north report leaves, which one clock branch
   brings late: clock gates moved onto trunk nets make the global router route those trunks on M2
   and M3, and slew copies are fed from far drivers (runs/pd10_pointer_signoff.rst). A tree step
