@@ -87,8 +87,9 @@ clock net that the signal router can reroute at will, for example routing clock 
 M6 only, or guides fixed before the round's route. Neither was tried as a run. A scratch session
 (not committed) opened an incremental global route on the trial's last database with clock wires
 held to M5 and M6, removed the net's wires and connected one of its sinks again, and the router
-gave the net the same guides as before, so it was not routed again and the trial went no
-further.
+gave the net the same guides as before, so it was not routed again. A full global_route of the
+same database with the same layers also left its guides unchanged, and no more was tried in this
+session.
 
 Not run on the trial: the column, its sign-off, the own checks and flat timing.
 
