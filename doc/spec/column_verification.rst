@@ -437,10 +437,10 @@ that the first one makes.
 ================= ================================= ============================== ========== =======
 Proof             Mutant (instance of the draw)     Control (``--selftest``)       Result     Time
 ================= ================================= ============================== ========== =======
-``merge_reset``   ``cbf_report_merge.sv`` line 59,  also ``rst_q_n`` dropped from  proved     8 s
+``merge_reset``   ``cbf_report_merge.sv`` line 59,  also ``rst_q_n`` dropped from  proved     9 s
                   ``rst_q_n`` dropped from          ``local_offer`` (line 53),
                   ``local_ready`` (u_link2)         told apart in frame 5
-``merge_quiet``   the assumption of                 the reader leaves its wait     proved     204 s
+``merge_quiet``   the assumption of                 the reader leaves its wait     proved     179 s
                   ``merge_reset``, on the link      state without the end word
                                                     (``cbf_report_reader.sv``
                                                     line 101), told apart in
@@ -448,33 +448,29 @@ Proof             Mutant (instance of the draw)     Control (``--selftest``)    
 ``bank3_enable``  ``cbf_bank_ram32.sv`` line 11,    also we_in stuck at 0, told    proved     1 s
                   ce_in of ``u_bank3_high`` stuck   apart in frame 8               under the
                   at 1 (u_link1)                                                   assumption
-``align_phasor``  ``cbf_align.sv`` line 358,        also the unit phasor's real    proved     1,208 s
+``align_phasor``  ``cbf_align.sv`` line 358,        also the unit phasor's real    proved     1,142 s
                   ``valid_q[10]`` dropped from the  part 32767 (line 359), told    under the
                   phasor load (u_link1)             apart in frame 13              assumption
-``phasor_repeat`` the assumption of                 unit flag formed on valid      proved     147 s
+``phasor_repeat`` the assumption of                 unit flag formed on valid      proved     135 s
                   ``align_phasor``, on the design   beats only (line 295), told
                                                     apart in frame 15 of the
                                                     bounded run
 ================= ================================= ============================== ========== =======
 
-The times of ``merge_reset``, ``merge_quiet`` and ``bank3_enable`` are wall times in one run of
-``scripts/mutant_proofs --proof merge_reset --proof bank3_enable --proof merge_quiet`` (213 s,
-exit 0), Yosys included, made while other jobs shared the machine. The steps of ``merge_quiet``
-took about 105 s (bounded run), 69 s (base) and 29 s (step), and the selftest of the three
-passed in 25 s. The other times are wall times in one full run of ``scripts/mutant_proofs``
-(1,684 s, exit 0) on the scripts before ``merge_quiet`` was added, made while
-``scripts/mutant_proofs --selftest`` ran beside it on the same machine. The steps of
-``phasor_repeat`` took 33 s (bounded run), 1 s (spacing), 18 s (window) and 94 s (the pair's
-other checks). The controls were run by the selftest, which passed in 536 s. A second full run
-on the same scripts, made beside an eight-thread ECO route, exited 0 in 1,758 s, with 1,242 s
-for ``align_phasor`` and 160 s for ``phasor_repeat``.
+The times are wall times in one full run of ``scripts/mutant_proofs`` on the scripts as
+committed (1,788 s, exit 0), Yosys included, made while ``scripts/mutant_proofs --selftest`` ran
+beside it on the same machine. The selftest passed in 571 s and told every control apart in the
+frame given in the table. In a run of the three link proofs alone the steps of ``merge_quiet``
+took about 105 s (bounded run), 69 s (base) and 29 s (step). Earlier full runs, on the scripts
+before ``merge_quiet`` was added, exited 0 in 1,684 s and 1,758 s, the second beside an
+eight-thread ECO route. In those runs the steps of ``phasor_repeat`` took 33 s (bounded run),
+1 s (spacing), 18 s (window) and 94 s (the pair's other checks).
 
-In the first of those runs pdr closed ``align_phasor`` after 1,073 s of its 1,200 s limit, and
-the second took 1,242 s for the whole proof, so the limit is now 2,400 s. A longer limit cannot
-make a wrong proof pass, because only an invariant that ABC has checked counts as one. One run of
-``scripts/mutant_proofs --proof align_phasor`` with the new limit, on the shared machine,
-proved it in 1,124 s, of which pdr took 1,008 s, and its control is still told apart in frame
-13 (118 s).
+In the first of those earlier runs pdr closed ``align_phasor`` after 1,073 s of its 1,200 s
+limit, and the second took 1,242 s for the whole proof, so the limit is now 2,400 s. A longer
+limit cannot make a wrong proof pass, because only an invariant that ABC has checked counts as
+one. With the new limit the proof took 1,124 s in a run of it alone (pdr 1,008 s) and 1,142 s in
+the full run above.
 
 Limits of the bench
 ~~~~~~~~~~~~~~~~~~~

@@ -337,8 +337,7 @@ only when ABC or Yosys finds a counterexample for it. The script exits nonzero i
 fails. The macro's five proofs take four to five minutes and their controls five to six, most
 of it spent by Yosys and ABC on the aligner and smoother pairs. The script also holds the
 proofs of the column's survivors (Column verification, Surviving mutants). With them a full
-run took 28 minutes and exited 0, and the selftest took nine, before ``merge_quiet`` was added,
-which takes about three and a half minutes more on its own. ``--proof NAME`` runs one proof or
+run took 30 minutes and exited 0, and the selftest took ten. ``--proof NAME`` runs one proof or
 control alone.
 
 ============ ====================================== ==========================================

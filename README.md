@@ -138,12 +138,12 @@ Every item below is a row of signoff/pending with its figure, or is stated here 
   share its units over eight cycles and save about 10,000 cells; that schedule is not built.
 - Of the column's three surviving mutants, scripts/mutant_proofs proves the bank one under the
   assumption that chain 3 writes every word of bank 3 last, which no proof checks. An induction
-  over the whole link, as merge_quiet uses for the merge mutant's assumption (204 s), was
+  over the whole link, as merge_quiet uses for the merge mutant's assumption (179 s), was
   tried for it and its step left undecided. The aligner's phasor mutant needs the assumption
   that a repeated beat forms the same phasor, which the same run proves (phasor_repeat, in four
-  steps, 147 s). In the full run of the column verification section, pdr closed align_phasor
-  after 1,073 s of its 1,200 s limit. The limit is now 2,400 s, and one run with it took pdr
-  1,008 s, so the proof has about a factor of two in hand.
+  steps, 135 s). In an earlier full run pdr closed align_phasor after 1,073 s of its then
+  1,200 s limit. The limit is now 2,400 s, and the last full run (1,788 s, exit 0, the column
+  verification section) took 1,142 s for that proof, so it has about a factor of two in hand.
 
 ## Building and testing
 
