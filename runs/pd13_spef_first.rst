@@ -84,12 +84,14 @@ Decision
 Not taken. pd11's build stays the macro's. The open item stays in the README, with this run as
 its evidence. What would make the change safe is a tree whose report leaves do not hang on a
 clock net that the signal router can reroute at will, for example routing clock nets on M5 and
-M6 only, or guides fixed before the round's route. Neither was tried as a run. A scratch session
-(not committed) opened an incremental global route on the trial's last database with clock wires
-held to M5 and M6, removed the net's wires and connected one of its sinks again, and the router
-gave the net the same guides as before, so it was not routed again. A full global_route of the
-same database with the same layers also left its guides unchanged, and no more was tried in this
-session.
+M6 only, or guides fixed before the round's route. Neither was tried as a run. Three scratch
+sessions (not committed) tried to route that net again on the trial's last database with clock
+wires held to M5 and M6, and none of them changed its guides. An incremental global route, after
+the net's wires were removed and one of its sinks connected again, left them as they were; that
+session had loaded no Liberty or SDC (GRT-0300), so the router may not have known the net as a
+clock. A full global_route without the SDC printed no count, and one with the SDC and -verbose
+reported "Routed nets: 0" (GRT-0014): it routes only nets without wires, and the net still had
+its wires there. The probe therefore shows nothing about the layer rule.
 
 Not run on the trial: the column, its sign-off, the own checks and flat timing.
 
