@@ -119,7 +119,9 @@ Every item below is a row of signoff/pending with its figure, or is stated here 
 - The run from an empty build folder (runs/pd12_clean_rebuild.rst) went through two `make signoff`
   invocations on the same folder, because a session ended in the fourth ECO round. The second
   found the earlier stages current by the content of their inputs. No single uninterrupted
-  invocation has yet gone from empty to the end.
+  invocation has yet gone from empty to the end. Its stages, run one after another at 8 threads,
+  add up to about 7.7 hours (stage times in runs/pd12_clean_rebuild.rst), 5.9 of them before
+  the views, which is longer than one working session on the build machine.
 - The ECO rounds one to three read the SDC before the parasitics, so their port figures count
   from a register picked on unannotated arrivals (up to 50 ps off sign-off's at SS). Round four
   reads them in sign-off's order; rounds one to three still do not (runs/pd11_late_branch.rst).
@@ -127,9 +129,10 @@ Every item below is a row of signoff/pending with its figure, or is stated here 
   hold as before but failed the port register skew at 54.2 ps, because round one's router gave
   the clock net above the latest report leaves another path, 4.3 ps slower. It was not taken.
 - Column port budgets count from the clk port through the links' own tree in sign-off (a 'tool:'
-  row, tried again with signoff 1.6d in the run from an empty folder and once more beside the
-  trial of runs/pd13_spef_first.rst: setup -460.4 ps and hold -350.2 ps at SS,
-  runs/pd12_clean_rebuild.rst): scripts/flat_timing stands in, and passes.
+  row, tried again with signoff 1.6d in the run from an empty folder, beside the trial of
+  runs/pd13_spef_first.rst and once more on its own with `--only slack`: setup -460.4 ps and
+  hold -350.2 ps at SS each time, runs/pd12_clean_rebuild.rst): scripts/flat_timing stands in,
+  and passes.
 - The static IR drop is 1.40% against the aim of 1.2% that leaves room for the column's 0.5%.
   The limit of 1.5% is met.
 - A bus reset loses a local packet that has left this instance whole but is still in the slices
