@@ -23,7 +23,7 @@ OPENROAD := openroad -exit -no_init -threads $(THREADS)
 ECO ?= reroute
 ECO_FINAL := $(if $(filter reroute,$(ECO)),$(BUILD)/eco4.odb,$(BUILD)/eco.odb)
 
-.PHONY: synth floorplan place repair cts route detail eco finish signoff checks ci check clean FORCE
+.PHONY: synth floorplan place repair cts route detail eco finish signoff checks ir-picture ci check clean FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -185,6 +185,11 @@ checks: $(BUILD)/final.gds $(BUILD)/views/cbf_SS.spef
 	  scripts/reset_four_state $$mode || status=1; \
 	done; \
 	exit $$status
+
+# Picture of the grid and of sign-off's static IR drop maps (runs/pd11_grid_ir.png)
+ir-picture: $(BUILD)/final.gds
+	klayout -zz -r flow/ir_picture.py -rd def_file=$(BUILD)/final.def -rd ir_dir=build/signoff/cbf/ir \
+	  -rd supply=0.7 -rd out=$(BUILD)/grid_ir.png -rd width=600
 
 # Own floorplan and scan checks
 check: $(BUILD)/placed.odb

@@ -77,3 +77,5 @@ The own checks are recorded in pd2_scan_shift.rst and pd2_reset_four_state.rst.
 
 [7] The flow's extraction, with the SDC read before the parasitics, as every ECO session before
 the fourth round read it (runs/pd11_late_branch.rst).
+
+The grid and the static IR drop maps of the pd11 build are pictured in pd11_grid_ir.rst.

@@ -134,7 +134,8 @@ Every item below is a row of signoff/pending with its figure, or is stated here 
   hold -350.2 ps at SS each time, runs/pd12_clean_rebuild.rst): scripts/flat_timing stands in,
   and passes.
 - The static IR drop is 1.40% against the aim of 1.2% that leaves room for the column's 0.5%.
-  The limit of 1.5% is met.
+  The limit of 1.5% is met. Seven VDD nodes and five VSS nodes stand over 1.2%, all at the
+  register file u_align.u_h1 in the north-east corner (map in runs/pd11_grid_ir.rst).
 - A bus reset loses a local packet that has left this instance whole but is still in the slices
   to the south (review finding F3). The interface states it; no resend is built.
 - The cell count is about 1.8 times the estimate of 50,000. At LANES = 1 the Givens stage could
