@@ -29,8 +29,8 @@ median node                 0.25%                  0.28%
 
 The figures were counted from the same two files by a short Python session, not kept. Every
 node over 1.2% lies at the register file u_align.u_h1 in the north-east corner or beside its
-west edge (x 80 to 87 um, y 313 to 325 um), where the macro's current enters the M5 pair over
-its centre. On VDD every node over 1.0% lies in the north-east corner (x 78 to 87 um, y 313 to
+west edge (x 80 to 87 um, y 313 to 325 um). The worst node is the one at the macro's centre, where the
+analysis draws its whole current, and the path from there to the grid was not traced. On VDD every node over 1.0% lies in the north-east corner (x 78 to 87 um, y 313 to
 355 um). On VSS, 86 of the 118 nodes over 1.0% lie beside the west edge of the bank SRAM
 u_report.u_bank2_high (x 50 to 60 um, y 80 to 100 um), 8 beside u_report.u_bank1_high (y 140 to
 160 um), and the other 24 in the north-east corner. The 1.2% aim of the macro is therefore missed by
