@@ -2,9 +2,11 @@
 // angle banks giving free read data. By default only merge_quiet is checked. LEMMAS checks it
 // together with the lemmas below, and WINDOW checks them in cycle WINDOW of a run from a free state
 // in which they held in every earlier cycle, which is the step of an induction over WINDOW cycles.
+// Without CHECKED nothing is checked, for a proof that uses the link and its lemmas.
 module merge_quiet_link #(
   parameter bit LEMMAS = 1'b0,
-  parameter int WINDOW = 0
+  parameter int WINDOW = 0,
+  parameter bit CHECKED = 1'b1
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -140,7 +142,8 @@ module merge_quiet_link #(
                 || (u_link.u_smooth.scale_valid && u_link.u_smooth.scale_position == 3'd7) == tag_history[17];
   end
 
-  if (WINDOW != 0) begin : g_window
+  if (!CHECKED) begin : g_unchecked
+  end else if (WINDOW != 0) begin : g_window
     logic [7:0] window_cycle = 8'd0;
 
     always_ff @(posedge clk) begin
