@@ -288,9 +288,9 @@ for the three mutants, set up as for the macro's survivors: the mutant is a text
 copy of the RTL, and each proof has a control, a wrong change that the same setup must tell
 apart. The proofs act on the modules, so they cover every instance, not only the one of the
 draw. The merge and bank proofs each pass under one assumption about the rest of the link. For
-the merge, ``merge_quiet`` proves that assumption on the whole link. The bank's assumption is
-not proved. The aligner mutant is proved in two parts, and the second part proves the assumption
-that the first one makes.
+the merge, ``merge_quiet`` proves that assumption on the whole link, and for the bank,
+``bank_issue``, ``bank_path`` and ``bank_reads`` prove it in three steps. The aligner mutant is
+proved in two parts, and the second part proves the assumption that the first one makes.
 
 * ``merge_reset``. The reader and the merge run twice on the same inputs, once as designed and
   once with the mutant. In every cycle rpt_s_valid, rpt_s_data, rpt_idle and the merge's
@@ -309,10 +309,8 @@ that the first one makes.
   in which the reader takes it. The proof assumes that every word that the design reads from
   this RAM was last written, among the writes of all four chains to that tone address, by a
   write that the design's RAM took as well, which is chain 3's. That is the first step of the
-  argument above, and no proof checks it. It holds because the decoder issues the slots of
-  every row in chain order, flush slots included, and the reader reads complete rows only. A
-  change to either could break it unnoticed. Without the assumption the proof fails in ABC
-  frame 19. What the proof adds is that the extra reads and the writes of chains 0 to 2
+  argument above, and the three bank proofs below prove it on the link. Without the assumption
+  the proof fails in ABC frame 19. What the proof adds is that the extra reads and the writes of chains 0 to 2
   change nothing else, at any timing of the reader and the report bus.
 
   The watched address reaches the RAM models through a port of the report stage. In the
@@ -324,7 +322,8 @@ that the first one makes.
   last writer, chain 3's slot that writes it and the decoder's double buffer added to the
   lemmas. Its step was undecided: bounded model checking stopped at its limit in the last
   frame after 800 s for a window of 90 cycles and after 500 s for one of 76, and SAT sweeping
-  of the unrolled window had not finished after 11 minutes. That attempt is not in the script.
+  of the unrolled window had not finished after 11 minutes. That attempt is not in the script,
+  and the three steps below replace it.
 * ``merge_quiet``. The whole link runs from the V stream pins to the report bus, with the H
   files and the angle banks giving free read data, scan_en low and every other input free. It
   shows that ``u_report.write_valid`` (the banks' write) is never high while the reader is in
@@ -379,6 +378,61 @@ that the first one makes.
   registers always load the same value, and every state that the link reaches keeps such
   registers equal. Free read data of the H files and banks can only add behaviour, so the
   lemmas hold with the RAMs as built.
+* ``bank_issue``, ``bank_path`` and ``bank_reads``. These prove the assumption of
+  ``bank3_enable`` in three steps, cut where the slots leave the decoder and where the angle
+  words reach the bank write stage. All three watch one free but constant tone address and
+  share one monitor of the slot registers (``scripts/mutant_proofs_bank.sv``). A slot begins in
+  the cycle in which the aligner takes its beat 0 with the link reset high, and a slot that is
+  not its chain's first tone ends as the angle word of tone slot_tone − 1. The monitor keeps
+  whether the last such slot for the watched address since the last reset was chain 3's, the
+  cycles since any slot began (127 after a reset), and the slot rules: four beats in
+  consecutive cycles with the same chain, tone and flags, and slots at least 8 cycles apart.
+  Each step is an induction like that of ``merge_quiet``, with a bounded run of its targets
+  alone from reset, a base from reset over its window and a step from a free state.
+
+  #. ``bank_issue`` runs cbf_input alone, with every input free, rpt_idle included. Its slots
+     keep the slot rules, and once a sounding of four chains has closed (WAIT_BUSY or
+     WAIT_IDLE), the last slot for the watched address was chain 3's whenever the address is
+     below the number of complete rows. The window is 12 cycles with 17 lemmas. Besides the
+     decoder lemmas of ``merge_quiet``, they number the tones of a four-chain sounding in issue
+     order (4t + c for tone t of chain c). The double buffer holds the latest accepted tones in
+     that order, a tone slot is the oldest of them until its beat 2, and a flush slot carries
+     the tone rows + (chain < chain_count) and the chain after the previous flush. Once chain 3's
+     slot for the address has begun it stays the last one, whether it is tone w + 1 of chain 3
+     or, when the sounding's last complete row is w, chain 3's flush slot. One pdr run on the
+     two targets alone was undecided after 800 s in frame 184.
+  #. ``bank_path`` runs the aligner, the smoother, the Givens stage and the report stage's
+     write stage, fed by free slots that keep the slot rules, which is what ``bank_issue``
+     proves. The reader's inputs are held at 0, and the write stage does not read them. Once
+     no slot has begun for 70 cycles, the watched word was last written by chain 3 if chain 3's
+     slot was the last one for it. A harness history of the slots of the last 69 cycles,
+     cleared by a reset, carries the 7 lemmas, with a window of 75 cycles. Every bank write
+     comes from a slot that began 66 to 69 cycles earlier with the same chain, end flag and
+     address, and every slot that began 69 cycles ago was written in the last four cycles. The
+     smoother's tag file is held as in ``merge_quiet``, and the target also holds with no slot
+     for the address in the history in place of the idle count. Without that last lemma and the
+     one that ties the idle count to the history, the step failed in cycle 75, from a free state
+     in which chain 3's flag was set and the word had never been written.
+  #. ``bank_reads`` runs the link of ``merge_quiet`` and checks the assumption of
+     ``bank3_enable`` itself, with its last writer kept as there. The 22 lemmas of
+     ``merge_quiet`` and the lemmas of the two steps above are assumed in every cycle. Each of
+     them holds in every state that the link reaches from reset, because its decoder sees inputs
+     that the free decoder of ``bank_issue`` may see and its slots keep the slot rules. The
+     window is 6 cycles with 9 lemmas. The two last-writer registers agree, because a bank write
+     never meets a read. The reader's counters stay below snd_rows and the chain count, so a
+     read of chain 3 is of a complete row of a four-chain sounding while the decoder waits in
+     WAIT_IDLE. The reader sends only once the end word is written, 66 or more cycles after the
+     last slot began, and it reads chain 3 only after the header and three chains, so no slot
+     has begun for 70 cycles. The bounded run of this step checks the assumption on the link
+     from reset with nothing assumed. Before a lemma held the reader's tone and chain counters
+     at 0 while its header is still to be sent, the step failed in cycle 6 from such a state,
+     which no reset reaches.
+
+  Each step assumes only what an earlier step or ``merge_quiet`` proves, and ``bank_reads``
+  proves exactly the assumption of ``bank3_enable``, so no link of the argument is left
+  unchecked. As in ``merge_quiet``, the windows start from a free state that Yosys may narrow
+  where two registers always load the same value, and every state that the link reaches keeps
+  such registers equal.
 * ``align_phasor`` and ``phasor_repeat``. The aligner pair of the macro's proofs is fed by a
   copy of the decoder's slot issue: the slot registers, which hold while no slot runs, and the
   16-cycle spacing of each chain, with the choice of slot, its tags and its data left free.
@@ -440,7 +494,7 @@ Proof             Mutant (instance of the draw)     Control (``--selftest``)    
 ``merge_reset``   ``cbf_report_merge.sv`` line 59,  also ``rst_q_n`` dropped from  proved     9 s
                   ``rst_q_n`` dropped from          ``local_offer`` (line 53),
                   ``local_ready`` (u_link2)         told apart in frame 5
-``merge_quiet``   the assumption of                 the reader leaves its wait     proved     179 s
+``merge_quiet``   the assumption of                 the reader leaves its wait     proved     166 s
                   ``merge_reset``, on the link      state without the end word
                                                     (``cbf_report_reader.sv``
                                                     line 101), told apart in
@@ -448,29 +502,46 @@ Proof             Mutant (instance of the draw)     Control (``--selftest``)    
 ``bank3_enable``  ``cbf_bank_ram32.sv`` line 11,    also we_in stuck at 0, told    proved     1 s
                   ce_in of ``u_bank3_high`` stuck   apart in frame 8               under the
                   at 1 (u_link1)                                                   assumption
-``align_phasor``  ``cbf_align.sv`` line 358,        also the unit phasor's real    proved     1,142 s
+``bank_issue``    the decoder's part of the         flush slots only for the       proved     4 s
+                  assumption of ``bank3_enable``    chains of a short sounding's
+                                                    last row (``cbf_input.sv``
+                                                    line 219), told apart in
+                                                    frame 58 of the bounded run
+``bank_path``     the part of the slot registers    smoother tag keeps the slot's  proved     49 s
+                  to the bank write stage           own tone (``cbf_smooth.sv``
+                                                    line 243), told apart in
+                                                    frame 70 of the bounded run
+``bank_reads``    the assumption of                 any written word taken as the  proved     148 s
+                  ``bank3_enable``, on the link     end word (``cbf_report.sv``
+                                                    line 91), told apart in frame
+                                                    112 of the bounded run
+``align_phasor``  ``cbf_align.sv`` line 358,        also the unit phasor's real    proved     939 s
                   ``valid_q[10]`` dropped from the  part 32767 (line 359), told    under the
                   phasor load (u_link1)             apart in frame 13              assumption
-``phasor_repeat`` the assumption of                 unit flag formed on valid      proved     135 s
+``phasor_repeat`` the assumption of                 unit flag formed on valid      proved     112 s
                   ``align_phasor``, on the design   beats only (line 295), told
                                                     apart in frame 15 of the
                                                     bounded run
 ================= ================================= ============================== ========== =======
 
 The times are wall times in one full run of ``scripts/mutant_proofs`` on the scripts as
-committed (1,788 s, exit 0), Yosys included, made while ``scripts/mutant_proofs --selftest`` ran
-beside it on the same machine. The selftest passed in 571 s and told every control apart in the
-frame given in the table. In a run of the three link proofs alone the steps of ``merge_quiet``
-took about 105 s (bounded run), 69 s (base) and 29 s (step). Earlier full runs, on the scripts
-before ``merge_quiet`` was added, exited 0 in 1,684 s and 1,758 s, the second beside an
+committed with the three bank steps (1,678 s, exit 0), Yosys included, made while
+``scripts/mutant_proofs --selftest`` ran beside it on the same machine. The selftest passed in
+538 s and told every control apart in the frame given in the table. In that run the steps of
+``merge_quiet`` took about 91 s (bounded run), 53 s (base) and 22 s (step), and those of
+``bank_reads`` 114 s, 15 s and 18 s. The bounded run of ``bank_reads`` is most of the time that
+the bank steps add, because it unrolls the whole link for 120 cycles. A run of the three bank
+proofs alone took 175 s, and of their selftest 132 s. The full run before the bank steps were
+added exited 0 in 1,788 s, with a selftest of 571 s beside it. Earlier full runs, on the
+scripts before ``merge_quiet`` was added, exited 0 in 1,684 s and 1,758 s, the second beside an
 eight-thread ECO route. In those runs the steps of ``phasor_repeat`` took 33 s (bounded run),
 1 s (spacing), 18 s (window) and 94 s (the pair's other checks).
 
 In the first of those earlier runs pdr closed ``align_phasor`` after 1,073 s of its 1,200 s
 limit, and the second took 1,242 s for the whole proof, so the limit is now 2,400 s. A longer
 limit cannot make a wrong proof pass, because only an invariant that ABC has checked counts as
-one. With the new limit the proof took 1,124 s in a run of it alone (pdr 1,008 s) and 1,142 s in
-the full run above.
+one. With the new limit the proof took 1,124 s in a run of it alone (pdr 1,008 s), 1,142 s in
+the full run before the bank steps and 939 s in the full run above.
 
 Limits of the bench
 ~~~~~~~~~~~~~~~~~~~

@@ -75,11 +75,13 @@ of uncertainty.
 - Full-size RTL of all five units with the ten SRAMs (LANES = 1), and the column of three links.
 - Testbenches, mutants and coverage in `signoff`; coverage and the column's `--early` run in CI.
   No surviving mutant can change an output: the macro's four are proved equal to the design by
-  scripts/mutant_proofs (Yosys and ABC, with a self-test of wrong mutations). Of the column's
-  three, the same script proves the aligner's phasor load and the merge's local_ready with no
-  unchecked assumption (each proof assumes something about the rest of the link, and a second
-  proof shows it: phasor_repeat and merge_quiet), and the bank enable under one stated
-  assumption that no proof checks (the verification sections).
+  scripts/mutant_proofs (Yosys and ABC, with a self-test of wrong mutations). The same script
+  proves all three of the column's with no unchecked assumption. Each of those proofs assumes
+  something about the rest of the link, and further proofs show it: phasor_repeat for the
+  aligner's phasor load, merge_quiet for the merge's local_ready, and bank_issue, bank_path and
+  bank_reads for the bank enable. The last three prove that chain 3 writes every word of bank 3
+  last before it is read, in steps over the decoder (4 s), the pipeline to the banks (49 s) and
+  the link (148 s), in the full run of 1,678 s (exit 0, the column verification section).
 - The macro from RTL to GDS in the frozen outline, SIGNOFF PASS in both modes: scan, designed
   clock tree, a grid with straps of both nets over the SRAMs, routing on M2 to M6, four rerouting
   ECO rounds on the routed database (runs/pd6_eco.rst to runs/pd11_late_branch.rst), fill and GDS.
@@ -136,14 +138,11 @@ Every item below is a row of signoff/pending with its figure, or is stated here 
   to the south (review finding F3). The interface states it; no resend is built.
 - The cell count is about 1.8 times the estimate of 50,000. At LANES = 1 the Givens stage could
   share its units over eight cycles and save about 10,000 cells; that schedule is not built.
-- Of the column's three surviving mutants, scripts/mutant_proofs proves the bank one under the
-  assumption that chain 3 writes every word of bank 3 last, which no proof checks. An induction
-  over the whole link, as merge_quiet uses for the merge mutant's assumption (179 s), was
-  tried for it and its step left undecided. The aligner's phasor mutant needs the assumption
-  that a repeated beat forms the same phasor, which the same run proves (phasor_repeat, in four
-  steps, 135 s). In an earlier full run pdr closed align_phasor after 1,073 s of its then
-  1,200 s limit. The limit is now 2,400 s, and the last full run (1,788 s, exit 0, the column
-  verification section) took 1,142 s for that proof, so it has about a factor of two in hand.
+- The column's aligner phasor mutant needs the assumption that a repeated beat forms the same
+  phasor, which scripts/mutant_proofs proves (phasor_repeat, in four steps, 112 s). In an
+  earlier full run pdr closed align_phasor after 1,073 s of its then 1,200 s limit. The limit is
+  now 2,400 s, and the last full run (1,678 s, exit 0, the column verification section) took
+  939 s for that proof, so it has more than a factor of two in hand.
 
 ## Building and testing
 
