@@ -432,7 +432,11 @@ proved in two parts, and the second part proves the assumption that the first on
   proves exactly the assumption of ``bank3_enable``, so no link of the argument is left
   unchecked. As in ``merge_quiet``, the windows start from a free state that Yosys may narrow
   where two registers always load the same value, and every state that the link reaches keeps
-  such registers equal.
+  such registers equal. Two checks were run once by hand, outside the script, to show that the
+  assumptions exclude no real run. Each step's window reaches its last cycle with all its
+  lemmas assumed, and with every lemma of ``bank_reads`` assumed from reset, bounded model
+  checking finds a read of chain 3 of the watched word in cycle 136 of a four-chain sounding
+  (the last slot began 72 cycles earlier).
 * ``align_phasor`` and ``phasor_repeat``. The aligner pair of the macro's proofs is fed by a
   copy of the decoder's slot issue: the slot registers, which hold while no slot runs, and the
   16-cycle spacing of each chain, with the choice of slot, its tags and its data left free.
