@@ -310,8 +310,8 @@ proved in two parts, and the second part proves the assumption that the first on
   this RAM was last written, among the writes of all four chains to that tone address, by a
   write that the design's RAM took as well, which is chain 3's. That is the first step of the
   argument above, and the three bank proofs below prove it on the link. Without the assumption
-  the proof fails in ABC frame 19. What the proof adds is that the extra reads and the writes of chains 0 to 2
-  change nothing else, at any timing of the reader and the report bus.
+  the proof fails in ABC frame 19. What the proof adds is that the extra reads and the writes of
+  chains 0 to 2 change nothing else, at any timing of the reader and the report bus.
 
   The watched address reaches the RAM models through a port of the report stage. In the
   earlier runs it was an undriven net, and Yosys folded the register that keeps its last value
