@@ -20,10 +20,10 @@ of the same build files from an empty build folder (runs/pd12_clean_rebuild.rst,
 commit ff076e4 after a session break) rebuilt every database, netlist and view equal to that
 build's (the GDS files differ only in their header dates), and its sign-off gave the same
 verdicts and figures. Commits after 41ccd23 add the committed views and signoff/pending of that
-build, documents, scripts/mutant_proofs and flow/net_picture.py (a picture for a run record),
-none of which the build reads. Release 1.0 (tag `v1.0`, commit b2125b1, runs/pd7_release.rst)
-is the previous signed-off macro. The macro `cbf`
-ends `signoff` in both modes (func and shift) with SIGNOFF PASS, 30 checks passing. The column
+build, documents, scripts/mutant_proofs, and flow/net_picture.py and flow/ir_picture.py with its
+make target `ir-picture` (pictures for run records), none of which the build reads. Release 1.0
+(tag `v1.0`, commit b2125b1, runs/pd7_release.rst) is the previous signed-off macro. The macro
+`cbf` ends `signoff` in both modes (func and shift) with SIGNOFF PASS, 30 checks passing. The column
 `cbf_column` ends SIGNOFF OPEN with 29 checks passing and only its port slack open, a 'tool:' row
 with scripts/flat_timing standing in, which passes. The report port flops still miss the 10 ps
 window of the design review's finding R5, an own check that sign-off does not make, so
