@@ -119,7 +119,9 @@ proc repair_hold_leftovers {corner margin stage parasitics} {
     if {![llength $pins]} {
       break
     }
-    foreach pin $pins {
+    # By name, since the timer's slack order puts ties in no fixed order
+    foreach entry [lsort -index 0 [lmap pin $pins {list [get_full_name $pin] $pin}]] {
+      set pin [lindex $entry 1]
       insert_buffer -buffer_cell $cell -load_pins [list $pin] \
         -buffer_name holdfix_${stage}_$count -net_name holdfix_${stage}_net_$count
       incr count

@@ -19,7 +19,9 @@ step() {
 }
 
 # Extraction and the clock nets over the slew target at TT
-if [[ ! $build/${round}_before.spef -nt $input ]]; then
+# The extraction is redone when its input's content changes, as a stage is.
+flow/stamp.sh "$build/${round}_extract.stamp" "$input" flow/eco_apply.tcl flow/common.tcl flow/settings.tcl
+if [[ ! $build/${round}_before.spef -nt $build/${round}_extract.stamp ]]; then
   CBF_ECO_DB=$input CBF_ECO_SPEF=$build/${round}_before.spef step ${round}_extract.log flow/eco_apply.tcl
 fi
 CBF_ECO_DB=$input CBF_ECO_SPEF=$build/${round}_before.spef CBF_ECO_CLOCK_SLEW=54 \

@@ -10,6 +10,8 @@ done
 digest=$(
   {
     printf '%s\n' "${STAMP_SETTINGS:-}"
+    # Tools, kit, thread count and math library paths change results as inputs do.
+    printf '%s\n' "$(openroad -version 2>&1)" "$(yosys -V 2>&1)" "${FLOW_HOME:-}" "${THREADS:-}" "${GLIBC_TUNABLES:-}"
     for file in "$@"; do
       printf '%s %s\n' "$file" "$(sha256sum < "$file" | cut -d' ' -f1)"
     done
