@@ -18,16 +18,13 @@ foreach corner {SS FF} {
 source $platform_dir/liberty_suppressions.tcl
 set ::clock_tree_built 1
 # The port budgets count from a register that at_mean_arrival picks when the SDC is read. Read
-# before the parasitics, it picks on unannotated arrivals: on the third round's routed database
-# that register came at 352.1 ps at SS once the SPEF was read, against 301.3 ps for the one that
-# sign-off's order (parasitics first) picks, and this session read -17.0 ps at rpt_idle where
-# sign-off read +33.8 ps (runs/pd11_late_branch.rst). A round that sets CBF_ECO_SPEF_FIRST reads
-# the parasitics first, as sign-off does, and again after the SDC's loads.
-if {[info exists ::env(CBF_ECO_SPEF_FIRST)]} {
-  set_parasitics
-  foreach corner {SS FF} {
-    read_spef -corner $corner $build_dir/${round}_before.spef
-  }
+# before the parasitics, it picks on unannotated arrivals: on one routed database that register
+# came at 352.1 ps at SS once the SPEF was read, against 301.3 ps for the one that sign-off's
+# order picks (runs/pd11_late_branch.rst). The parasitics are read first, as sign-off does, and
+# again after the SDC's loads.
+set_parasitics
+foreach corner {SS FF} {
+  read_spef -corner $corner $build_dir/${round}_before.spef
 }
 read_constraints $sdc func $build_dir/${round}_sdc.log
 free_scan_enable

@@ -11,6 +11,7 @@ foreach lib [corner_libs TT] {
   read_liberty $lib
 }
 set ::clock_tree_built 1
+read_spef $::env(CBF_ECO_SPEF)
 read_constraints $::env(CBF_SDC) func $build_dir/eco_clock_sdc.log
 read_spef $::env(CBF_ECO_SPEF)
 

@@ -13,17 +13,11 @@ foreach corner {SS FF} {
 }
 source $platform_dir/liberty_suppressions.tcl
 set ::clock_tree_built 1
-# The port budgets count from a register that at_mean_arrival picks when the SDC is read. Read
-# before the parasitics, it picks on unannotated arrivals: on the third round's routed database
-# that register came at 352.1 ps at SS once the SPEF was read, against 301.3 ps for the one that
-# sign-off's order (parasitics first) picks, and this session read -17.0 ps at rpt_idle where
-# sign-off read +33.8 ps (runs/pd11_late_branch.rst). A round that sets CBF_ECO_SPEF_FIRST reads
-# the parasitics first, as sign-off does, and again after the SDC's loads.
-if {[info exists ::env(CBF_ECO_SPEF_FIRST)]} {
-  set_parasitics
-  foreach corner {SS FF} {
-    read_spef -corner $corner $build_dir/${round}_after.spef
-  }
+# Parasitics before the SDC, as sign-off reads them, so that the port budgets count from the
+# register that sign-off picks (flow/eco.tcl)
+set_parasitics
+foreach corner {SS FF} {
+  read_spef -corner $corner $build_dir/${round}_after.spef
 }
 read_constraints $::env(CBF_SDC) func $build_dir/${round}_tune_sdc.log
 free_scan_enable

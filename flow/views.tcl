@@ -17,6 +17,28 @@ foreach lib [corner_libs $corner] {
 }
 set block [ord::get_db_block]
 
+# Parasitics
+# ASAP7 has one set of extraction rules, so each corner's SPEF comes from the same extraction. A
+# database without routing (trial views only) takes the placement estimate instead.
+set spef $views/cbf_$corner.spef
+if {$parasitics eq "extracted"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef
+  # The header's date would make every rebuild of the view differ.
+  set file [open $spef r]
+  set text [read $file]
+  close $file
+  regsub -line {^\*DATE .*$} $text {*DATE ""} text
+  set file [open $spef w]
+  puts -nonewline $file $text
+  close $file
+} else {
+  set_parasitics
+  estimate_parasitics -placement -spef_file $spef
+}
+read_spef $spef
+
 # Constraints
 # write_timing_model counts a driving cell on clk into every arc, and a set_load into each port's
 # capacitance and each output's tables, so both are left out. The derates belong to the level
@@ -37,18 +59,8 @@ close $file
 set ::clock_tree_built 1
 read_constraints $sdc func $build_dir/views_sdc_$corner.log
 
-# Parasitics
-# ASAP7 has one set of extraction rules, so each corner's SPEF comes from the same extraction. A
-# database without routing (trial views only) takes the placement estimate instead.
-set spef $views/cbf_$corner.spef
-if {$parasitics eq "extracted"} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $spef
-} else {
-  set_parasitics
-  estimate_parasitics -placement -spef_file $spef
-}
+# The parasitics come before the SDC, as sign-off reads them, so that the port budgets count
+# from the register that sign-off picks, and are read again after it.
 read_spef $spef
 
 # Liberty

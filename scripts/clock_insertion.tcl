@@ -92,8 +92,14 @@ set_parasitics
 set_wire_rc -clock -layer M5
 set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) func
+# Parasitics before the SDC, as sign-off reads them, so that the port budgets count from the
+# register that sign-off picks
+set extracted [expr {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""}]
+if {$extracted} {
+  read_spef $::env(CHECK_SPEF)
+}
 read_sdc $::env(CHECK_SDC)
-if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
+if {$extracted} {
   read_spef $::env(CHECK_SPEF)
   set parasitics "extracted ($::env(CHECK_SPEF))"
 } else {
