@@ -4,8 +4,13 @@ SHELL := bash
 .DELETE_ON_ERROR:
 
 LANES ?= 1
-THREADS := 8
+export THREADS := 8
 export TMPDIR := /tmp
+
+# glibc picks FMA and AVX2 code for exp, log, pow, sin and atan where the CPU has them, and their
+# last bit then differs from the generic code that another host takes. Every tool takes the
+# generic code, so that a result does not depend on the build machine's CPU.
+export GLIBC_TUNABLES := glibc.cpu.hwcaps=-AVX2,-FMA
 
 ifeq ($(LANES),1)
 BUILD := build/cbf
@@ -21,7 +26,7 @@ OPENROAD := openroad -exit -no_init -threads $(THREADS)
 
 # ECO rounds: reroute (two rerouting rounds) or swaps (threshold swaps only)
 ECO ?= reroute
-ECO_FINAL := $(if $(filter reroute,$(ECO)),$(BUILD)/eco4.odb,$(BUILD)/eco.odb)
+ECO_FINAL := $(if $(filter reroute,$(ECO)),$(BUILD)/eco2.odb,$(BUILD)/eco.odb)
 
 .PHONY: synth floorplan place repair cts route detail eco finish signoff checks ir-picture ci check clean FORCE
 
@@ -101,22 +106,20 @@ $(BUILD)/route.odb: $(BUILD)/detail.stamp
 	grep '^detail:' $(BUILD)/detail.log
 
 # ECO rounds on extracted parasitics
-# ECO=reroute runs three rounds that repair and reroute (flow/eco_reroute.sh), one session a step.
-# The first splits slow clock nets, moves the report leaves and repairs with wide margins, the
-# report outputs 30 ps early for the column's port buffers. The second leaves the clock alone
-# and trims what the first one's route left. The third splits the tree nets whose sinks the route
-# left late, and repairs v_ready 35 ps early and the data inputs' hold 10 ps early for the column.
-# The fourth reads the parasitics before the SDC, as sign-off does, and repairs the report inputs
-# 50 ps late for the column.
+# ECO=reroute runs two rounds that repair and reroute (flow/eco_reroute.sh), one session a step.
+# The first mends the clock that the route left: it splits the nets over the slew target at TT and
+# the tree nets whose routed sinks spread over 30 ps, and moves the report leaves nearer the mean.
+# It then repairs with wide margins against the column's budgets: the report outputs 30 ps and
+# v_ready 35 ps early and the report inputs 50 ps late for the column's port buffers, and the data
+# inputs' hold 10 ps early. The second leaves the clock alone and trims what the first one's
+# route left.
 # ECO=swaps only swaps thresholds on the routed wiring (flow/eco_swaps.tcl).
 ECO_SCRIPTS := $(if $(filter reroute,$(ECO)),flow/eco_reroute.sh flow/eco_apply.tcl flow/eco_clock.tcl \
   flow/eco.tcl flow/eco_route.tcl flow/eco_tune.tcl flow/eco_common.tcl,flow/eco_swaps.tcl flow/eco_swaps_apply.tcl)
-ECO_FIRST := CBF_ECO_SETUP_MARGIN=10 CBF_ECO_HOLD_MARGIN=16 CBF_ECO_REPORT_OUTPUT=500 CBF_ECO_LEAVES=1 CBF_ECO_SKIPS_PER_NET=2 CBF_ECO_EARLY_LEAVES=1
-ECO_SECOND := CBF_ECO_SETUP_MARGIN=8 CBF_ECO_HOLD_MARGIN=10 CBF_ECO_REPORT_OUTPUT=470 CBF_ECO_LEAVES=0 CBF_ECO_EARLY_LEAVES=1
-ECO_THIRD := CBF_ECO_SETUP_MARGIN=8 CBF_ECO_HOLD_MARGIN=10 CBF_ECO_REPORT_OUTPUT=500 CBF_ECO_LEAVES=0 CBF_ECO_EARLY_LEAVES=0 \
-  CBF_ECO_SPREAD=30 CBF_ECO_SPREAD_DETOUR=20 CBF_ECO_V_OUTPUT=455 CBF_ECO_INPUT_HOLD=10
-ECO_FOURTH := CBF_ECO_SETUP_MARGIN=8 CBF_ECO_HOLD_MARGIN=10 CBF_ECO_REPORT_OUTPUT=500 CBF_ECO_LEAVES=0 CBF_ECO_EARLY_LEAVES=0 \
-  CBF_ECO_V_OUTPUT=455 CBF_ECO_REPORT_INPUT=520 CBF_ECO_SPEF_FIRST=1
+ECO_PORTS := CBF_ECO_REPORT_OUTPUT=500 CBF_ECO_V_OUTPUT=455 CBF_ECO_REPORT_INPUT=520 CBF_ECO_INPUT_HOLD=10
+ECO_FIRST := CBF_ECO_SETUP_MARGIN=10 CBF_ECO_HOLD_MARGIN=16 $(ECO_PORTS) CBF_ECO_LEAVES=1 CBF_ECO_SKIPS_PER_NET=2 \
+  CBF_ECO_EARLY_LEAVES=1 CBF_ECO_SPREAD=30 CBF_ECO_SPREAD_DETOUR=20
+ECO_SECOND := CBF_ECO_SETUP_MARGIN=8 CBF_ECO_HOLD_MARGIN=10 $(ECO_PORTS) CBF_ECO_LEAVES=0 CBF_ECO_EARLY_LEAVES=0
 
 $(BUILD)/eco.stamp: $(BUILD)/route.odb FORCE
 	@STAMP_SETTINGS="ECO=$(ECO) $(ECO_FIRST)" flow/stamp.sh $@ $(BUILD)/route.odb $(SDC) $(ECO_SCRIPTS) flow/common.tcl flow/settings.tcl
@@ -130,18 +133,6 @@ $(BUILD)/eco2.stamp: $(BUILD)/eco.odb FORCE
 
 $(BUILD)/eco2.odb: $(BUILD)/eco2.stamp
 	$(ECO_SECOND) flow/eco_reroute.sh $(BUILD) $(SDC) $(THREADS) eco2 $(BUILD)/eco.odb
-
-$(BUILD)/eco3.stamp: $(BUILD)/eco2.odb FORCE
-	@STAMP_SETTINGS="$(ECO_THIRD)" flow/stamp.sh $@ $(BUILD)/eco2.odb $(SDC) $(ECO_SCRIPTS) flow/common.tcl flow/settings.tcl
-
-$(BUILD)/eco3.odb: $(BUILD)/eco3.stamp
-	$(ECO_THIRD) flow/eco_reroute.sh $(BUILD) $(SDC) $(THREADS) eco3 $(BUILD)/eco2.odb
-
-$(BUILD)/eco4.stamp: $(BUILD)/eco3.odb FORCE
-	@STAMP_SETTINGS="$(ECO_FOURTH)" flow/stamp.sh $@ $(BUILD)/eco3.odb $(SDC) $(ECO_SCRIPTS) flow/common.tcl flow/settings.tcl
-
-$(BUILD)/eco4.odb: $(BUILD)/eco4.stamp
-	$(ECO_FOURTH) flow/eco_reroute.sh $(BUILD) $(SDC) $(THREADS) eco4 $(BUILD)/eco3.odb
 else
 $(BUILD)/eco.odb: $(BUILD)/eco.stamp
 	CBF_BUILD=$(BUILD) CBF_SDC=$(SDC) $(OPENROAD) -log $(BUILD)/eco.log $(firstword $(ECO_SCRIPTS)) > /dev/null \
@@ -160,30 +151,54 @@ $(BUILD)/final.gds: $(BUILD)/finish.stamp
 	klayout -zz -r flow/picture.py -rd def_file=$(BUILD)/final.def -rd out=$(BUILD)/final.png -rd width=160
 
 # Sign-off of both levels, rebuilt from the sources up to GDS, and the project's own checks
-# Every step runs, and the target fails at the end if any of them failed.
+# The three views are written side by side. The column's layout, the macro's sign-off, the views'
+# check and the own checks then run side by side, and the column's sign-off and flat timing
+# follow once the column and the macro's sign-off stand. Each job's cores are set so that
+# together they stay within the build machine's 15. Every step runs, each writes its log to
+# build/signoff/logs, and the target fails at the end if any of them failed.
+SIGNOFF_LOGS := build/signoff/logs
+SIGNOFF_STEPS := views-check column-final cbf checks cbf_column flat-timing
+
 signoff: finish
-	status=0; \
-	$(MAKE) views views-check || status=1; \
-	$(MAKE) column-final || status=1; \
-	signoff run signoff/cbf.toml --out build/signoff/cbf || status=1; \
-	signoff run signoff/cbf_column.toml --out build/signoff/cbf_column || status=1; \
-	$(MAKE) checks || status=1; \
-	$(MAKE) flat-timing || status=1; \
+	rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS); status=0; \
+	step() { local name=$$1; shift; start=$$(date +%s); "$$@" > $(SIGNOFF_LOGS)/$$name.log 2>&1; \
+	  echo "$$? $$(( $$(date +%s) - start ))" > $(SIGNOFF_LOGS)/$$name.rc; }; \
+	$(MAKE) -j3 views VIEWS_THREADS=4 || status=1; \
+	step views-check $(MAKE) views-check & \
+	step column-final $(MAKE) column-final COLUMN_THREADS=4 & column=$$!; \
+	step cbf signoff run signoff/cbf.toml -j 6 --out build/signoff/cbf & macro=$$!; \
+	step checks $(MAKE) checks & \
+	wait $$column $$macro; \
+	step cbf_column signoff run signoff/cbf_column.toml -j 10 --out build/signoff/cbf_column; \
+	step flat-timing $(MAKE) flat-timing; \
+	wait; \
+	for name in $(SIGNOFF_STEPS); do \
+	  read rc seconds < $(SIGNOFF_LOGS)/$$name.rc; \
+	  echo "signoff: $$name exit $$rc in $$(( seconds / 60 )) min, log $(SIGNOFF_LOGS)/$$name.log"; \
+	  tail -3 $(SIGNOFF_LOGS)/$$name.log; \
+	  [[ $$rc == 0 ]] || status=1; \
+	done; \
 	exit $$status
 
 # Own checks of the final macro, each with the self-test that shows it failing on damage. The
-# starting utilisation is judged on the placed database, the clock on the extracted SS view.
+# starting utilisation is judged on the placed database, the clock on the extracted SS view. The
+# two simulations run beside the layout checks.
 checks: $(BUILD)/final.gds $(BUILD)/views/cbf_SS.spef
 	status=0; \
+	simulations() { local failed=0; for mode in "" --selftest; do \
+	  scripts/scan_shift $$mode $(BUILD)/final.v || failed=1; \
+	  scripts/reset_four_state $$mode || failed=1; \
+	done; return $$failed; }; \
+	simulations > $(BUILD)/checks_simulation.log 2>&1 & simulation=$$!; \
 	scripts/check_floorplan $(BUILD)/placed.odb || status=1; \
 	for mode in "" --selftest; do \
 	  scripts/check_floorplan $$mode --final $(BUILD)/final.odb || status=1; \
 	  scripts/vt_mix $$mode $(BUILD)/final.odb || status=1; \
 	  scripts/m7_shapes $$mode $(BUILD)/final.odb $(BUILD)/final.gds || status=1; \
 	  scripts/clock_insertion $$mode $(BUILD)/final.odb $(BUILD)/views/cbf_SS.spef || status=1; \
-	  scripts/scan_shift $$mode $(BUILD)/final.v || status=1; \
-	  scripts/reset_four_state $$mode || status=1; \
 	done; \
+	wait $$simulation || status=1; \
+	cat $(BUILD)/checks_simulation.log; \
 	exit $$status
 
 # Picture of the grid and of sign-off's static IR drop maps (runs/pd11_grid_ir.png)

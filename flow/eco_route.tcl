@@ -9,7 +9,7 @@ source [file dirname [info script]]/common.tcl
 set build_dir $::env(CBF_BUILD)
 set round $::env(CBF_ECO_ROUND)
 read_db $::env(CBF_ECO_DB)
-set_thread_count $threads
+set_thread_count $route_threads
 set block [ord::get_db_block]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 if {$::env(CBF_ECO_FULL)} {

@@ -88,3 +88,5 @@ set max_routing_layer M6
 # Placement
 set place_density 0.60
 set threads 8
+# Detailed routing runs alone in a build, so it takes most of the cores.
+set route_threads 14
