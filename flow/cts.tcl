@@ -19,9 +19,23 @@ set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 
 # Wire estimates
-# The platform prices clock wire at 51 ohm/um, nearly three times M5, which the tree is routed on.
+# The tree is judged on the wire figures that its routed nets had. On an earlier build's route,
+# wires between tree buffers took 1.05 to 1.4 times the delay that M5's figure gave them up to
+# 160 um (1.2 at 40 to 80 um), and leaf wires, routed on M2 and M3 with a via at every sink, 1.5
+# times the signal figure. Longer nets are split below. The platform's own clock figure (51 ohm/um) is nearly twice too slow. Repair keeps the
+# platform's signal figure, which data nets were correlated with.
+proc tree_wires {} {
+  set_wire_rc -clock -resistance 0.023 -capacitance 0.172
+  set_wire_rc -signal -resistance 0.048 -capacitance 0.173
+}
+
+proc data_wires {} {
+  set_parasitics
+  set_wire_rc -clock -resistance 0.023 -capacitance 0.172
+}
+
 set_parasitics
-set_wire_rc -clock -layer M5
+tree_wires
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 
 # SRAM clock pins
@@ -63,6 +77,7 @@ set tree_buffer BUFx12_ASAP7_75t_SL
 clock_tree_synthesis -root_buf $tree_buffer -buf_list [list $tree_buffer] \
   -sink_clustering_enable -sink_clustering_size 40 -sink_clustering_max_diameter 50 \
   -repair_clock_nets -dont_use_dummy_load -no_insertion_delay
+set_propagated_clock [all_clocks]
 
 # Tree nets and arrivals
 proc clock_buffer {inst} {
@@ -164,8 +179,127 @@ proc leaf_net {net} {
   return 0
 }
 
+# Clock gate above a tree net, or "" on the ungated tree
+proc branch_gate {net} {
+  while {[set driver [$net getFirstOutput]] ne "NULL"} {
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    if {![clock_buffer $inst]} {
+      break
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+proc net_distance {net x y} {
+  set best ""
+  foreach iterm [$net getITerms] {
+    lassign [centre [$iterm getBBox]] px py
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+    }
+  }
+  return $best
+}
+
+# Feed for a copy of a tree buffer at (x, y)
+# A copy fed from its driver's own feed net took the whole way back to that net, and on one net
+# of an earlier build that way was as long as the one it replaced. The copy is fed from the
+# nearest tree net of the same branch whose driver switches within 5 ps of the feed's own.
+proc nearest_feed {driver x y feeds} {
+  set feed [[$driver findITerm A] getNet]
+  set source [$feed getFirstOutput]
+  if {$source eq "NULL" || ![clock_buffer [$source getInst]]} {
+    return $feed
+  }
+  set level [clock_arrival $source]
+  if {$level eq ""} {
+    return $feed
+  }
+  set gate [branch_gate $feed]
+  set best $feed
+  set best_distance [net_distance $feed $x $y]
+  foreach inst $feeds {
+    set output [$inst findITerm Y]
+    set net [$output getNet]
+    if {$net eq $feed} {
+      continue
+    }
+    set distance [net_distance $net $x $y]
+    if {$distance >= $best_distance} {
+      continue
+    }
+    set arrival [clock_arrival $output]
+    if {$arrival eq "" || abs($arrival - $level) > 5.0 || [branch_gate $net] ne $gate} {
+      continue
+    }
+    set best $net
+    set best_distance $distance
+  }
+  return $best
+}
+
+# Tree buffers that drive only tree buffers, the feeds a copy may take
+proc tree_feeds {} {
+  set feeds {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[clock_buffer $inst] && [string match clk* [$inst getName]] && [$inst getName] ne "clkbuf_port"
+        && [[$inst findITerm Y] getNet] ne "NULL" && ![leaf_net [[$inst findITerm Y] getNet]]} {
+      lappend feeds $inst
+    }
+  }
+  return $feeds
+}
+
+# The far half of a tree net gets a copy of its driver.
+proc split_net {driver feeds} {
+  set net [[$driver findITerm Y] getNet]
+  set halves [split_pins [load_pins $net] [expr {([llength [load_pins $net]] + 1) / 2}]]
+  lassign [centre [$driver getBBox]] dx dy
+  set far ""
+  foreach half $halves {
+    set x 0
+    set y 0
+    foreach pin $half {
+      lassign [centre [$pin getBBox]] px py
+      incr x $px
+      incr y $py
+    }
+    set x [expr {$x / [llength $half]}]
+    set y [expr {$y / [llength $half]}]
+    set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+    if {$far eq "" || $distance > $far_distance} {
+      set far $half
+      set far_distance $distance
+      set far_x $x
+      set far_y $y
+    }
+  }
+  set feed [nearest_feed $driver $far_x $far_y $feeds]
+  set name "clkbuf_split_[incr ::split_count]"
+  insert_clock_buffer $far $feed [[$driver getMaster] getName] $name
+}
+
+# Tree buffers that may be copied: never the one at the clk port
+proc split_candidates {} {
+  set drivers {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![clock_buffer $inst] || ![string match clk* [$inst getName]]
+        || [llength [[[$inst findITerm A] getNet] getBTerms]]} {
+      continue
+    }
+    if {[llength [load_pins [[$inst findITerm Y] getNet]]] >= 2} {
+      lappend drivers $inst
+    }
+  }
+  return $drivers
+}
+
 proc split_slow_clock_nets {target rounds} {
-  set block [ord::get_db_block]
   set_wire_rc -clock -resistance 0.057 -capacitance 0.17
   set_wire_rc -signal -resistance 0.057 -capacitance 0.17
   set split 0
@@ -173,18 +307,10 @@ proc split_slow_clock_nets {target rounds} {
     estimate_parasitics -placement
     sta::worst_slack_cmd max
     set nets {}
-    foreach inst [$block getInsts] {
-      if {![clock_buffer $inst] || ![string match clk* [$inst getName]]
-          || [llength [[[$inst findITerm A] getNet] getBTerms]]} {
-        continue
-      }
+    foreach inst [split_candidates] {
       set net [[$inst findITerm Y] getNet]
-      set loads [load_pins $net]
-      if {[llength $loads] < 2} {
-        continue
-      }
       set limit [expr {[leaf_net $net] ? $target : 2 * $target}]
-      foreach iterm $loads {
+      foreach iterm [load_pins $net] {
         if {[pin_slew $iterm] > $limit} {
           lappend nets $inst
           break
@@ -195,38 +321,64 @@ proc split_slow_clock_nets {target rounds} {
     if {![llength $nets]} {
       break
     }
+    # The copies' feeds are chosen on the tree's own wire figures.
+    tree_wires
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set feeds [tree_feeds]
     foreach driver $nets {
-      set net [[$driver findITerm Y] getNet]
-      set halves [split_pins [load_pins $net] [expr {([llength [load_pins $net]] + 1) / 2}]]
-      lassign [centre [$driver getBBox]] dx dy
-      set far ""
-      foreach half $halves {
-        set x 0
-        set y 0
-        foreach pin $half {
-          lassign [centre [$pin getBBox]] px py
-          incr x $px
-          incr y $py
-        }
-        set x [expr {$x / [llength $half]}]
-        set y [expr {$y / [llength $half]}]
-        set distance [expr {abs($x - $dx) + abs($y - $dy)}]
-        if {$far eq "" || $distance > $far_distance} {
-          set far $half
-          set far_distance $distance
+      split_net $driver $feeds
+      incr split
+    }
+    detailed_placement
+    set_wire_rc -clock -resistance 0.057 -capacitance 0.17
+    set_wire_rc -signal -resistance 0.057 -capacitance 0.17
+  }
+  tree_wires
+  estimate_parasitics -placement
+  puts "cts: $split clock nets split for slew"
+}
+
+# Long nets between tree buffers
+# The estimate misses most on long nets between tree buffers: over 160 um of routed wire, one
+# took 40.6 ps against 11.1 ps by estimate, and the report flops below such a net came 30 to 50 ps
+# late. A net whose wire takes more than the target to its farthest buffer on the tree's wire
+# figures is split by position.
+proc split_long_clock_nets {target rounds} {
+  set split 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    tree_wires
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set nets {}
+    foreach inst [split_candidates] {
+      set net [[$inst findITerm Y] getNet]
+      if {[leaf_net $net]} {
+        continue
+      }
+      set start [clock_arrival [$inst findITerm Y]]
+      foreach iterm [load_pins $net] {
+        set arrival [clock_arrival $iterm]
+        if {$start ne "" && $arrival ne "" && $arrival - $start > $target} {
+          lappend nets $inst
+          break
         }
       }
-      set name "clkbuf_split_[incr ::split_count]"
-      set feed [[$driver findITerm A] getNet]
-      set copy [insert_clock_buffer $far $feed [[$driver getMaster] getName] $name]
+    }
+    puts "cts: long net round $round, [llength $nets] nets between tree buffers over $target ps of wire"
+    if {![llength $nets]} {
+      break
+    }
+    set feeds [tree_feeds]
+    foreach driver $nets {
+      split_net $driver $feeds
       incr split
     }
     detailed_placement
   }
-  set_parasitics
-  set_wire_rc -clock -layer M5
+  tree_wires
   estimate_parasitics -placement
-  puts "cts: $split clock nets split for slew"
+  puts "cts: $split long tree nets split"
 }
 
 # Arrival of the rising clock at a pin at SS in ps, midway between early and late, as the port
@@ -334,7 +486,31 @@ foreach iterm $port_loads {
 [$port_buffer findITerm Y] connect $port_buffer_net
 puts "cts: port buffer drives [llength $port_loads] tree roots"
 
+# Clock gate feeds
+# The global router keeps a clock net on M4 to M6 only when it reaches no register or gate clock
+# pin. A trunk net with gates on it was routed as a leaf, 47 um of its 100 um on M3, at nearly
+# twice its estimated delay. Each gate gets a buffer of its own beside it, and the branch is
+# balanced and moved by that buffer.
+set gate_feeds 0
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set pin [$inst findITerm CLK]
+    insert_clock_buffer [list $pin] [$pin getNet] BUFx4_ASAP7_75t_SL "clkbuf_gate_[incr gate_feeds]"
+  }
+}
+puts "cts: $gate_feeds clock gate feed buffers"
+
+proc branch_input {gate} {
+  set pin [$gate findITerm CLK]
+  set driver [[$pin getNet] getFirstOutput]
+  if {$driver ne "NULL" && [string match clkbuf_gate_* [[$driver getInst] getName]]} {
+    return [[$driver getInst] findITerm A]
+  }
+  return $pin
+}
+
 split_slow_clock_nets 60.0 4
+split_long_clock_nets 10.0 3
 
 # Legalise the tree buffers
 detailed_placement
@@ -453,7 +629,7 @@ for {set round 1} {$round <= 12} {incr round} {
     } else {
       set offset [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $mean}]
     }
-    lappend items [list [$gate findITerm CLK] $offset]
+    lappend items [list [branch_input $gate] $offset]
   }
   foreach buffer $sram_buffers {
     set arrivals {}
@@ -491,9 +667,12 @@ for {set round 1} {$round <= 12} {incr round} {
         && (![dict exists $moved $key] || [dict get $moved $key] < 2)} {
       set levels [expr {max(1, round($offset / $level_step))}]
       set feed $net
+      # Never onto the port buffer's own net: branches moved there gave it 118 ps of slew, which
+      # every flop then took.
       while {$levels > 0 && [set up [$feed getFirstOutput]] ne "NULL" && [clock_buffer [$up getInst]]
-          && [[$up getInst] getName] ne "clkbuf_port"} {
-        set feed [[[$up getInst] findITerm A] getNet]
+          && [set above [[[$up getInst] findITerm A] getNet]] ne "NULL"
+          && [set top [$above getFirstOutput]] ne "NULL" && [[$top getInst] getName] ne "clkbuf_port"} {
+        set feed $above
         incr levels -1
       }
       if {$feed eq $net} {
@@ -608,6 +787,7 @@ proc report_spread {window} {
 
 proc tune_report_leaves {label passes} {
   global report_buffers sizes delay_buffer
+  tree_wires
   for {set pass 1} {$pass <= $passes} {incr pass} {
     detailed_placement
     set table {}
@@ -680,6 +860,7 @@ tune_report_leaves "before repair" 2
 # gates and two SRAM buffers over 100 um and read 311 ps of slew on routed wire figures. Such nets
 # are split again once the branches stand.
 split_slow_clock_nets 60.0 4
+split_long_clock_nets 10.0 3
 
 # Constraints with the tree
 # The SDC is read again once the tree is final, so that the port budgets count from the mean
@@ -691,10 +872,13 @@ free_scan_enable
 estimate_parasitics -placement
 
 # Repair
+data_wires
+estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 12 -verbose
 tune_report_leaves "after repair" 2
+data_wires
 estimate_parasitics -placement
 repair_timing -hold -hold_margin 12
 repair_hold_leftovers FF 5.0 cts -placement
@@ -720,6 +904,8 @@ foreach corner {SS FF} {
 }
 
 # Clock figures
+tree_wires
+estimate_parasitics -placement
 lassign [report_spread 10.0] mean early late outside
 puts [format "cts: SS, report port flops %+.1f to %+.1f ps about the mean %.1f ps, %d outside 10 ps" \
   $early $late $mean $outside]
