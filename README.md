@@ -30,6 +30,20 @@ window of the design review's finding R5, an own check that sign-off does not ma
 `make signoff` exits 1. Every open item stands in [signoff/pending](signoff/pending) with its
 figure, and `signoff run --release` was not run because the column is not signed off.
 
+**Release 1.1 is in preparation, and HEAD's flow is not yet signed off.** The commits after
+fb7c240 change the flow: a tree step aimed at the late report branch, two ECO rounds instead of
+four, the parasitics read before the SDC in every ECO session, the views and the clock insertion
+check, detailed and ECO routes at 14 threads, the sign-off steps side by side, and glibc's
+generic math paths for every tool (runs/pd14_release_prep.rst). They have been run only as a
+trial outside make (t2 in that record), and no `make signoff` has run on them. `make signoff` at
+HEAD therefore builds a macro that differs from the committed views and is not signed off. The
+signed-off macro above is rebuilt by `make signoff` at fb7c240, whose flow is that of 41ccd23.
+The committed views and the figures below are from the pd11 build, on a 15-core AMD EPYC host
+(Debian 13, glibc 2.41, OpenROAD 26Q2, Yosys 0.69, KLayout 0.30.8, signoff 1.6d). A clean
+rebuild of release 1.0 on another build machine departed from its record in the first ECO
+round's repair; the round repeats exactly here, also with glibc's generic math paths, and what
+differed on that machine was not found (runs/pd14_release_prep.rst).
+
 ![Routed and filled cbf, north up: cells grey, SRAMs blue, pins red](runs/cbf_final.png)
 
 ## Targets and results
@@ -123,13 +137,30 @@ Every item below is a row of signoff/pending with its figure, or is stated here 
   found the earlier stages current by the content of their inputs. No single uninterrupted
   invocation has yet gone from empty to the end. Its stages, run one after another at 8 threads,
   add up to about 7.7 hours (stage times in runs/pd12_clean_rebuild.rst), 5.9 of them before
-  the views, which is longer than one working session on the build machine.
-- The ECO rounds one to three read the SDC before the parasitics, so their port figures count
-  from a register picked on unannotated arrivals (up to 50 ps off sign-off's at SS). Round four
-  reads them in sign-off's order; rounds one to three still do not (runs/pd11_late_branch.rst).
-  A trial that reads them in that order in every round (runs/pd13_spef_first.rst) met setup and
+  the views, which is longer than one working session on the build machine. HEAD's flow (two
+  ECO rounds, routes at 14 threads, sign-off steps side by side) is planned to take under 5
+  hours; its stage times so far are from the trial of runs/pd14_release_prep.rst, not from a
+  `make signoff`.
+- Why the clean rebuild of release 1.0 on another build machine departed in the first ECO
+  round's repair (2,432 cells added against 2,433) was not found. The round repeats exactly on
+  the build machine, and with glibc's generic math paths too; the other machine's databases
+  and tool versions were not available (runs/pd14_release_prep.rst). HEAD pins the math paths
+  and stamps the tool versions, so a rebuild on another host either repeats or shows which
+  stage's tools differ. The committed views come from the host named in the status above.
+- flow/scan.tcl cuts each scan chain's bands by x where its comment says south to north (the
+  sort index of line 77 is x). The chains pass the shift check and the balance target as they
+  are; the fix moves every chain and waits for a layout run.
+- scripts/mutant_proofs bounds its pdr and bmc runs by wall-clock limits (1,200 and 2,400 s, and
+  3,600 s for each call). On a host about half as fast as the build machine, align_phasor would
+  end undecided, which fails the script.
+- In the signed-off pd11 build, ECO rounds one to three read the SDC before the parasitics, so
+  their port figures count from a register picked on unannotated arrivals (up to 50 ps off
+  sign-off's at SS); round four reads them in sign-off's order (runs/pd11_late_branch.rst). A
+  trial that reads them in that order in every round (runs/pd13_spef_first.rst) met setup and
   hold as before but failed the port register skew at 54.2 ps, because round one's router gave
-  the clock net above the latest report leaves another path, 4.3 ps slower. It was not taken.
+  the clock net above the latest report leaves another path, 4.3 ps slower. HEAD's flow reads
+  them in sign-off's order in every ECO session, the views and the clock insertion check; no
+  build of it has reached sign-off yet.
 - Column port budgets count from the clk port through the links' own tree in sign-off (a 'tool:'
   row, tried again with signoff 1.6d in the run from an empty folder, beside the trial of
   runs/pd13_spef_first.rst and once more on its own with `--only slack`: setup -460.4 ps and
@@ -158,13 +189,15 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
     make ci             # model tests, case check, signoff function checks with mutants and
                         # coverage, flow to placement, signoff --early at both levels,
                         # floorplan check and its self-test
-    make finish         # cbf from synthesis to GDS: place, repair, cts, route, detail, four
+    make finish         # cbf from synthesis to GDS: place, repair, cts, route, detail, two
                         # rerouting ECO rounds, finish (ECO=swaps swaps thresholds only)
     make views          # hand-off views of the routed macro (build/cbf/views)
     make views-commit   # copies the LEF, Liberty views and pin map to views/
     make column-final   # cbf_column from the views to GDS (build/cbf_column)
     make checks         # own checks of the final macro, each with its self-test
-    make signoff        # all of the above, signoff at both levels, views check and flat timing
+    make signoff        # all of the above, signoff at both levels, views check and flat timing;
+                        # after the views, the column, the macro's sign-off and the own checks
+                        # run side by side (logs in build/signoff/logs)
 
 `build/` is where every stage writes its database; it is not committed. A stage is redone when
 the content of its inputs changes.
