@@ -54,6 +54,10 @@ ECO 3 (pd11)                   3e21ef5  signoff         +9.1 ps [5]   0         
 ECO 4 (pd11)                   41ccd23  signoff         +9.1 ps [5]   0          +10.1  --        0    macro PASS, insertion 340.1 ps, port skew 51.7 ps; flat PASS
 empty folder (pd12)            ff076e4  signoff         +9.1 ps [5]   0          +10.1  --        0    from an empty folder in two make runs; every file equal to pd11's
 SPEF first, ECO 1-4 (pd13)     --       signoff         +9.2 ps [5]   0          +10.2  --        0    trial; macro FAIL on port skew 54.2 ps (one clock net rerouted)
+tree, fourth attempt (pd14)    f4935d8  clock tree      -3.1 ps       --         +12.0  --        --   trial t2 from pd11's placement; report flops -12.6 to +4.9 ps, 20 outside 10 ps
+global route (pd14)            f4935d8  global route    -24.5 ps      --         -1.8   0         --   trial t2; report flops -19.6 to +38.6 ps on the global router's parasitics
+detailed route (pd14)          f4935d8  detailed route  -48.1 ps [4]  --         -5.6   0         0    trial t2; report flops -17.9 to +51.3 ps, latest flop 352.8 ps
+ECO round 1 (pd14)             f4935d8  ECO             -12.1 ps [4]  --         -9.4   --        0    trial t2; 2,089 cells, 4,180 nets; worst report leaf 33.2 ps from the mean
 =============================  =======  ==============  ============  =========  =====  ========  ===  ============================================
 
 [1] Synthesized netlist, no wire parasitics.

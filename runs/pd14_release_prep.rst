@@ -150,8 +150,8 @@ global route, setup / hold after repair    -0.0 / -18.2 ps        -36.0 / +5.2 p
 global route, mean / latest flop           307.4 / 392.9 ps       324.4 / 381.5 ps       315.8 / 382.9 ps
 global route, report flops                 -9.4 to +45.9 ps       -9.5 to +28.0 ps       -19.6 to +38.6 ps
 global route, outside 10 ps                225                    249                    255
-detailed route, extracted, mean / latest   283.1 / 363.7 ps       --                     TBD
-detailed route, report flops               -10.6 to +53.2 ps      --                     TBD
+detailed route, extracted, mean / latest   283.1 / 363.7 ps       --                     291.7 / 352.8 ps
+detailed route, report flops               -10.6 to +53.2 ps      --                     -17.9 to +51.3 ps
 =========================================  =====================  =====================  =====================
 
 The global route figures are on the global router's parasitics, which read pd11's tree 24 ps
@@ -164,4 +164,30 @@ north report leaves, whose net the global route reads at 21.2 ps of wire against
 with clknet_3_2_0_clk at 13.0 against 4.8 although no gate stands on it now. Fitted wire
 figures do not close that gap: the nets that carry the report branch route longer than their
 Steiner trees by more than the average net does.
+
+t2 went on to the detailed route and the first ECO round of the release 1.1 flow, again outside
+make (detailed and ECO routes at 14 threads, the rest at 8):
+
+- Detailed route: 36:20 minutes (iteration 0 10:17, 1 13:01, 2 6:02), peak 33.8 GB, no
+  violations. On the flow's extraction the report flops spread -17.9 to +51.3 ps about a mean of
+  291.7 ps (pd11 -10.6 to +53.2 about 283.1), 295 clock pins lie more than 10 ps from the mean
+  (pd11 349), and the latest flop is at 352.8 ps (pd11 363.7).
+- ECO round one started from -48.1 ps setup at SS and -5.6 ps hold at FF (pd11 -5.9 and -20.9)
+  and a clock slew of 66.8 ps at TT. Its repair took 5 minutes and added 2,089 cells on 4,180
+  nets; of the report leaf moves, 6 delays were removed, 2 skipped and 23 refused at the cap of
+  two skips a net. Its route stopped on DRT-1231 in iteration 2 after about 26 minutes (pin
+  access 1:52, iteration 0 10:28, iteration 1 9:18), at u_givens.total_d[2][13]/SE, the pin of
+  pd11's first round, and u_align.g_held[9].word_q[21]/SE; the retry routed in about 30 minutes.
+  The round took 3,967 s in all, and left -12.1 ps setup, -9.4 ps hold, 61.0 ps clock slew at
+  TT and the worst report leaf 33.2 ps from a mean of 291.4 ps.
+- ECO round two started from -24.1 ps setup and -9.3 ps hold (the round's own timing, after the
+  threshold tune), split one clock net and added 13 cells on 89 nets, estimated at +8.0 ps setup
+  and +10.1 ps hold. The build machine was restarted during its route, and the scratch folders
+  of t2 were lost with it, so t2 has no routed round two, sign-off or clock_insertion figure.
+
+So on the routed tree t2 narrows neither the report flops' spread (69.2 ps against 63.8) nor the
+late end (51.3 against 53.2 ps) by much, and it moves the early end out by 7 ps. It lowers the
+latest clock arrival by 11 ps and the clock pins outside the window by 54. Its setup after the
+global route is 24 ps worse than pd11's, which the first ECO round has to make up. The release
+run of runs/pd15_release.rst builds this tree with make from an empty folder.
 
