@@ -58,6 +58,7 @@ tree, fourth attempt (pd14)    f4935d8  clock tree      -3.1 ps       --        
 global route (pd14)            f4935d8  global route    -24.5 ps      --         -1.8   0         --   trial t2; report flops -19.6 to +38.6 ps on the global router's parasitics
 detailed route (pd14)          f4935d8  detailed route  -48.1 ps [4]  --         -5.6   0         0    trial t2; report flops -17.9 to +51.3 ps, latest flop 352.8 ps
 ECO round 1 (pd14)             f4935d8  ECO             -12.1 ps [4]  --         -9.4   --        0    trial t2; 2,089 cells, 4,180 nets; worst report leaf 33.2 ps from the mean
+release run, ECO 1 (pd15)      7e836c5  ECO             -12.1 ps [4]  --         -9.4   0         0    make signoff from empty on an Intel host, unfinished; every figure as t2's; 5 h 13 min to here
 =============================  =======  ==============  ============  =========  =====  ========  ===  ============================================
 
 [1] Synthesized netlist, no wire parasitics.

@@ -1,5 +1,5 @@
 Toward release 1.1: repeatability, one timing order, two ECO rounds and a fourth tree attempt
-============================================================================================
+=============================================================================================
 
 This record covers the first session of the work for release 1.1. It changes the flow in five
 places and runs the changed tree step as a trial from pd11's repaired placement. The trial is

@@ -34,13 +34,17 @@ figure, and `signoff run --release` was not run because the column is not signed
 fb7c240 change the flow: a tree step aimed at the late report branch, two ECO rounds instead of
 four, the parasitics read before the SDC in every ECO session, the views and the clock insertion
 check, detailed and ECO routes at 14 threads, the sign-off steps side by side, and glibc's
-generic math paths for every tool (runs/pd14_release_prep.rst). They have been run only as a
-trial outside make (t2 in that record), and no `make signoff` has run on them. `make signoff` at
-HEAD therefore builds a macro that differs from the committed views and is not signed off. The
-signed-off macro above is rebuilt by `make signoff` at fb7c240, whose flow is that of 41ccd23.
-The committed views and the figures below are from the pd11 build, on a 15-core AMD EPYC host
-(Debian 13, glibc 2.41, OpenROAD 26Q2, Yosys 0.69, KLayout 0.30.8, signoff 1.6d). A clean
-rebuild of release 1.0 on another build machine departed from its record in the first ECO
+generic math paths for every tool (runs/pd14_release_prep.rst). The first `make signoff` of that
+flow from an empty build folder (runs/pd15_release_run.rst, on commit 7e836c5, whose build files
+are those of f4935d8) ran on a second host type, a 15-core Intel Xeon at 2.00 GHz. It gave every
+figure of the AMD EPYC trial of runs/pd14_release_prep.rst up to the end of the first ECO round,
+took 1.4 to 2.2 times as long a stage, and had not reached the second ECO round's route, the
+views or sign-off when this status was written. No build of HEAD's flow has reached sign-off, so
+`make signoff` at HEAD builds a macro that differs from the committed views and is not signed
+off. The signed-off macro above is rebuilt by `make signoff` at fb7c240, whose flow is that of
+41ccd23. The committed views and the figures below are from the pd11 build, on a 15-core AMD
+EPYC host (Debian 13, glibc 2.41, OpenROAD 26Q2, Yosys 0.69, KLayout 0.30.8, signoff 1.6d). A
+clean rebuild of release 1.0 on another build machine departed from its record in the first ECO
 round's repair; the round repeats exactly here, also with glibc's generic math paths, and what
 differed on that machine was not found (runs/pd14_release_prep.rst).
 
@@ -138,15 +142,22 @@ Every item below is a row of signoff/pending with its figure, or is stated here 
   invocation has yet gone from empty to the end. Its stages, run one after another at 8 threads,
   add up to about 7.7 hours (stage times in runs/pd12_clean_rebuild.rst), 5.9 of them before
   the views, which is longer than one working session on the build machine. HEAD's flow (two
-  ECO rounds, routes at 14 threads, sign-off steps side by side) is planned to take under 5
-  hours; its stage times so far are from the trial of runs/pd14_release_prep.rst, not from a
-  `make signoff`.
+  ECO rounds, routes at 14 threads, sign-off steps side by side) was planned for under 5 hours
+  on the AMD EPYC host. Its first `make signoff` ran on a 15-core Intel Xeon at 2.00 GHz, where
+  the stages up to the end of the first ECO round took 5 hours 13 minutes (runs/pd15_release_run.rst),
+  against about 2.5 hours on the AMD host: at that pace the whole run takes about 8 hours. Most
+  of it is routing: the detailed route took 79 minutes, and the first ECO round's route stopped
+  on DRT-1231 after 56 minutes at the start of its third iteration, on the two scan enable pins
+  of the t2 trial (one of them also pd11's), and routed in 63 minutes more. The 5-hour target is not met
+  on this host type by the flow as it stands.
 - Why the clean rebuild of release 1.0 on another build machine departed in the first ECO
   round's repair (2,432 cells added against 2,433) was not found. The round repeats exactly on
   the build machine, and with glibc's generic math paths too; the other machine's databases
   and tool versions were not available (runs/pd14_release_prep.rst). HEAD pins the math paths
-  and stamps the tool versions, so a rebuild on another host either repeats or shows which
-  stage's tools differ. The committed views come from the host named in the status above.
+  and stamps the tool versions. HEAD's flow gave the same figures at every stage up to the end
+  of the first ECO round on the AMD EPYC host and on the Intel Xeon host
+  (runs/pd15_release_run.rst); later stages have not yet been compared across hosts. The
+  committed views come from the host named in the status above.
 - flow/scan.tcl cuts each scan chain's bands by x where its comment says south to north (the
   sort index of line 77 is x). The chains pass the shift check and the balance target as they
   are; the fix moves every chain and waits for a layout run.
