@@ -194,9 +194,16 @@ proc branch_gate {net} {
   return ""
 }
 
+# Distance from (x, y) to the nearest pin of a net that the tree builder placed: the driver, the
+# tree builder's own buffers and the gated leaves below. Copies, moved branches, SRAM, report and
+# delay buffers do not count, so a net grows by at most the reach below whatever is hung on it.
 proc net_distance {net x y} {
   set best ""
+  set driver [$net getFirstOutput]
   foreach iterm [$net getITerms] {
+    if {$iterm ne $driver && ![regexp {^clkbuf_([0-9]|leaf_|gated_)} [[$iterm getInst] getName]]} {
+      continue
+    }
     lassign [centre [$iterm getBBox]] px py
     set distance [expr {abs($px - $x) + abs($py - $y)}]
     if {$best eq "" || $distance < $best} {
@@ -206,10 +213,16 @@ proc net_distance {net x y} {
   return $best
 }
 
+# Reach of a tree net: a copy or a moved branch is hung only on a net that has a placed pin within
+# this distance. In one build, copies fed from far nets moved the long wire up one level a round,
+# until the root's net reached ten loads from y = 44 to 296 um at 232 ps of slew.
+set tree_reach [dbu 40.0]
+
 # Feed for a copy of a tree buffer at (x, y)
 # A copy fed from its driver's own feed net took the whole way back to that net, and on one net
 # of an earlier build that way was as long as the one it replaced. The copy is fed from the
-# nearest tree net of the same branch whose driver switches within 5 ps of the feed's own.
+# nearest tree net of the same branch whose driver switches within 5 ps of the feed's own. With
+# no such net in reach of (x, y), the copy is not made and the net stays whole.
 proc nearest_feed {driver x y feeds} {
   set feed [[$driver findITerm A] getNet]
   set source [$feed getFirstOutput]
@@ -223,6 +236,9 @@ proc nearest_feed {driver x y feeds} {
   set gate [branch_gate $feed]
   set best $feed
   set best_distance [net_distance $feed $x $y]
+  if {$best_distance eq ""} {
+    set best_distance [expr {$::tree_reach + 1}]
+  }
   foreach inst $feeds {
     set output [$inst findITerm Y]
     set net [$output getNet]
@@ -239,6 +255,9 @@ proc nearest_feed {driver x y feeds} {
     }
     set best $net
     set best_distance $distance
+  }
+  if {$best_distance > $::tree_reach} {
+    return ""
   }
   return $best
 }
@@ -280,8 +299,12 @@ proc split_net {driver feeds} {
     }
   }
   set feed [nearest_feed $driver $far_x $far_y $feeds]
+  if {$feed eq ""} {
+    return 0
+  }
   set name "clkbuf_split_[incr ::split_count]"
   insert_clock_buffer $far $feed [[$driver getMaster] getName] $name
+  return 1
 }
 
 # Tree buffers that may be copied: never the one at the clk port, nor a root that it feeds
@@ -310,10 +333,12 @@ proc split_slow_clock_nets {target rounds} {
   set_wire_rc -clock -resistance 0.057 -capacitance 0.17
   set_wire_rc -signal -resistance 0.057 -capacitance 0.17
   set split 0
+  set whole 0
   for {set round 1} {$round <= $rounds} {incr round} {
     estimate_parasitics -placement
     sta::worst_slack_cmd max
     set nets {}
+    set whole 0
     foreach inst [split_candidates] {
       set net [[$inst findITerm Y] getNet]
       set limit [expr {[leaf_net $net] ? $target : 2 * $target}]
@@ -333,17 +358,22 @@ proc split_slow_clock_nets {target rounds} {
     estimate_parasitics -placement
     sta::worst_slack_cmd max
     set feeds [tree_feeds]
+    set done 0
     foreach driver $nets {
-      split_net $driver $feeds
-      incr split
+      incr done [split_net $driver $feeds]
     }
+    set whole [expr {[llength $nets] - $done}]
+    if {!$done} {
+      break
+    }
+    incr split $done
     detailed_placement
     set_wire_rc -clock -resistance 0.057 -capacitance 0.17
     set_wire_rc -signal -resistance 0.057 -capacitance 0.17
   }
   tree_wires
   estimate_parasitics -placement
-  puts "cts: $split clock nets split for slew"
+  puts "cts: $split clock nets split for slew, $whole left whole in the last round with no feed in reach"
 }
 
 # Long nets between tree buffers
@@ -353,11 +383,13 @@ proc split_slow_clock_nets {target rounds} {
 # figures is split by position.
 proc split_long_clock_nets {target rounds} {
   set split 0
+  set whole 0
   for {set round 1} {$round <= $rounds} {incr round} {
     tree_wires
     estimate_parasitics -placement
     sta::worst_slack_cmd max
     set nets {}
+    set whole 0
     foreach inst [split_candidates] {
       set net [[$inst findITerm Y] getNet]
       if {[leaf_net $net]} {
@@ -377,15 +409,20 @@ proc split_long_clock_nets {target rounds} {
       break
     }
     set feeds [tree_feeds]
+    set done 0
     foreach driver $nets {
-      split_net $driver $feeds
-      incr split
+      incr done [split_net $driver $feeds]
     }
+    set whole [expr {[llength $nets] - $done}]
+    if {!$done} {
+      break
+    }
+    incr split $done
     detailed_placement
   }
   tree_wires
   estimate_parasitics -placement
-  puts "cts: $split long tree nets split"
+  puts "cts: $split long tree nets split, $whole left whole in the last round with no feed in reach"
 }
 
 # Arrival of the rising clock at a pin at SS in ps, midway between early and late, as the port
@@ -435,6 +472,80 @@ proc insert_clock_buffer {pins net master name} {
   [$buffer findITerm Y] connect $output
   return $buffer
 }
+
+# Gated branches
+# The tree builder gives each clock gate a tree of its own, two or three buffers deep even for two
+# registers, and on one placement the gated registers came up to 154 ps after the rest. The balance
+# below then hung such gates four levels up, on nets far from them. Each gate here drives the leaf
+# buffers of its sinks straight, 40 sinks a leaf split by position, through one level of buffers only
+# where it would drive more than 8 leaves.
+proc gated_tree {net sinks buffers} {
+  upvar $sinks sink_list
+  upvar $buffers buffer_list
+  foreach iterm [load_pins $net] {
+    set inst [$iterm getInst]
+    if {[clock_buffer $inst]} {
+      lappend buffer_list $inst
+      gated_tree [[$inst findITerm Y] getNet] sink_list buffer_list
+    } else {
+      lappend sink_list $iterm
+    }
+  }
+}
+
+set gated_leaves 0
+set gated_mids 0
+set gated_removed 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set output [[$inst findITerm GCLK] getNet]
+  set sinks {}
+  set buffers {}
+  gated_tree $output sinks buffers
+  if {![llength $sinks]} {
+    continue
+  }
+  set groups [split_pins $sinks 40]
+  if {[llength $groups] <= 8} {
+    set parts [list $groups]
+  } else {
+    # Leaves split in parts of at most 8 by their centres
+    set parts {}
+    foreach part [split_pins [lmap group $groups {lindex $group 0}] 8] {
+      set members {}
+      foreach group $groups {
+        if {[lindex $group 0] in $part} {
+          lappend members $group
+        }
+      }
+      lappend parts $members
+    }
+  }
+  foreach part $parts {
+    set feed $output
+    if {[llength $parts] > 1} {
+      set mid [insert_clock_buffer [concat {*}$part] $output $tree_buffer "clkbuf_gated_mid_[incr gated_mids]"]
+      set feed [[$mid findITerm Y] getNet]
+    }
+    foreach group $part {
+      insert_clock_buffer $group $feed $tree_buffer "clkbuf_gated_[incr gated_leaves]"
+    }
+  }
+  set nets [lmap buffer $buffers {[$buffer findITerm Y] getNet}]
+  foreach buffer $buffers {
+    odb::dbInst_destroy $buffer
+    incr gated_removed
+  }
+  foreach net $nets {
+    if {[llength [$net getITerms]]} {
+      error "cts: [$net getName] still has pins after its gated tree was rebuilt"
+    }
+    odb::dbNet_destroy $net
+  }
+}
+puts "cts: gated branches rebuilt, $gated_leaves leaf and $gated_mids middle buffers for $gated_removed of the tree builder's"
 
 set sram_buffers {}
 set by_macro {}
@@ -674,11 +785,13 @@ for {set round 1} {$round <= 12} {incr round} {
         && (![dict exists $moved $key] || [dict get $moved $key] < 2)} {
       set levels [expr {max(1, round($offset / $level_step))}]
       set feed $net
+      lassign [centre [$pin getBBox]] pin_x pin_y
       # Never onto the port buffer's own net: branches moved there gave it 118 ps of slew, which
-      # every flop then took.
+      # every flop then took. Nor onto a net with no placed pin in reach.
       while {$levels > 0 && [set up [$feed getFirstOutput]] ne "NULL" && [clock_buffer [$up getInst]]
           && [set above [[[$up getInst] findITerm A] getNet]] ne "NULL"
-          && [set top [$above getFirstOutput]] ne "NULL" && [[$top getInst] getName] ne "clkbuf_port"} {
+          && [set top [$above getFirstOutput]] ne "NULL" && [[$top getInst] getName] ne "clkbuf_port"
+          && [net_distance $above $pin_x $pin_y] <= $tree_reach} {
         set feed $above
         incr levels -1
       }
