@@ -214,9 +214,22 @@ proc net_distance {net x y} {
 }
 
 # Reach of a tree net: a copy or a moved branch is hung only on a net that has a placed pin within
-# this distance. In one build, copies fed from far nets moved the long wire up one level a round,
-# until the root's net reached ten loads from y = 44 to 296 um at 232 ps of slew.
-set tree_reach [dbu 40.0]
+# this distance, and a copy never on the root's net. In one build, copies fed from far nets moved
+# the long wire up one level a round, until the root's net reached ten loads from y = 44 to 296 um
+# at 232 ps of slew. At 40 um, nine nets of the fourth level stayed whole, and the report port
+# flops at the south edge came 70 ps late below one of them.
+set tree_reach [dbu 60.0]
+
+# A root's net: one that the clk port's buffer drives, or the port buffer's own
+proc root_net {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [[$driver getInst] getName] eq "clkbuf_port"} {
+    return 1
+  }
+  set input [[[$driver getInst] findITerm A] getNet]
+  set source [$input getFirstOutput]
+  return [expr {[llength [$input getBTerms]] > 0 || ($source ne "NULL" && [[$source getInst] getName] eq "clkbuf_port")}]
+}
 
 # Feed for a copy of a tree buffer at (x, y)
 # A copy fed from its driver's own feed net took the whole way back to that net, and on one net
@@ -239,10 +252,13 @@ proc nearest_feed {driver x y feeds} {
   if {$best_distance eq ""} {
     set best_distance [expr {$::tree_reach + 1}]
   }
+  if {[root_net $feed]} {
+    return ""
+  }
   foreach inst $feeds {
     set output [$inst findITerm Y]
     set net [$output getNet]
-    if {$net eq $feed} {
+    if {$net eq $feed || [root_net $net]} {
       continue
     }
     set distance [net_distance $net $x $y]
@@ -300,6 +316,7 @@ proc split_net {driver feeds} {
   }
   set feed [nearest_feed $driver $far_x $far_y $feeds]
   if {$feed eq ""} {
+    puts "cts: [$net getName] left whole, no feed in reach of [llength $far] loads at ([expr {$far_x / [dbu 1.0]}], [expr {$far_y / [dbu 1.0]}]) um"
     return 0
   }
   set name "clkbuf_split_[incr ::split_count]"
@@ -478,7 +495,8 @@ proc insert_clock_buffer {pins net master name} {
 # registers, and on one placement the gated registers came up to 154 ps after the rest. The balance
 # below then hung such gates four levels up, on nets far from them. Each gate here drives the leaf
 # buffers of its sinks straight, 40 sinks a leaf split by position, through one level of buffers only
-# where it would drive more than 8 leaves.
+# where it would drive more than 16 leaves. With a middle level at 8 leaves, the largest gates
+# (523 registers, 14 leaves) stayed 40 ps late even when fed beside the root.
 proc gated_tree {net sinks buffers} {
   upvar $sinks sink_list
   upvar $buffers buffer_list
@@ -508,12 +526,12 @@ foreach inst [$block getInsts] {
     continue
   }
   set groups [split_pins $sinks 40]
-  if {[llength $groups] <= 8} {
+  if {[llength $groups] <= 16} {
     set parts [list $groups]
   } else {
-    # Leaves split in parts of at most 8 by their centres
+    # Leaves split in parts of at most 16 by their centres
     set parts {}
-    foreach part [split_pins [lmap group $groups {lindex $group 0}] 8] {
+    foreach part [split_pins [lmap group $groups {lindex $group 0}] 16] {
       set members {}
       foreach group $groups {
         if {[lindex $group 0] in $part} {
@@ -609,12 +627,34 @@ puts "cts: port buffer drives [llength $port_loads] tree roots"
 # pin. A trunk net with gates on it was routed as a leaf, 47 um of its 100 um on M3, at nearly
 # twice its estimated delay. Each gate gets a buffer of its own beside it, and the branch is
 # balanced and moved by that buffer.
-set gate_feeds 0
+# Gates on one net within 15 um of each other share a feed: sixteen gates of one unit stand
+# together, and each moved on its own loaded the nets above sixteen times.
+set gate_groups {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
     set pin [$inst findITerm CLK]
-    insert_clock_buffer [list $pin] [$pin getNet] BUFx4_ASAP7_75t_SL "clkbuf_gate_[incr gate_feeds]"
+    lassign [centre [$pin getBBox]] x y
+    set found 0
+    set index 0
+    foreach group $gate_groups {
+      lassign $group net gx gy pins
+      if {$net eq [$pin getNet] && abs($gx - $x) + abs($gy - $y) <= [dbu 15.0]} {
+        lset gate_groups $index 3 [concat $pins [list $pin]]
+        set found 1
+        break
+      }
+      incr index
+    }
+    if {!$found} {
+      lappend gate_groups [list [$pin getNet] $x $y [list $pin]]
+    }
   }
+}
+set gate_feeds 0
+foreach group $gate_groups {
+  lassign $group net gx gy pins
+  set master [expr {[llength $pins] > 2 ? "BUFx12_ASAP7_75t_SL" : "BUFx4_ASAP7_75t_SL"}]
+  insert_clock_buffer $pins $net $master "clkbuf_gate_[incr gate_feeds]"
 }
 puts "cts: $gate_feeds clock gate feed buffers"
 
@@ -641,6 +681,31 @@ report_clock_skew -digits 1
 puts [format "cts: before repair, worst setup slack %.1f ps, total %.1f ps, worst hold slack %.1f ps" \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
   [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+
+# A feed buffer moved beside the nearest placed pin of a net, toward where it stood, and made
+# BUFx12 to drive the long wire to its own loads
+proc move_beside {buffer net} {
+  lassign [centre [$buffer getBBox]] x y
+  set best ""
+  set driver [$net getFirstOutput]
+  foreach iterm [$net getITerms] {
+    if {$iterm ne $driver && ![regexp {^clkbuf_([0-9]|leaf_|gated_)} [[$iterm getInst] getName]]} {
+      continue
+    }
+    lassign [centre [$iterm getBBox]] px py
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+      set best_x $px
+      set best_y $py
+    }
+  }
+  set step [dbu 3.0]
+  set new_x [expr {$best_x + ($x > $best_x ? $step : -$step)}]
+  set new_y [expr {$best_y + ($y > $best_y ? $step : -$step)}]
+  $buffer setLocation [expr {$new_x - [dbu 1.0]}] $new_y
+  $buffer swapMaster [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
+}
 
 # A branch with report port flops is centred on them, midway between its earliest and latest.
 proc centred {arrivals mean} {
@@ -692,8 +757,9 @@ puts "cts: [llength $report_buffers] report port leaf buffers"
 # (judged by its report port flops where it has any) and each SRAM buffer. A late branch first
 # loses a delay buffer that an earlier round gave it, since the mean moves as branches move, and
 # otherwise moves up as many levels of the tree (about 40 ps each) as its offset asks for. Every
-# branch moves twice at most: each move loads the nets above, and unbounded moves made whole
-# subtrees late. An early branch gets a delay buffer in front of it (about 18 ps at SS) in every round
+# branch moves twice at most, and a gate's or SRAM's feed buffer three times: each move loads the
+# nets above, and unbounded moves made whole subtrees late, while a feed buffer loads them with
+# one input only. An early branch gets a delay buffer in front of it (about 18 ps at SS) in every round
 # that finds it early, so that no branch is left early, since early launch along a scan chain
 # is a hold miss at FF.
 set delay_buffer BUFx2_ASAP7_75t_L
@@ -739,15 +805,25 @@ for {set round 1} {$round <= 12} {incr round} {
   }
   set mean [expr {$sum / $count}]
 
-  # Items: the input pin of the branch and its offset from the mean
+  # Items: the input pin of the branch and its offset from the mean. Gates that share a feed
+  # are one branch.
   set items {}
+  set branch_all {}
+  set branch_ports {}
   dict for {gate arrivals} $behind {
+    set input [branch_input $gate]
+    dict lappend branch_all $input {*}$arrivals
     if {[dict exists $behind_ports $gate]} {
-      set offset [centred [dict get $behind_ports $gate] $mean]
+      dict lappend branch_ports $input {*}[dict get $behind_ports $gate]
+    }
+  }
+  dict for {input arrivals} $branch_all {
+    if {[dict exists $branch_ports $input]} {
+      set offset [centred [dict get $branch_ports $input] $mean]
     } else {
       set offset [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $mean}]
     }
-    lappend items [list [branch_input $gate] $offset]
+    lappend items [list $input $offset]
   }
   foreach buffer $sram_buffers {
     set arrivals {}
@@ -782,16 +858,19 @@ for {set round 1} {$round <= 12} {incr round} {
       odb::dbNet_destroy $net
       incr removed
     } elseif {$offset > $level_step / 2 && [clock_buffer $driver]
-        && (![dict exists $moved $key] || [dict get $moved $key] < 2)} {
+        && (![dict exists $moved $key] || [dict get $moved $key] < ([regexp {^clkbuf_(gate|sram)_} $key] ? 3 : 2))} {
       set levels [expr {max(1, round($offset / $level_step))}]
       set feed $net
       lassign [centre [$pin getBBox]] pin_x pin_y
-      # Never onto the port buffer's own net: branches moved there gave it 118 ps of slew, which
-      # every flop then took. Nor onto a net with no placed pin in reach.
+      # A gate's or an SRAM's feed buffer drives a few pins at one place, so it moves to the
+      # nearest placed pin of its new net and takes the long wire on its own net. Any other
+      # branch goes only onto a net with a placed pin in reach. Never onto the port buffer's own
+      # net: branches moved there gave it 118 ps of slew, which every flop then took.
+      set movable [regexp {^clkbuf_(gate|sram)_} $key]
       while {$levels > 0 && [set up [$feed getFirstOutput]] ne "NULL" && [clock_buffer [$up getInst]]
           && [set above [[[$up getInst] findITerm A] getNet]] ne "NULL"
           && [set top [$above getFirstOutput]] ne "NULL" && [[$top getInst] getName] ne "clkbuf_port"
-          && [net_distance $above $pin_x $pin_y] <= $tree_reach} {
+          && ($movable || [net_distance $above $pin_x $pin_y] <= $tree_reach)} {
         set feed $above
         incr levels -1
       }
@@ -801,6 +880,9 @@ for {set round 1} {$round <= 12} {incr round} {
       $pin disconnect
       $pin connect $feed
       dict incr moved $key
+      if {$movable && [net_distance $feed $pin_x $pin_y] > $tree_reach} {
+        move_beside [$pin getInst] $feed
+      }
     } else {
       continue
     }
@@ -905,6 +987,34 @@ proc report_spread {window} {
   return [list $mean $early $late $outside]
 }
 
+# A leaf that stays late with no delay buffer in front rises to the net above its feed, once,
+# where that net has a pin within the reach and is not a root's: the report port flops at the
+# south edge hung 100 um of wire below the tree's last branch and came 30 ps late whatever
+# buffer drove them.
+set report_rises {}
+proc leaf_feed_above {buffer} {
+  if {[dict exists $::report_rises [$buffer getName]]} {
+    return ""
+  }
+  set feed [[$buffer findITerm A] getNet]
+  set driver [$feed getFirstOutput]
+  if {$driver eq "NULL" || ![clock_buffer [$driver getInst]] || [[$driver getInst] getName] eq "clkbuf_port"} {
+    return ""
+  }
+  set above [[[$driver getInst] findITerm A] getNet]
+  if {$above eq "NULL" || [root_net $above]} {
+    return ""
+  }
+  lassign [centre [$buffer getBBox]] x y
+  foreach iterm [$above getITerms] {
+    lassign [centre [$iterm getBBox]] px py
+    if {abs($px - $x) + abs($py - $y) <= $::tree_reach} {
+      return $above
+    }
+  }
+  return ""
+}
+
 proc tune_report_leaves {label passes} {
   global report_buffers sizes delay_buffer
   tree_wires
@@ -944,6 +1054,8 @@ proc tune_report_leaves {label passes} {
         lappend changes [list add $buffer]
       } elseif {$centre > 0 && $delays > 0} {
         lappend changes [list remove $buffer]
+      } elseif {$centre > 0 && [leaf_feed_above $buffer] ne ""} {
+        lappend changes [list rise $buffer]
       }
     }
     set delays 0
@@ -960,6 +1072,11 @@ proc tune_report_leaves {label passes} {
       if {$action eq "add"} {
         insert_clock_buffer [list [$buffer findITerm A]] [[$buffer findITerm A] getNet] \
           $delay_buffer "clkdelay_report_[incr ::report_delay_count]"
+      } elseif {$action eq "rise"} {
+        set above [leaf_feed_above $buffer]
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect $above
+        dict incr ::report_rises [$buffer getName]
       } else {
         remove_leaf_delay $buffer
       }
@@ -973,7 +1090,7 @@ proc tune_report_leaves {label passes} {
 }
 
 set report_delay_count 0
-tune_report_leaves "before repair" 2
+tune_report_leaves "before repair" 3
 
 # Slew after the balance
 # Balancing hangs moved gates and SRAM buffers on the nets above the leaves: one net took 16
