@@ -68,6 +68,32 @@ foreach inst [$block getInsts] {
 }
 puts "cts: $gates clock gates taken to ICGx4_ASAP7_75t_SL"
 
+proc load_pins {net} {
+  return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+}
+
+# Sinks of the clock gates, taken off the gates' outputs until the register tree stands
+set gated_sinks {}
+set gated_count 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set output [[$inst findITerm GCLK] getNet]
+  set sinks [load_pins $output]
+  foreach iterm $sinks {
+    if {[string match BUFx* [[[$iterm getInst] getMaster] getName]]} {
+      error "cts: [$output getName] drives a buffer before the tree is built"
+    }
+    $iterm disconnect
+  }
+  if {[llength $sinks]} {
+    lappend gated_sinks [list $inst $sinks]
+    incr gated_count [llength $sinks]
+  }
+}
+puts "cts: $gated_count gated sinks taken off [llength $gated_sinks] clock gates"
+
 # Register tree
 # BUFx12 throughout keeps the levels few, and SLVT takes about 45 ps off the LVT tree's 406 ps
 # mean arrival. Clusters of 40 sinks within 50 um. The tree builder's own latency balancing is
@@ -130,10 +156,6 @@ proc split_pins {pins size} {
 proc pin_slew {iterm} {
   set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
   return [get_property $pin slew_max]
-}
-
-proc load_pins {net} {
-  return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
 }
 
 # Worst clock pin slew at SS over the tree's buffer outputs, as {slew net}
@@ -217,8 +239,8 @@ proc net_distance {net x y} {
 # this distance, and a copy never on the root's net. In one build, copies fed from far nets moved
 # the long wire up one level a round, until the root's net reached ten loads from y = 44 to 296 um
 # at 232 ps of slew. At 40 um, nine nets of the fourth level stayed whole, and the report port
-# flops at the south edge came 70 ps late below one of them.
-set tree_reach [dbu 60.0]
+# flops at the south edge came 70 ps late below one of them; at 60 um they came 40 ps late.
+set tree_reach [dbu 80.0]
 
 # A root's net: one that the clk port's buffer drives, or the port buffer's own
 proc root_net {net} {
@@ -493,45 +515,24 @@ proc insert_clock_buffer {pins net master name} {
 # Gated branches
 # The tree builder gives each clock gate a tree of its own, two or three buffers deep even for two
 # registers, and on one placement the gated registers came up to 154 ps after the rest. The balance
-# below then hung such gates four levels up, on nets far from them. Each gate here drives the leaf
-# buffers of its sinks straight, 40 sinks a leaf split by position, through one level of buffers only
-# where it would drive more than 16 leaves. With a middle level at 8 leaves, the largest gates
-# (523 registers, 14 leaves) stayed 40 ps late even when fed beside the root.
-proc gated_tree {net sinks buffers} {
-  upvar $sinks sink_list
-  upvar $buffers buffer_list
-  foreach iterm [load_pins $net] {
-    set inst [$iterm getInst]
-    if {[clock_buffer $inst]} {
-      lappend buffer_list $inst
-      gated_tree [[$inst findITerm Y] getNet] sink_list buffer_list
-    } else {
-      lappend sink_list $iterm
-    }
-  }
-}
-
+# then hung such gates four levels up, on nets far from them. Each gate's sinks are taken off its
+# output before the tree builder runs, and the gate then drives their leaf buffers straight, 40
+# sinks a leaf split by position, through one level of buffers only where it would drive more
+# than 8 leaves (with up to 16 leaves straight on one gate, its branch came 240 ps late). The
+# tree builder's gated buffers are not built and removed instead: the timer keeps their drivers
+# after an edit by odb, and one trial that removed them crashed in repair_design.
 set gated_leaves 0
 set gated_mids 0
-set gated_removed 0
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set output [[$inst findITerm GCLK] getNet]
-  set sinks {}
-  set buffers {}
-  gated_tree $output sinks buffers
-  if {![llength $sinks]} {
-    continue
-  }
+foreach entry $gated_sinks {
+  lassign $entry gate sinks
+  set output [[$gate findITerm GCLK] getNet]
   set groups [split_pins $sinks 40]
-  if {[llength $groups] <= 16} {
+  if {[llength $groups] <= 8} {
     set parts [list $groups]
   } else {
-    # Leaves split in parts of at most 16 by their centres
+    # Leaves split in parts of at most 8 by their centres
     set parts {}
-    foreach part [split_pins [lmap group $groups {lindex $group 0}] 16] {
+    foreach part [split_pins [lmap group $groups {lindex $group 0}] 8] {
       set members {}
       foreach group $groups {
         if {[lindex $group 0] in $part} {
@@ -551,19 +552,8 @@ foreach inst [$block getInsts] {
       insert_clock_buffer $group $feed $tree_buffer "clkbuf_gated_[incr gated_leaves]"
     }
   }
-  set nets [lmap buffer $buffers {[$buffer findITerm Y] getNet}]
-  foreach buffer $buffers {
-    odb::dbInst_destroy $buffer
-    incr gated_removed
-  }
-  foreach net $nets {
-    if {[llength [$net getITerms]]} {
-      error "cts: [$net getName] still has pins after its gated tree was rebuilt"
-    }
-    odb::dbNet_destroy $net
-  }
 }
-puts "cts: gated branches rebuilt, $gated_leaves leaf and $gated_mids middle buffers for $gated_removed of the tree builder's"
+puts "cts: gated branches built, $gated_leaves leaf and $gated_mids middle buffers"
 
 set sram_buffers {}
 set by_macro {}
