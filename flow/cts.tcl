@@ -519,13 +519,25 @@ proc insert_clock_buffer {pins net master name} {
 # output before the tree builder runs, and the gate then drives their leaf buffers straight, 40
 # sinks a leaf split by position, through one level of buffers only where it would drive more
 # than 8 leaves (with up to 16 leaves straight on one gate, its branch came 240 ps late). The
-# tree builder's gated buffers are not built and removed instead: the timer keeps their drivers
-# after an edit by odb, and one trial that removed them crashed in repair_design.
+# tree builder's gated buffers are not built and removed instead: one trial that removed them
+# by odb crashed later in repair_design (signal 11 in RepairDesign::repairDriver, on a pin that
+# was gone).
 set gated_leaves 0
 set gated_mids 0
 foreach entry $gated_sinks {
   lassign $entry gate sinks
   set output [[$gate findITerm GCLK] getNet]
+  # The gate stands at its sinks' centre, where the tree builder put it when it built the branch.
+  set x 0
+  set y 0
+  foreach pin $sinks {
+    lassign [centre [$pin getBBox]] px py
+    incr x $px
+    incr y $py
+  }
+  set box [$gate getBBox]
+  $gate setLocation [expr {$x / [llength $sinks] - ([$box xMax] - [$box xMin]) / 2}] \
+    [expr {$y / [llength $sinks] - ([$box yMax] - [$box yMin]) / 2}]
   set groups [split_pins $sinks 40]
   if {[llength $groups] <= 8} {
     set parts [list $groups]
