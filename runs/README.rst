@@ -64,6 +64,11 @@ root copies off, run 2 (pd16)  964b86d  clock tree      -1.4 ps       -1.4 ps   
 root copies off, run 2 (pd16)  964b86d  global route    -220.2 ps     -16.6 ns   -125   --        --   before repair (hold -125.1 ps); the run was stopped in the repair
 copies beside driver (pd16)    --       clock tree      +3.8 ps       0          +12.0  --        --   trial D; slew 108.4 ps; report flops -5.5 to +29.2 ps, 171 outside
 copies beside driver (pd16)    --       global route    -293.7 ps     -18.8 ns   -84.0  --        --   trial D, before repair
+reach 60 um (pd17)             --       clock tree      --            --         --     --        --   trial F9; report flops -33.2 to +65.4 ps before repair, 260 outside; stopped
+gated built (pd17)             a1dd6a9  clock tree      +0.4 ps       0          +12.0  --        --   report flops -24.5 to +5.8 ps, 24 outside; slew 95.6 ps on clknet_1_1_0_clk
+gated built (pd17)             a1dd6a9  global route    -12.4 ps      -44.0 ps   -6.9   0         --   before repair -87.0 ps SS, -45.5 ps hold FF; 738,456 um of wire
+gated built (pd17)             a1dd6a9  detailed route  -15.1 ps [4]  -32.5 ps   -9.6   0         0    report flops -20.8 to +40.5 ps, 126 outside; latest flop 356.5 ps
+gated built (pd17)             a1dd6a9  ECO             +1.2 ps [4]   0          -9.7   --        0    round 1; 2,313 cells; report flops -14.3 to +34.2 ps, 256 outside; latest flop 346.4 ps
 =============================  =======  ==============  ============  =========  =====  ========  ===  ============================================
 
 [1] Synthesized netlist, no wire parasitics.
