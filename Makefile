@@ -161,8 +161,8 @@ SIGNOFF_STEPS := views-check column-final cbf checks cbf_column flat-timing
 
 signoff: finish
 	rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS); status=0; \
-	step() { local name=$$1; shift; start=$$(date +%s); "$$@" > $(SIGNOFF_LOGS)/$$name.log 2>&1; \
-	  echo "$$? $$(( $$(date +%s) - start ))" > $(SIGNOFF_LOGS)/$$name.rc; }; \
+	step() { local name=$$1 rc=0; shift; start=$$(date +%s); "$$@" > $(SIGNOFF_LOGS)/$$name.log 2>&1 || rc=$$?; \
+	  echo "$$rc $$(( $$(date +%s) - start ))" > $(SIGNOFF_LOGS)/$$name.rc; }; \
 	$(MAKE) -j3 views VIEWS_THREADS=4 || status=1; \
 	step views-check $(MAKE) views-check & \
 	step column-final $(MAKE) column-final COLUMN_THREADS=4 & column=$$!; \
@@ -173,6 +173,7 @@ signoff: finish
 	step flat-timing $(MAKE) flat-timing; \
 	wait; \
 	for name in $(SIGNOFF_STEPS); do \
+	  if [[ ! -f $(SIGNOFF_LOGS)/$$name.rc ]]; then echo "signoff: $$name did not end"; status=1; continue; fi; \
 	  read rc seconds < $(SIGNOFF_LOGS)/$$name.rc; \
 	  echo "signoff: $$name exit $$rc in $$(( seconds / 60 )) min, log $(SIGNOFF_LOGS)/$$name.log"; \
 	  tail -3 $(SIGNOFF_LOGS)/$$name.log; \

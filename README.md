@@ -37,11 +37,15 @@ Only assertions read that guard, but synthesis maps the logic differently: 86,00
 against 85,535, the same flops and clock gates (runs/pd16_guard_tree_top.rst). The committed
 views and the figures below are of pd11's netlist, made from the RTL before the guard; sign-off's
 RTL-against-netlist check has not been run between that netlist and HEAD's RTL. On HEAD's
-netlist the tree step builds a slow top of the clock tree: two runs of `make signoff` from an
-empty folder were stopped at the global route, with the root's or the port buffer's net over
-230 ps of slew by estimate, and four trials of other copy rules did not bring the top back to
-the figures of the t2 trial (runs/pd16_guard_tree_top.rst). No build of HEAD has reached the
-detailed route. The flow changes after fb7c240 (two ECO rounds, one timing order, routes at 14
+netlist the tree step of 964b86d built a slow top of the clock tree (the root's net at 232 ps
+of slew by estimate). Since a1dd6a9 the tree step builds the clock gates' branches itself, one
+level of leaves below each gate, and hangs copies and moved branches only on nets within 80 um
+(runs/pd17_tree_rebuild.rst). One `make signoff` of a1dd6a9 reached PENDING_STAGE; its tree step
+ended at +0.4 ps setup and +12.0 ps hold, report port flops -24.5 to +5.8 ps about the mean of
+283.0 ps (24 outside 10 ps), and 95.6 ps of worst clock pin slew by estimate, and its global
+route at -12.4 ps setup at SS and -6.9 ps hold at FF after repair. That run began from stages
+that a stopped invocation had made, so it is not the uninterrupted run from an empty folder that
+release 1.1 needs. The flow changes after fb7c240 (two ECO rounds, one timing order, routes at 14
 threads, the sign-off steps side by side, glibc's generic math paths) are recorded in
 runs/pd14_release_prep.rst and runs/pd15_release_run.rst, where they repeated the t2 trial
 exactly on an Intel Xeon host up to the first ECO round. The signed-off macro above is rebuilt
@@ -130,12 +134,12 @@ of uncertainty.
 
 Every item below is a row of signoff/pending with its figure, or is stated here with its reason.
 
-- HEAD's netlist has no layout past the global route. The tree step's copies of slow or long
-  tree nets at the top of the tree hang on the port buffer's or the root's net and stretch it
-  over the macro's height: 253 ps (run 1) and 232 ps (run 2) of slew by estimate, against 64 ps
-  in the t2 trial on the old netlist. Roots are no longer copied (964b86d); four trials of rules
-  for the level below did not bring the top back (runs/pd16_guard_tree_top.rst). The top of the
-  tree has to be built as a trunk with buffers in series before a release run.
+- HEAD's netlist has no signed-off layout. The tree step of a1dd6a9 (runs/pd17_tree_rebuild.rst)
+  keeps the top of the tree near the trunk: the root's net spans y = 133 to 215 um with four
+  loads, where 964b86d's reached from 44 to 296 um. Its worst clock pin slew by estimate is still
+  95.6 ps, on a level-one net that the climbing gate feeds lengthen, against 64.0 ps in the t2
+  trial on the old netlist. Its one `make signoff` run reached PENDING_STAGE. The release run
+  from an empty folder has not been made.
 - The bench's shift test runs on the RTL only. Its gate-level run (sign-off's gatesim) needs a
   final netlist of HEAD, and the column's bench has no shift test.
 - The report port flops stand -11.6 to +51.7 ps about the mean arrival of 282.4 ps on the
