@@ -121,7 +121,13 @@ ECO round 1 (20:10, 66 min)             repair +12.6 ps SS, hold +16.0 ps FF by 
                                         +1.2 ps SS, hold -9.7 ps FF (total -28.7 ps); register clock slew
                                         54.5 ps at TT by its estimate; worst report leaf 27.5 ps from the
                                         mean 272.0 ps
-ECO round 2 (21:16)                     PENDING
+ECO round 2 (21:16, 28 min)             51 cells added, 128 nets touched; route clean at the first
+                                        attempt; rerouted and extracted +3.8 ps SS, hold +3.2 ps FF;
+                                        register clock slew 49.0 ps at TT; worst report leaf 27.8 ps
+                                        from the mean 272.1 ps
+finish and views (21:44, 10 min)        GDS, views at SS, TT and FF; liberty_match passes with its
+                                        self-test
+sign-off steps (21:48)                  below
 ======================================  ================================================
 
 scripts/clock_insertion on the routed database and the first ECO round's extraction of it
@@ -152,7 +158,38 @@ The port buffer's net red, the root's net blue (four loads, from y = 133 to 215 
 the buffers that the root drives green. clknet_1_0_0_clk now carries nine loads from y = 63 to
 162 um: the feeds of the gates that climbed to it and stand beside its pins, and copies.
 
+Sign-off on that build
+----------------------
+
+The macro's ``signoff run signoff/cbf.toml -j 6`` under make: SIGNOFF FAIL, 29 checks passed,
+failed ``rebuilt`` only, because the committed views were pd11's (1,272 to 1,435 Liberty entries
+differed at each corner; the LEF and pin map were equal). Its figures:
+
+- setup +3.8 ps at SS (slot_beat[0] to u_align.reference_difference_q[0][15]), hold +3.2 ps at
+  FF (u_report.u_mid.entry[174] to entry[78] SI, in both modes), outputs +40.4 ps at SS
+  (rpt_n_ready); the 5 ps margin aimed at is missed at both;
+- port register skew 29.5 ps (pd11: 51.7 ps), clock skew 114.0 ps, clock slew 49.0 ps;
+- static IR drop 1.41% VDD (at u_align.u_h1's SRAM clock buffer), 1.39% VSS;
+- gatesim 24 of 24, with the bench's reset run going on into the scan shift mode; rtl, equiv,
+  drc, lvs, routing, electrical and mutants pass.
+
+The own checks (``make checks``, each with its self-test): check_floorplan, vt_mix (17.2% SLVT),
+m7_shapes, scan_shift (8 chains of 1,326 or 1,327 flops) and reset_four_state pass;
+clock_insertion fails on the R5 window only: flops 232.7 to 346.7 ps, mean 272.1 ps, report port
+flops -8.7 to +27.8 ps about it, 212 of 408 outside 10 ps.
+
+The recipe of ``make signoff`` then ended: under the shell's ``-e``, the macro's failing step left
+its shell before writing its exit code, and the next ``wait`` ended the recipe, so the column's
+sign-off and flat timing did not start (fixed in d890bc2). The views of this build were
+committed (e6a0bfc), and in a work tree of that commit on the same build folder:
+
+- ``signoff run signoff/cbf.toml -j 4``: started at 22:17 on the same build, had passed 25 checks, `rebuilt` among them, and had not ended when this was written;
+- ``signoff run signoff/cbf_column.toml -j 8 --out build/signoff/cbf_column``: its slack check is OPEN on the two 'tool:' rows as before (-452.3 ps output setup and -330.8 ps hold at SS), 25 other checks passed, and its drc and levels checks had not ended when this was written;
+- ``make flat-timing``: scripts/flat_timing passes in func mode at SS and FF (setup +3.8 ps at SS, hold +3.2 ps at FF, joints at least +57.8 ps of setup) and finds every slack positive in the shift mode (hold +28.5 ps at SS and +6.0 ps at FF), but fails there: only 18 of the 24 scan_out ports are timed inside their own link. That miss is not yet explained; the script's self-test had not ended.
+
 Not run
 -------
 
-PENDING
+A ``make signoff`` from an empty folder in one invocation, which release 1.1 needs; no tag was
+made. The bench's shift test is not in the column's bench. The margins of 5 ps, the R5 window and
+the column's 'tool:' slack rows stay open.

@@ -34,18 +34,25 @@ figure, and `signoff run --release` was not run because the column is not signed
 **HEAD's RTL and flow are not signed off, and release 1.1 is not made.** Since 3a5cd0d the RTL's
 assertions are off in the scan shift mode and until the next link reset (rtl/cbf_check_guard.sv).
 Only assertions read that guard, but synthesis maps the logic differently: 86,000 logic cells
-against 85,535, the same flops and clock gates (runs/pd16_guard_tree_top.rst). The committed
-views and the figures below are of pd11's netlist, made from the RTL before the guard; sign-off's
-RTL-against-netlist check has not been run between that netlist and HEAD's RTL. On HEAD's
+against 85,535, the same flops and clock gates (runs/pd16_guard_tree_top.rst). The figures
+below are of pd11's netlist, made from the RTL before the guard; the committed views are, since
+e6a0bfc, those of the build of a1dd6a9 below, not of a released build (pd11's are in the tree at
+41ccd23). On HEAD's
 netlist the tree step of 964b86d built a slow top of the clock tree (the root's net at 232 ps
-of slew by estimate). Since a1dd6a9 the tree step builds the clock gates' branches itself, one
-level of leaves below each gate, and hangs copies and moved branches only on nets within 80 um
-(runs/pd17_tree_rebuild.rst). One `make signoff` of a1dd6a9 reached PENDING_STAGE; its tree step
-ended at +0.4 ps setup and +12.0 ps hold, report port flops -24.5 to +5.8 ps about the mean of
-283.0 ps (24 outside 10 ps), and 95.6 ps of worst clock pin slew by estimate, and its global
-route at -12.4 ps setup at SS and -6.9 ps hold at FF after repair. That run began from stages
-that a stopped invocation had made, so it is not the uninterrupted run from an empty folder that
-release 1.1 needs. The flow changes after fb7c240 (two ECO rounds, one timing order, routes at 14
+of slew by estimate). Since a1dd6a9 the tree step builds the clock gates' branches itself, one level of leaves below
+each gate, and hangs copies and moved branches only on nets within 80 um
+(runs/pd17_tree_rebuild.rst). One `make signoff` of a1dd6a9 built HEAD's netlist to GDS and
+views in 3 h 40 min from synthesis, on stages of which the first four had been made by a
+stopped invocation, so it is not the uninterrupted run from an empty folder that release 1.1
+needs. Sign-off of the macro on that build passed 29 checks and failed only `rebuilt`, since the
+committed views were then pd11's: setup +3.8 ps at SS and hold +3.2 ps at FF (short of the 5 ps
+margin aimed at), port register skew 29.5 ps, clock slew 49.0 ps, IR drop 1.41%, gatesim 24 of
+24 with the bench's shift test. Its views are committed since e6a0bfc, and `rebuilt` then passes
+on the same build (a full macro sign-off after the views commit started at 22:17 on the same build, had passed 25 checks, `rebuilt` among them, and had not ended when this was written). The own checks on that build pass but for the R5 window (report
+port flops -8.7 to +27.8 ps about the mean of 272.1 ps, 212 of 408 outside) and the insertion
+delay is 346.7 ps. The recipe stopped after the macro's failed sign-off (fixed in d890bc2), so
+the column's sign-off ran by hand on the same build: its slack check is OPEN on the two 'tool:' rows as before (-452.3 ps output setup and -330.8 ps hold at SS), 25 other checks passed, and its drc and levels checks had not ended when this was written. scripts/flat_timing passes in func mode at SS and FF (setup +3.8 ps at SS, hold +3.2 ps at FF, joints at least +57.8 ps of setup) and finds every slack positive in the shift mode (hold +28.5 ps at SS and +6.0 ps at FF), but fails there: only 18 of the 24 scan_out ports are timed inside their own link. That miss is not yet explained; the script's self-test had not ended.
+These figures are not yet in the table below, which stays with pd11's build. The flow changes after fb7c240 (two ECO rounds, one timing order, routes at 14
 threads, the sign-off steps side by side, glibc's generic math paths) are recorded in
 runs/pd14_release_prep.rst and runs/pd15_release_run.rst, where they repeated the t2 trial
 exactly on an Intel Xeon host up to the first ECO round. The signed-off macro above is rebuilt
@@ -115,8 +122,9 @@ of uncertainty.
   5 ps margin aimed at.
 - Hand-off views by `make views`: LEF with the M7 pads as obstructions, Liberty at SS, TT and FF
   each from its own session with earliest and latest clock-to-output arcs, pin map, netlist, SPEF,
-  SDC and GDS. The LEF, the Liberty views and the pin map are committed under `views/`, and
-  sign-off's `rebuilt` check shows them equal to the build's.
+  SDC and GDS. The LEF, the Liberty views and the pin map are committed under `views/`; those
+  committed now are the build of a1dd6a9's (see the status above), and sign-off's `rebuilt`
+  check shows them equal to that build's.
 - Integration notes for the chip team in [doc/integration.rst](doc/integration.rst).
 - The column rebuilt on the signed-off macro: abutted links with the 196 report bus joints closed
   by abutment, a west strip with port buffers and a clock tree that balances the three clk pins
@@ -134,14 +142,15 @@ of uncertainty.
 
 Every item below is a row of signoff/pending with its figure, or is stated here with its reason.
 
-- HEAD's netlist has no signed-off layout. The tree step of a1dd6a9 (runs/pd17_tree_rebuild.rst)
-  keeps the top of the tree near the trunk: the root's net spans y = 133 to 215 um with four
-  loads, where 964b86d's reached from 44 to 296 um. Its worst clock pin slew by estimate is still
-  95.6 ps, on a level-one net that the climbing gate feeds lengthen, against 64.0 ps in the t2
-  trial on the old netlist. Its one `make signoff` run reached PENDING_STAGE. The release run
-  from an empty folder has not been made.
-- The bench's shift test runs on the RTL only. Its gate-level run (sign-off's gatesim) needs a
-  final netlist of HEAD, and the column's bench has no shift test.
+- HEAD's netlist has no layout from one uninterrupted `make signoff`. The build of a1dd6a9
+  (runs/pd17_tree_rebuild.rst) has setup +3.8 ps at SS and hold +3.2 ps at FF on sign-off's
+  extraction, short of the 5 ps margin aimed at. Its tree keeps the root's net from y = 133 to
+  215 um with four loads, where 964b86d's reached from 44 to 296 um.
+- The bench's shift test has run at gate level on the build of a1dd6a9 (gatesim 24 of 24), not
+  on a released build; the column's bench has no shift test.
+- Flat timing of the column in the shift mode (scripts/flat_timing, run on the build of
+  a1dd6a9): every slack is positive, but only 18 of the 24 scan_out ports are timed inside their
+  own link, so the check fails. The cause has not been found.
 - The report port flops stand -11.6 to +51.7 ps about the mean arrival of 282.4 ps on the
   extracted SS view, 243 of 408 outside the 10 ps window of R5 (scripts/clock_insertion). The
   latest are the north report leaves below the slow clock branch named in the next item. Leaf
