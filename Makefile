@@ -24,9 +24,9 @@ SDC := constraints/cbf.sdc
 
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 
-# ECO rounds: reroute (two rerouting rounds) or swaps (threshold swaps only)
+# ECO rounds: reroute (two rerouting rounds and a threshold trim) or swaps (threshold swaps only)
 ECO ?= reroute
-ECO_FINAL := $(if $(filter reroute,$(ECO)),$(BUILD)/eco2.odb,$(BUILD)/eco.odb)
+ECO_FINAL := $(if $(filter reroute,$(ECO)),$(BUILD)/eco3.odb,$(BUILD)/eco.odb)
 
 .PHONY: synth floorplan place repair cts route detail eco finish signoff checks ir-picture ci check clean FORCE
 
@@ -106,13 +106,18 @@ $(BUILD)/route.odb: $(BUILD)/detail.stamp
 	grep '^detail:' $(BUILD)/detail.log
 
 # ECO rounds on extracted parasitics
-# ECO=reroute runs two rounds that repair and reroute (flow/eco_reroute.sh), one session a step.
+# ECO=reroute runs two rounds that repair and reroute (flow/eco_reroute.sh), one session a step,
+# and a third that only swaps thresholds (flow/eco_trim.sh).
 # The first mends the clock that the route left: it splits the nets over the slew target at TT and
 # the tree nets whose routed sinks spread over 30 ps, and moves the report leaves nearer the mean.
 # It then repairs with wide margins against the column's budgets: the report outputs 30 ps and
 # v_ready 35 ps early and the report inputs 50 ps late for the column's port buffers, and the data
 # inputs' hold 10 ps early. The second leaves the clock alone and trims what the first one's
-# route left.
+# route left. Each repairs on estimates for the nets it touches, and its route then takes some of
+# the margin back (on the build of a1dd6a9 the second round's estimate of +8.3 ps setup at SS and
+# +10.0 ps hold at FF came out at +3.8 and +3.2 ps once extracted). The third works on the second
+# one's extraction, which a threshold swap leaves exact: it slows the cells of hold paths below
+# 8 ps at FF and speeds those of setup paths below 8 ps at SS, with no new wiring.
 # ECO=swaps only swaps thresholds on the routed wiring (flow/eco_swaps.tcl).
 ECO_SCRIPTS := $(if $(filter reroute,$(ECO)),flow/eco_reroute.sh flow/eco_apply.tcl flow/eco_clock.tcl \
   flow/eco.tcl flow/eco_route.tcl flow/eco_tune.tcl flow/eco_common.tcl,flow/eco_swaps.tcl flow/eco_swaps_apply.tcl)
@@ -120,6 +125,7 @@ ECO_PORTS := CBF_ECO_REPORT_OUTPUT=500 CBF_ECO_V_OUTPUT=455 CBF_ECO_REPORT_INPUT
 ECO_FIRST := CBF_ECO_SETUP_MARGIN=10 CBF_ECO_HOLD_MARGIN=16 $(ECO_PORTS) CBF_ECO_LEAVES=1 CBF_ECO_SKIPS_PER_NET=2 \
   CBF_ECO_EARLY_LEAVES=1 CBF_ECO_SPREAD=30 CBF_ECO_SPREAD_DETOUR=20
 ECO_SECOND := CBF_ECO_SETUP_MARGIN=8 CBF_ECO_HOLD_MARGIN=10 $(ECO_PORTS) CBF_ECO_LEAVES=0 CBF_ECO_EARLY_LEAVES=0
+ECO_TRIM := CBF_TRIM_SETUP=8 CBF_TRIM_HOLD=8
 
 $(BUILD)/eco.stamp: $(BUILD)/route.odb FORCE
 	@STAMP_SETTINGS="ECO=$(ECO) $(ECO_FIRST)" flow/stamp.sh $@ $(BUILD)/route.odb $(SDC) $(ECO_SCRIPTS) flow/common.tcl flow/settings.tcl
@@ -133,6 +139,13 @@ $(BUILD)/eco2.stamp: $(BUILD)/eco.odb FORCE
 
 $(BUILD)/eco2.odb: $(BUILD)/eco2.stamp
 	$(ECO_SECOND) flow/eco_reroute.sh $(BUILD) $(SDC) $(THREADS) eco2 $(BUILD)/eco.odb
+
+$(BUILD)/eco3.stamp: $(BUILD)/eco2.odb FORCE
+	@STAMP_SETTINGS="$(ECO_TRIM)" flow/stamp.sh $@ $(BUILD)/eco2.odb $(BUILD)/eco2_after.spef $(SDC) \
+	  flow/eco_trim.sh flow/eco_trim.tcl flow/eco_swaps_apply.tcl flow/common.tcl flow/settings.tcl
+
+$(BUILD)/eco3.odb: $(BUILD)/eco3.stamp
+	$(ECO_TRIM) flow/eco_trim.sh $(BUILD) $(SDC) eco3 $(BUILD)/eco2.odb $(BUILD)/eco2_after.spef
 else
 $(BUILD)/eco.odb: $(BUILD)/eco.stamp
 	CBF_BUILD=$(BUILD) CBF_SDC=$(SDC) $(OPENROAD) -log $(BUILD)/eco.log $(firstword $(ECO_SCRIPTS)) > /dev/null \

@@ -4,8 +4,34 @@ set corner $::env(FLAT_CORNER)
 set links {u_link0 u_link1 u_link2}
 source $::env(FLAT_SETTINGS)
 
+# The kit's clock gates carry 'when : "(ENA) + (!ENA * SE)"' on their clock arc, and OpenSTA then
+# passes no clock edge through a gate whose ENA or SE is held at 1: in the shift mode (scan_en
+# held at 1) every register behind a gate went untimed, and so did the scan_out ports of the
+# chains that end on one. The sequential views are read from copies in the session's own folder
+# with that condition taken out of the clock arc (its power and pulse width groups keep theirs),
+# so that the gate passes the clock in both modes. A count other than the ten gates of each of
+# the kit's sequential views stops the run.
+proc read_view {lib} {
+  if {![string match *_SEQ_* [file tail $lib]]} {
+    read_liberty $lib
+    return
+  }
+  set file [open $lib r]
+  set text [read $file]
+  close $file
+  set count [regsub -all {(timing_type : combinational_fall;)\n\s*when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]
+  if {$count != 10} {
+    error "flat_timing: $lib has $count clock gate conditions, not 10"
+  }
+  file mkdir $::env(FLAT_VIEWS)
+  set copy $::env(FLAT_VIEWS)/[file tail $lib]
+  set file [open $copy w]
+  puts -nonewline $file $text
+  close $file
+  read_liberty $copy
+}
 foreach lib [corner_libs $corner] {
-  read_liberty $lib
+  read_view $lib
 }
 
 # The column's netlist names cbf as a cell, so the links' netlist is read after it and no cbf view
