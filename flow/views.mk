@@ -20,7 +20,9 @@ views: $(foreach corner,SS TT FF,$(VIEWS)/cbf_$(corner).lib $(VIEWS)/cbf_$(corne
 # Liberty and SPEF, one corner a run
 # Each corner needs a session of its own: with several loaded, write_timing_model gives the fast
 # view the slow clock-to-output. The SS run also writes the LEF and the netlist.
-$(BUILD)/views_%.stamp: $(VIEWS_DB) FORCE
+# The layout comes first (order-only on the GDS, which the database's stage also writes), so
+# that a stamp is taken on the final database and not on one that the same make then rebuilds.
+$(BUILD)/views_%.stamp: $(VIEWS_DB) FORCE | $(VIEWS_GDS)
 	@STAMP_SETTINGS="$(VIEWS_PARASITICS)" flow/stamp.sh $@ $(VIEWS_INPUTS)
 
 define views_run
@@ -40,7 +42,7 @@ $(VIEWS)/cbf_FF.lib $(VIEWS)/cbf_FF.spef &: $(BUILD)/views_FF.stamp
 	$(call views_run,FF)
 
 # Pin map
-$(VIEWS)/cbf_pins.csv: $(VIEWS_DB) flow/pin_map.tcl
+$(VIEWS)/cbf_pins.csv: $(VIEWS_DB) flow/pin_map.tcl | $(VIEWS_GDS)
 	mkdir -p $(VIEWS)
 	CBF_DB=$(VIEWS_DB) CBF_PINS=$@ openroad -exit -no_init -threads 1 -log $(BUILD)/pin_map.log flow/pin_map.tcl \
 	  > /dev/null || { tail -20 $(BUILD)/pin_map.log; exit 1; }
