@@ -216,7 +216,7 @@ to those points comes on top of the figures here. The drop limit of 2% a rail is
 the levels, because their drops add: 1.5% for the macro and 0.5% for the column's own grid
 (rows *IR macro* and *IR column*). The macro's figure rests on the stated SRAM power estimates
 (2.5 mW a 256x64, 1.8 mW a 256x32 and 1.2 mW a 64x64 macro) and is an estimate. Sign-off of the
-column adds each link's own power (98.6 mW) to the column grid at the centre of each of the
+column adds each link's own power (about 99 mW) to the column grid at the centre of each of the
 link's pin boxes, which are the feed points, so the column's figure is the drop in its own grid
 and strip cells. A chip-level analysis that spreads a macro's current over its pins in another
 way, or feeds the straps elsewhere, will read a different share.
@@ -322,64 +322,60 @@ Figures
 
 Every measured figure of these notes is below, with the run it comes from. The runs are:
 
-* **S6**, the sign-off of the build that commit b51b986 reproduces (``signoff`` 1.6d, both modes,
-  SS, TT and FF, verdict SIGNOFF PASS).
-* **V6**, the hand-off views of the same build (``make views``), committed under ``views/``.
-* **K6**, the project's own checks on the same build (clock insertion, scan shift, Liberty match).
-* **C6**, the column rebuilt on the macro of S6 (``make column-final``), its sign-off and the
-  flat timing of both levels' sign-off outputs (``make flat-timing``).
-* **R7**, the release build: one ``make signoff`` from a clean clone of commit b2125b1. It
-  reproduced every S6, V6, K6 and C6 figure above, and its column sign-off reads the IR row
-  below with the LEF's supply pins in one box a feed point.
-* **S11**, **V11**, **K11**, **C11**: the sign-off, views, own checks and column of the build of
-  commit 41ccd23 (the report pointer copies and four ECO rounds, runs/pd11_late_branch.rst), whose
-  views are the ones committed under ``views/``. Where a row names S6, V6, K6 or C6, its figure
-  was not read again on this build.
+* **S18**, **V18**, **K18**: the sign-off (``signoff`` 1.6d, both modes, SS, TT and FF, verdict
+  SIGNOFF PASS), the hand-off views (``make views``, committed under ``views/``) and the
+  project's own checks (clock insertion, scan shift, Liberty match) of the release 1.1
+  candidate: one ``make signoff`` of commit 65b5188 from an empty build folder
+  (runs/pd18_release_run.rst).
+* **C18**: the column of the same run (``make column-final``), its sign-off and the flat timing of
+  both levels' sign-off outputs (``make flat-timing``), in the func and shift modes at SS and FF.
+* **S6**, **C6**: the sign-off and the column of the build that commit b51b986 reproduces. Where a
+  row names them, its figure was not read again on the release 1.1 build.
 
 ========================== ================================================================ ======
 Row                        Value                                                            Run
 ========================== ================================================================ ======
-view insertion             clk pin to registers, earliest to latest (rise):                 V11
-                           SS 213.0 to 317.0 ps, TT 166.8 to 250.9 ps, FF 141.5 to
-                           217.6 ps
-sign-off insertion         clk pin to flops, earliest / mean / latest: SS 242.6 / 282.4 /   K11
-                           340.1 ps (limit 350 ps at SS); mean 218.9 ps at TT, 184.5 ps
-                           at FF (S11)
-report port flops          -11.6 to +51.7 ps about the mean at SS, 243 of 408 outside the   K11
+view insertion             clk pin to registers, earliest to latest (rise):                 V18
+                           SS 202.9 to 323.4 ps, TT 157.9 to 258.9 ps, FF 132.8 to
+                           226.1 ps
+sign-off insertion         clk pin to flops, earliest / mean / latest: SS 232.7 / 272.1 /   K18
+                           346.7 ps (limit 350 ps at SS); mean 210.9 ps at TT, 178.0 ps
+                           at FF (S18)
+report port flops          -8.7 to +27.8 ps about the mean at SS, 212 of 408 outside the    K18
                            10 ps window
-port register skew         51.7 ps at SS, 45.7 ps at TT, 42.4 ps at FF (limit 52.1 ps)      S11
+port register skew         29.5 ps at SS, 26.3 ps at TT, 26.2 ps at FF (limit 52.1 ps)      S18
 column tree                column clk port to the links' clk pins at global route, the      C6
                            flow's estimate: SS 237.2 to 241.0 ps, FF 156.6 to 160.7 ps
 column clk pin spread      3.8 ps at SS, 4.1 ps at FF after global route                    C6
-joints                     196 nets closed by abutment. Flat timing setup +113.1 ps at SS,  C11
-                           hold +102.1 ps at FF, worst of both directions
-column inputs              flat timing setup +20.6 ps at SS, hold +3.0 ps at FF             C11
-column outputs             flat timing setup +6.9 ps at SS                                  C11
-setup                      +9.1 ps at SS inside the macro, +43.6 ps at the outputs          S11
-hold                       +10.1 ps at FF, +18.7 ps at TT, +32.0 ps at SS                   S11
-output hold                +61.8 ps at FF, +122.7 ps at SS (rpt_s_data[60], [78])           S6
-view clock-to-output       earliest and latest clock-to-output of every output within       K6
+joints                     196 nets closed by abutment. Flat timing setup +57.8 ps at SS,   C18
+                           hold +95.2 ps at FF, worst of both directions and both modes
+column inputs              flat timing setup +17.8 ps at SS, hold +11.9 ps at FF            C18
+column outputs             flat timing setup +3.8 ps at SS                                  C18
+setup                      +11.1 ps at SS inside the macro, +40.4 ps at the outputs         S18
+hold                       +9.3 ps at FF, +13.9 ps at TT, +14.8 ps at SS                    S18
+output hold                +66.0 ps at FF, +138.3 ps at SS (rpt_s_data[79])                 S18
+view clock-to-output       earliest and latest clock-to-output of every output within       K18
                            0.5 ps of the layout at SS, TT and FF, as are setup and hold
-scan_en setup              1,820.9 ps at SS, 1,455.5 ps at TT, 1,247.8 ps at FF             V6
-scan chains                8 chains of 1,326 or 1,327 flops, shift passes on the final      K11
+scan_en setup              1,848.3 ps at SS, 1,481.8 ps at TT, 1,287.0 ps at FF             V18
+scan chains                8 chains of 1,326 or 1,327 flops, shift passes on the final      K18
                            netlist
-shift slack                setup +6.75 ns at SS in the shift mode                           S6
-IR macro (estimate)        VDD 1.40% at u_align.u_h1, VSS 1.22% (limit 1.5%)                S11
-IR column                  VDD 0.357% at the column's clock root, VSS 0.347%, with each     C11
-                           link's 98.6 mW (limit 0.5%)
-power (estimate)           98.6 mW a macro on the workload run at TT in func                S6
-M7 pads                    2,546 pads in 19 columns                                         V6
+shift slack                setup +6.73 ns at SS in the shift mode (scan_out[1])             S18
+IR macro (estimate)        VDD 1.41% at the clock buffer of u_align.u_h1, VSS 1.39%         S18
+                           (limit 1.5%)
+IR column                  VDD 0.357% at the column's clock root, VSS 0.347%, with 297.3    C18
+                           mW for the column (limit 0.5%)
+power (estimate)           99.0 mW a macro on the workload run at TT in func                S18
+M7 pads                    2,546 pads in 19 columns                                         K18
 ========================== ================================================================ ======
 
 Open points
 -----------
 
 The macro signs off with SIGNOFF PASS at SS, TT and FF in both modes, and the column's flat timing
-passes its joints, inputs and outputs. The report port flops lie outside the 10 ps window of row
-R5 (row *report port flops*), and the port register skew passes with 0.4 ps to spare (row *port
-register skew*). Sign-off counts the
-column's port budgets from its clk pin, so the flat timing stands in for them. Each of these
-stands in the project's pending list with its figure.
+passes its joints, inputs and outputs in both modes. The report port flops lie outside the 10 ps
+window of row R5 (row *report port flops*). Sign-off counts the column's port budgets from its
+clk pin, so the flat timing stands in for them. Each of these stands in the project's pending
+list with its figure.
 
 The following are not known from the project's files: the spacing that the chip keeps between
 the column and its neighbours, whether chip wires may use M9 between the supply pins, and any

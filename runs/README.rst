@@ -69,6 +69,10 @@ gated built (pd17)             a1dd6a9  clock tree      +0.4 ps       0         
 gated built (pd17)             a1dd6a9  global route    -12.4 ps      -44.0 ps   -6.9   0         --   before repair -87.0 ps SS, -45.5 ps hold FF; 738,456 um of wire
 gated built (pd17)             a1dd6a9  detailed route  -15.1 ps [4]  -32.5 ps   -9.6   0         0    report flops -20.8 to +40.5 ps, 126 outside; latest flop 356.5 ps
 gated built (pd17)             a1dd6a9  ECO             +1.2 ps [4]   0          -9.7   --        0    round 1; 2,313 cells; report flops -14.3 to +34.2 ps, 256 outside; latest flop 346.4 ps
+threshold trim (pd18)          cbadb5d  ECO             +11.1 ps [4]  0          +9.3   --        0    trial on a copy of a1dd6a9's eco2.odb; 7 registers to RVT, 20 cells to SLVT
+views ahead (pd18)             65b5188  signoff         +11.1 ps [5]  0          +9.3   --        0    the copy to views; macro SIGNOFF PASS, port skew 29.5 ps
+release run (pd18)             65b5188  signoff         +11.1 ps [5]  0          +9.3   --        0    make signoff from empty; macro SIGNOFF PASS, rebuilt in the same run; port skew 29.5 ps
+release column (pd18)          65b5188  column signoff  +3.8 ps [6]   --         +11.9  --        0    SIGNOFF OPEN (slack tool rows only); flat PASS in func and shift
 =============================  =======  ==============  ============  =========  =====  ========  ===  ============================================
 
 [1] Synthesized netlist, no wire parasitics.
