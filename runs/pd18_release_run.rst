@@ -151,9 +151,10 @@ views and sign-off steps                below
 Every stage repeated pd17's run of a1dd6a9 (the same HEAD netlist and flow up to the second ECO
 round): the synthesized netlist, the placed and repaired DEFs and the floorplan, placement,
 repair, tree, detailed route and both ECO databases are equal byte for byte; the global route
-database differs in its bytes but the detailed route made from it does not. The trim round made the same swaps as on the copy, and
-eco3.odb, final.odb and the final netlist are equal to the copy's. On this host, therefore, the
-first ECO round repeats exactly, and so does every other stage.
+database differs in its bytes but the detailed route made from it does not. The trim round made
+the same swaps as on the copy, and eco3.odb, final.odb and the final netlist are equal to the
+copy's. On this host, therefore, the first ECO round repeats exactly, and so does every stage's
+result, the global route database's bytes aside.
 
 The sign-off steps
 ------------------
